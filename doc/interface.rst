@@ -1,0 +1,422 @@
+.. ===========================================================================
+.. interface.rst : ports, formats and registers of Yarra-TXFA
+.. ===========================================================================
+
+=============================
+Yarra-TXFA interface datasheet
+=============================
+
+Yarra-TXFA builds the frequency-domain grid of one 160 MHz segment. Each
+user lane takes LDPC-coded bits from an encoder, maps them to constellation
+points with pilots, permutes them with the LDPC tone mapper and scales them
+by the user's gain. The points are written into a ping-ponged grid of four
+spatial streams of 2,048 tones, which the spatial mapper reads four tones a
+cycle. This document gives everything that is seen at the ports and in the
+registers, and is the reference for the testbench and the reference model.
+
+1 Ports
+=======
+
+1.1 Clocks, resets and test
+---------------------------
+
+All inputs are sampled and all outputs change on the rising edge of their
+clock. The table lists the clock and reset ports.
+
+============== ===== ======== ==================================================
+Port           Dir   Width    Function
+============== ===== ======== ==================================================
+``clk``        in    1        core clock, 962 ps
+``rst_n``      in    1        core reset, active low, asynchronous to ``clk``
+``ring_clk``   in    1        register ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n`` in    1        ring reset, active low, asynchronous to ``ring_clk``
+``scan_en``    in    1        scan shift enable, 0 in functional operation
+``test_mode``  in    1        scan test, holds every SRAM disabled; 0 in function
+``scan_in``    in    CHAINS   scan chain inputs
+``scan_out``   out   CHAINS   scan chain outputs, 0 until the chains are stitched
+============== ===== ======== ==================================================
+
+``CHAINS`` is the top parameter ``SCAN_CHAINS``, which is derived from
+``LANES`` in the RTL. ``LANES`` is 6.
+
+1.2 Encoder lanes (west edge, ``clk``)
+--------------------------------------
+
+Each lane has its own valid/ready stream. Bits of lane ``L`` occupy
+``enc_data[64*L+63:64*L]``.
+
+============== ===== ========== ===============================================
+Port           Dir   Width      Function
+============== ===== ========== ===============================================
+``enc_valid``  in    LANES      word valid, one bit a lane
+``enc_ready``  out   LANES      lane accepts a word
+``enc_data``   in    64*LANES   coded bits, bit 0 first in time
+``enc_last``   in    LANES      last word of a chunk
+============== ===== ========== ===============================================
+
+A word is transferred at an edge where ``enc_valid`` and ``enc_ready`` are
+both high. ``enc_ready`` comes from a register and is low at every edge at
+which the lane is in reset.
+
+1.3 Descriptor port (north edge, ``clk``)
+-----------------------------------------
+
+=============== ===== ====== ==================================================
+Port            Dir   Width  Function
+=============== ===== ====== ==================================================
+``desc_valid``  in    1      word valid
+``desc_ready``  out   1      an idle table can take the word
+``desc_data``   in    64     table word
+``desc_last``   in    1      last word of a table, commits it
+=============== ===== ====== ==================================================
+
+``desc_ready`` comes from a register and is low at every edge at which the
+descriptor store is in reset.
+
+1.4 Register ring (north edge, ``ring_clk``)
+--------------------------------------------
+
+=================== ===== ====== ==============================================
+Port                Dir   Width  Function
+=================== ===== ====== ==============================================
+``ring_in_valid``   in    1      flit valid
+``ring_in_data``    in    48     flit
+``ring_out_valid``  out   1      flit valid
+``ring_out_data``   out   48     flit
+=================== ===== ====== ==============================================
+
+The ring has no backpressure. The node passes one flit a ``ring_clk`` cycle
+with one cycle of delay.
+
+1.5 Spatial mapper (east edge, ``clk``)
+---------------------------------------
+
+==================== ===== ====== =============================================
+Port                 Dir   Width  Function
+==================== ===== ====== =============================================
+``map_req_valid``    in    1      tone request
+``map_req_tone``     in    11     tone index, 0 to 2,047
+``map_req_last``     in    1      last request of the symbol, releases it
+``map_rsp_valid``    out   1      response, exactly four cycles after request
+``map_rsp_data``     out   156    four grid words, stream ``s`` at bits
+                                  ``39*s+38:39*s``
+``map_sym_ready``    out   1      one-cycle pulse, a new symbol can be read
+==================== ===== ====== =============================================
+
+2 Grid word
+===========
+
+Every tone of every stream is one 39-bit word.
+
+======= ============ ========================================================
+Bits    Field        Meaning
+======= ============ ========================================================
+17:0    ``i``        in-phase sample, two's complement
+35:18   ``q``        quadrature sample, two's complement
+37:36   ``class``    0 unallocated, 1 data, 2 pilot
+38      ``parity``   bit 0 of the symbol count since core reset (first is 0)
+======= ============ ========================================================
+
+A tone that no accepted descriptor covers is written with ``i`` = ``q`` = 0,
+class 0 and the symbol's parity.
+
+3 Descriptor table
+==================
+
+3.1 Table format
+----------------
+
+A table is written as one burst of up to 128 words on the descriptor port,
+the last carrying ``desc_last``. Word 0 is the header, and words 1 to N are
+entries in ascending order of start tone. Words after the 128th are dropped,
+and flag ``table_long`` in ``STATUS``. The table's entry count is the
+smaller of the header's ``entries`` and the number of entry words written.
+
+The header fields are given below.
+
+======= ============== ======================================================
+Bits    Field          Meaning
+======= ============== ======================================================
+6:0     ``entries``    entry count N, 0 to 127
+7       reserved       0
+19:8    ``symbols``    symbols in the PPDU, 1 to 4,095; 0 is taken as 1 and
+                       flags ``symbols_zero``
+23:20   reserved       0
+47:24   ``binding``    3 bits for each lane ``L`` at ``24+3L``: bit 2 bound,
+                       bits 1:0 the stream it is bound to for this PPDU
+63:48   reserved       0
+======= ============== ======================================================
+
+One entry describes one user on one RU. The fields are given below.
+
+======= ============== ======================================================
+Bits    Field          Meaning
+======= ============== ======================================================
+10:0    ``start``      first grid tone of the RU
+13:11   ``ru``         RU size: 0 = 26, 1 = 52, 2 = 106, 3 = 242, 4 = 484,
+                       5 = 996 tones; 6 and 7 are illegal
+16:14   ``mod``        0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM, 4 256-QAM,
+                       5 1024-QAM, 6 4096-QAM; 7 is illegal
+20:17   ``streams``    stream mask; the user's spatial streams are its set
+                       bits in ascending order (``Nss`` = number of set bits)
+32:21   ``lane``       3 bits for each stream ``s`` at ``21+3s``: the lane that
+                       maps the user's share of stream ``s``
+44:33   ``gain``       unsigned gain, 1,024 is unity
+63:45   reserved       0
+======= ============== ======================================================
+
+An RU occupies tones ``start`` to ``start + size - 1`` of the grid. A
+2x996-tone RU is two entries, one for each 80 MHz subblock. The placement of
+grid tones on subcarriers, with the DC and guard nulls, is made downstream.
+
+3.2 Entry checks
+----------------
+
+The dispatcher keeps one pointer for each stream, which walks every entry of
+the active table once a symbol and skips entries whose mask lacks the
+stream. For each entry and stream ``s`` of its mask, the checks below run in
+order, and the first that fails drops the entry on that stream.
+
+====== ====================================================== ===============
+Code   Check                                                  Lane's chunk
+====== ====================================================== ===============
+1      ``lane`` for ``s`` is below ``LANES`` and the header    none is sent
+       binds that lane to ``s``
+2      ``ru`` and ``mod`` are legal                           discarded
+3      the last tone, ``start + size - 1``, is at most 2,047  discarded
+4      ``start`` lies above the last tone of the last         discarded
+       accepted entry of stream ``s``
+====== ====================================================== ===============
+
+A dropped entry leaves its tones on stream ``s`` to the null-tone filler, so
+they read as zero with class 0. The drop sets bit ``s`` of ``STATUS.drop``
+and is recorded in ``DROP``. When a check from 2 to 4 fails, the lane still
+receives a discard command, which consumes the encoder's chunk through
+``enc_last`` and writes nothing. An entry that fails check 1 gets no chunk
+from the encoder. A lane bound to no stream takes no commands.
+
+3.3 PPDU boundary
+-----------------
+
+After reset both tables are idle. A table is committed by ``desc_last`` and
+becomes active when no table is active. The active table is used for exactly
+``symbols`` symbols and is then retired, and the committed table, if any,
+becomes active for the next symbol. With no committed table the block stops
+filling until one is committed. ``desc_ready`` is low while both tables are
+full (one active, one committed).
+Symbol indices for pilot polarity count from 0 at the first symbol of each
+PPDU.
+
+4 Encoder chunks
+================
+
+The coded bits of one entry on one stream in one symbol form a chunk. A
+chunk starts on a new word and its last word carries ``enc_last``. For each
+symbol of a PPDU, the encoder sends lane ``L`` one chunk for each entry, in
+table order, that names ``L`` for a stream that the header binds ``L`` to.
+Every lane of a user receives the user's whole coded stream of the symbol.
+
+A lane uses the first ``Ncbps = Nsd * Nbpscs * Nss`` bits of a chunk. A chunk
+that ends earlier is padded with zero bits, and words after the
+``Ncbps``-th bit up to ``enc_last`` are consumed and ignored. The data tone
+counts ``Nsd`` and the bits a tone ``Nbpscs`` are given in section 6.
+
+5 Mapper port
+=============
+
+A request at edge ``t`` is answered at edge ``t+4`` with ``map_rsp_valid``
+high and the four streams' words of the requested tone. Every request is
+answered, once, in order.
+
+After both buffers' roles swap, ``map_sym_ready`` pulses high for one cycle.
+The mapper may request tones in any order and any number of times from the
+edge after the pulse until and including its request with ``map_req_last``,
+which releases the symbol. Such a request returns the symbol's grid words. A
+request outside that window (before the first pulse, or after
+``map_req_last`` and before the next pulse) is answered after four cycles
+with all 156 data bits zero and sets ``STATUS.early``, and its
+``map_req_last`` releases nothing. A request at an edge at which the core is
+in reset is not answered.
+
+The fill buffer and the read buffer swap when every stream's fill is
+complete and the read buffer has been released (after reset the read side
+counts as released). A stream's fill is complete when its filler has passed
+tone 2,047 and every accepted entry of the stream has been written. Writes to
+a buffer begin at least four cycles after the last request that reads it.
+
+6 Lane processing
+=================
+
+6.1 Stream parser
+-----------------
+
+For a user with ``Nss`` streams, the lane that serves the user's stream of
+index ``iss`` (0 for the lowest set bit of the mask) keeps blocks of
+``s = max(1, Nbpscs/2)`` bits. The coded bits are taken in order, bit 0 of
+each word first, in blocks of ``s``, and block ``j`` goes to stream index
+``j mod Nss``. The lane's own blocks, in order, give its tones' bits.
+
+6.2 Constellation mapping
+-------------------------
+
+Each data tone takes ``Nbpscs`` of the lane's bits, ``b0`` first. For QPSK
+and above, the first half gives I and the second half Q. Within a half of
+``m`` bits, ``b0`` is the most significant bit of a Gray code ``g``, the
+level index is the binary value ``n`` of which ``g`` is the Gray code, and
+the level is ``2n - (2^m - 1)``. BPSK maps ``b0`` = 0 to -1 and 1 to +1 on I,
+with Q = 0. This is the mapping of the constellation mapping subclause of
+IEEE Std 802.11be-2024, clause 36, extended to every order.
+
+The table gives, for each modulation, ``Nbpscs`` and the normalisation
+``K`` as a Q1.15 integer.
+
+========== ======== ===========
+Mod        Nbpscs   K (Q1.15)
+========== ======== ===========
+BPSK       1        32768
+QPSK       2        23170
+16-QAM     4        10362
+64-QAM     6        5056
+256-QAM    8        2513
+1024-QAM   10       1255
+4096-QAM   12       627
+========== ======== ===========
+
+6.3 Pilots
+----------
+
+Pilot tones lie at fixed positions within the RU, given relative to its
+first tone. They are the pilot subcarriers of the HE and EHT tone plans
+(IEEE Std 802.11be-2024, clause 36, pilot subcarriers) with the DC nulls of
+the 242-, 484- and 996-tone RUs removed.
+
+======= ===== ===== =============================================================
+RU      Nsd   Npil  Pilot positions
+======= ===== ===== =============================================================
+26      24    2     5, 19
+52      48    4     5, 19, 31, 45
+106     102   4     6, 32, 74, 100
+242     234   8     6, 32, 74, 100, 141, 167, 209, 235
+484     468   16    6, 32, 74, 100, 140, 166, 208, 234, 249, 275, 317, 343,
+                    383, 409, 451, 477
+996     980   16    32, 100, 166, 234, 280, 348, 414, 482, 513, 581, 647, 715,
+                    761, 829, 895, 963
+======= ===== ===== =============================================================
+
+Pilot ``m`` (0 for the lowest position) of symbol ``n`` of the PPDU takes
+the BPSK level ``p(n+4 mod 127) * psi(m)``, on I with Q = 0, where ``p`` is
+the 127-element pilot polarity sequence of IEEE Std 802.11-2020, clause 17
+(+1 where the scrambler sequence with all-ones state is 0, -1 where it is
+1) and ``psi(m)`` is -1 when ``m mod 4`` = 3 and +1 otherwise.
+
+6.4 LDPC tone mapper
+--------------------
+
+Data tone ``k`` of the RU (0 to ``Nsd - 1``, in the order of the coded bits)
+is placed on data subcarrier ``t(k) = D * (k mod (Nsd/D)) + floor(k*D/Nsd)``,
+with ``D`` = 1, 3, 6, 9, 12 and 20 for RUs of 26, 52, 106, 242, 484 and 996
+tones (IEEE Std 802.11be-2024, clause 36, LDPC tone mapper). Data subcarrier
+``t`` is the ``t``-th position of the RU that is not a pilot.
+
+6.5 Gain and rounding
+---------------------
+
+For level ``v`` and normalisation ``K`` the lane computes ``a = v * K`` and
+``p = a * gain``, then ``round(p / 1024)`` as ``(p + 512) >> 10`` with an
+arithmetic shift, and saturates it to -131,072 to 131,071. Data and pilots
+are scaled alike. At unity gain a unit-power point has amplitude 32,768.
+
+7 Resets
+========
+
+Each reset is synchronized by two flip-flops of its clock and acts for at
+least three cycles of that clock. Every register of the domain resets on the
+clock edge. At every edge at which a unit is in reset, its ready output is
+low and it accepts nothing.
+
+A core reset alone clears all core state: both descriptor tables become
+idle, the grid buffers count as empty, every register returns to its default,
+and the mapper's window closes. A ring reset alone clears only the ring node.
+The core keeps its registers.
+
+8 Register ring
+===============
+
+8.1 Flits
+---------
+
+A flit is 48 bits.
+
+======= ============ =========================================================
+Bits    Field        Meaning
+======= ============ =========================================================
+31:0    ``data``     write data or read data
+39:32   ``address``  register word address
+41:40   ``kind``     0 read request, 1 write request, 2 response OK,
+                     3 response error
+47:42   ``hop``      hop count of a request
+======= ============ =========================================================
+
+A request with ``hop`` = 0 is for this node, which takes it off the ring.
+Any other request leaves with ``hop`` one lower, and responses leave
+unchanged. The node answers each of its requests with one response flit
+that keeps the address. A read returns the register's value in ``data``, and
+a write returns its write data.
+
+8.2 Access rules
+----------------
+
+Every register lives in the core domain. The node holds one access at a
+time, which it passes to the core over a request and acknowledge handshake
+through two-flop synchronizers, and it sends the response in the first
+cycle in which no flit arrives. The cases below settle the outcome where
+accesses meet.
+
+=================================================== ===========================
+Case                                                Outcome
+=================================================== ===========================
+request for this node while an access is held       error response at once, no
+                                                    access
+access while the core is in reset                   error response, no change
+core reset during an access                         error response, and a write
+                                                    is not executed after the
+                                                    reset
+request still high when a core reset ends           error response without
+                                                    execution; the core takes a
+                                                    new access only after
+                                                    seeing the request low
+ring reset during an access                         the access is dropped
+                                                    without response; a write
+                                                    that the core has already
+                                                    taken completes
+flits arriving during a ring reset                  lost; ``ring_out_valid`` is
+                                                    low
+=================================================== ===========================
+
+8.3 Registers
+-------------
+
+The table lists the registers. Reserved bits read 0. A write to a read-only
+or unused address returns an error response and changes nothing.
+
+===== ================= ===== ============ ======================================
+Addr  Name              Type  Reset        Contents
+===== ================= ===== ============ ======================================
+0x00  ``ID``            RO    0x54584641   block identifier
+0x01  ``PARAM``         RO    LANES        bits 3:0 ``LANES``, bits 15:8
+                                           ``SCAN_CHAINS``
+0x02  ``CONTROL``       RW    0x1          bit 0 ``fill_enable``: 0 stops new
+                                           symbols from starting
+0x03  ``STATUS``        W1C   0            bits 3:0 ``drop`` by stream, 4
+                                           ``early``, 5 ``table_long``, 6
+                                           ``symbols_zero``
+0x04  ``DROP``          RO    0            last drop: bits 6:0 entry index,
+                                           9:8 stream, 12:10 check code
+0x05  ``SYMBOLS``       RO    0            symbols filled since reset
+0x06  ``PPDUS``         RO    0            tables retired since reset
+0x07  ``FILL_CYCLES``   RO    0            largest fill time since reset
+0x08  ``SCRATCH``       RW    0            32 bits, no function
+===== ================= ===== ============ ======================================
+
+Fill time is counted from the cycle in which the fill buffer is free, with
+an active table, to the cycle in which its last word is written.

@@ -1,0 +1,59 @@
+// ============================================================================
+// txfa_pkg.sv : shared types and field positions of Yarra-TXFA
+// ============================================================================
+
+package txfa_pkg;
+
+  // Grid geometry
+  localparam int TONES       = 2048;
+  localparam int TONE_BITS   = 11;
+  localparam int STREAMS     = 4;
+  localparam int WORD_BITS   = 39;
+  localparam int SAMPLE_BITS = 18;
+
+  // Tag classes in grid word bits 37:36
+  localparam logic [1:0] CLASS_UNALLOCATED = 2'd0;
+  localparam logic [1:0] CLASS_DATA        = 2'd1;
+  localparam logic [1:0] CLASS_PILOT       = 2'd2;
+
+  // RU size codes
+  localparam logic [2:0] RU_26  = 3'd0;
+  localparam logic [2:0] RU_52  = 3'd1;
+  localparam logic [2:0] RU_106 = 3'd2;
+  localparam logic [2:0] RU_242 = 3'd3;
+  localparam logic [2:0] RU_484 = 3'd4;
+  localparam logic [2:0] RU_996 = 3'd5;
+
+  // Modulation codes
+  localparam logic [2:0] MOD_BPSK    = 3'd0;
+  localparam logic [2:0] MOD_QPSK    = 3'd1;
+  localparam logic [2:0] MOD_QAM16   = 3'd2;
+  localparam logic [2:0] MOD_QAM64   = 3'd3;
+  localparam logic [2:0] MOD_QAM256  = 3'd4;
+  localparam logic [2:0] MOD_QAM1024 = 3'd5;
+  localparam logic [2:0] MOD_QAM4096 = 3'd6;
+
+  // Dispatcher to lane command
+  typedef struct packed {
+    logic                 discard;
+    logic [TONE_BITS-1:0] start;
+    logic [2:0]           ru;
+    logic [2:0]           modulation;
+    logic [11:0]          gain;
+    logic [2:0]           nss;
+    logic [1:0]           iss;
+  } lane_cmd_t;
+
+  // Tones in an RU
+  function automatic int unsigned ru_tones(input logic [2:0] ru);
+    case (ru)
+      RU_26:   return 26;
+      RU_52:   return 52;
+      RU_106:  return 106;
+      RU_242:  return 242;
+      RU_484:  return 484;
+      default: return 996;
+    endcase
+  endfunction
+
+endpackage

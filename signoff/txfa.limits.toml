@@ -1,0 +1,83 @@
+# Yarra-TXFA sign-off limits, from the specification's targets
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size 50,000 cells; the ceiling is twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M7"
+
+# Static IR drop takes these macro powers
+[power]
+macro_mw.fakeram7_2048x39 = 4.0
+macro_mw.fakeram7_128x64  = 1.5
+
+# Clocks: core at 1.04 GHz, register ring at 100 MHz, scan shift at 100 MHz
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.962
+uncertainty_ns = [0.008, 0.029]
+
+[[timing.clock]]
+name           = "ring_clk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.029]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.029]
+
+# Encoder lanes, west edge
+[[timing.port]]
+name      = ["enc_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.433]
+output_ns = [0.0, 0.433]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Descriptor port, north edge
+[[timing.port]]
+name      = ["desc_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.385]
+output_ns = [0.0, 0.385]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Register ring, north edge
+[[timing.port]]
+name      = ["ring_in*", "ring_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Spatial mapper, east edge
+[[timing.port]]
+name      = ["map_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Symbol fill and tone read latency, from the sustained workload
+[[goal]]
+figure = "bench_fill_cycles"
+max    = 2600
+
+[[goal]]
+figure = "bench_read_latency"
+max    = 5
