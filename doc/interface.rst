@@ -378,9 +378,12 @@ Case                                                Outcome
 request for this node while an access is held       error response at once, no
                                                     access
 access while the core is in reset                   error response, no change
-core reset during an access                         error response, and a write
-                                                    is not executed after the
+core reset during an access, before the core has   error response, and a write
+acknowledged it                                     is not executed after the
                                                     reset
+core reset after the core has acknowledged, before  OK response; the write took
+the ring has seen the acknowledge                   effect and the reset then
+                                                    restored the default
 request still high when a core reset ends           error response without
                                                     execution; the core takes a
                                                     new access only after
