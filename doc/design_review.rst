@@ -1,0 +1,71 @@
+.. ===========================================================================
+.. design_review.rst : findings of the plan's reviews and their cover
+.. ===========================================================================
+
+=====================
+Design review results
+=====================
+
+The plan was reviewed twice against the statement of work, each time by
+working concrete cases through it. The table lists each finding that held,
+with its failing case, severity, the fix now in the specification, and the
+bench run or flow step that covers it. Bench runs are named by their
+``+test`` argument (doc/verification.rst).
+
+1 First review
+==============
+
+==== ============================================= ======== ================================== ========================
+ID   Failing case                                  Severity Fix                                Cover
+==== ============================================= ======== ================================== ========================
+R1   2x996-tone RU, last symbol padded: one        serious  every chunk starts on a new word,  bench ``padding``
+     ``enc_last`` for both subblocks lets lane 0            ends with ``enc_last`` and is
+     take subblock 1's words, and the fill hangs            padded by itself
+R2   a lane holding tones of two streams idles     serious  a lane is bound to one stream a    bench ``workload``
+     two banks for 1,000 cycles; fill reaches               PPDU; one pointer a stream         (fill figure)
+     2,988 cycles
+R3   configuration copies in both domains differ   serious  one copy in the core; the ring     bench ``core_reset``,
+     after a reset of one domain                            bridges accesses, errors in reset  ``ring_reset``
+R4   clock gates closed during a synchronous       serious  every gate open while its domain's four-state reset run,
+     reset leave lanes with random state                    reset is asserted                  scan shift run
+R5   asynchronous reset assertion races the        serious  two-flop synchronizers of scan     bench ``core_reset``,
+     ports; non-scan synchronizers break full               flops, synchronous reset, readies  scan chain check
+     scan                                                   gated by the registered reset
+R6   an entry naming a missing lane leaves 242     serious  checks drop the entry, the filler  bench ``malformed``
+     tones unwritten, and a write count never               writes its tones, completion is
+     completes                                              the filler passing tone 2,047
+R7   52% utilization sized before scan places at   serious  52% judged after the scan swap     floorplan check in CI
+     52.9%                                                  on the placed database
+R8   a fixed chain count overflows 400 flops a     serious  ``SCAN_CHAINS`` derived from       floorplan check in CI
+     chain at eight lanes                                   ``LANES`` at 360 flops a chain
+R9   SRAM hold at FF needs about 1,700 buffers     minor    budgeted; SRAM clocks may be       sign-off hold at FF
+                                                            tapped early
+==== ============================================= ======== ================================== ========================
+
+2 Second review
+===============
+
+==== ============================================= ======== ================================== ========================
+ID   Failing case                                  Severity Fix                                Cover
+==== ============================================= ======== ================================== ========================
+S1   nothing marks the end of a PPDU, so a table   serious  the header holds the symbol count; bench ``ppdu``
+     committed during symbol 3 of ten either                the table retires after exactly
+     takes over symbol 4 or an eleventh symbol              that many symbols
+     starts
+S2   one entry for each RU and stream needs 129    serious  one entry for each user and RU,    bench ``workload``,
+     words for 32 four-stream 52-tone RUs                   with a stream mask and a lane for  ``modulations``
+                                                            each stream
+S3   the mapper cannot tell which symbol a         serious  ``map_sym_ready`` is a one-cycle   bench ``mapper``
+     ready level after ``map_req_last`` refers to           pulse; requests outside the window
+                                                            return zeros and flag ``early``
+S4   a dropped entry leaves its chunk on the       serious  the lane receives a discard        bench ``malformed``
+     lane, and every later chunk lands one entry            command and consumes the chunk;
+     late                                                   no chunk where the lane is invalid
+S5   a register write repeats after a short core   serious  request synchronizer not reset;    bench ``core_reset``
+     reset, or executes after a long one                    after reset a high request is
+                                                            answered with an error, and a new
+                                                            access needs the request seen low
+S6   an entry inside an accepted RU passes when    serious  checks against the last accepted   bench ``malformed``
+     it follows a dropped one; an RU from tone              entry; the last tone must be at
+     2,040 wraps onto tone 0                                most 2,047
+==== ============================================= ======== ================================== ========================

@@ -1,0 +1,255 @@
+.. ===========================================================================
+.. spec.rst : specification of Yarra-TXFA with floorplan and clocking
+.. ===========================================================================
+
+==========================
+Yarra-TXFA specification
+==========================
+
+1 Design
+========
+
+Yarra-TXFA is the transmit frame assembler of one 160 MHz segment of a Wi-Fi 7
+access-point baseband. It sits between the LDPC encoders and the spatial
+mapper, and a chip carries three of them. Up to eight user lanes turn coded
+bits into scaled constellation points with pilots, a write scheduler places
+them in a ping-ponged grid of four spatial streams of 2,048 tones, and the
+spatial mapper reads four tones a cycle from the other buffer. The block is
+one flat level on ASAP7 with a seven-layer metal stack (M1 to M7), clocked at
+1.04 GHz (962 ps), which is 6.5 times the segment's 160 MHz sample rate.
+
+Ports, word formats, registers and the exact processing are given in the
+interface datasheet (doc/interface.rst). This document gives the structure,
+the memories, the clocking and the physical plan.
+
+1.1 Standards followed
+----------------------
+
+The lane follows IEEE Std 802.11be-2024, clause 36 (EHT PHY), in its
+subclauses on the stream parser, constellation mapping, pilot subcarriers
+and the LDPC tone mapper, and IEEE Std 802.11-2020, clause 17, for the pilot
+polarity sequence. The values that a test needs are typed into the
+interface datasheet, section 6.
+
+1.2 Targets
+-----------
+
+The targets below are the specification's. Each is checked as the last
+column says.
+
+======================================= ======================= ====================
+Target                                  Value                   Checked by
+======================================= ======================= ====================
+Core clock ``clk``                      962 ps at SS, 0.63 V,   sign-off timing
+                                        100 C, OCV; hold at FF
+Ring clock ``ring_clk``                 10 ns, asynchronous     sign-off timing
+Modes                                   ``func``, ``shift``     sign-off timing
+                                        (both clocks 10 ns)
+Uncertainty                             29 ps setup, 8 ps hold  sign-off sdc
+Encoder ports                           433 ps in and out       sign-off sdc
+Descriptor port                         385 ps in and out       sign-off sdc
+Ring ports                              5 ns in and out         sign-off sdc
+Mapper ports                            625 ps in and out       sign-off sdc
+Read latency                            at most 5 cycles        bench figure
+Symbol fill                             at most 2,600 cycles    bench figure
+Outline                                 square, 52% utilization floorplan check
+Layers                                  M1 to M7; straps on at  sign-off routing,
+                                        most 15% of M6 and 25%  own layer checks
+                                        of M7 tracks
+Static IR drop                          3% per rail             sign-off ir
+Vt mix                                  SLVT at most 32%        own check
+Scan                                    chains of at most 400   floorplan check,
+                                        flops                   scan shift run
+======================================= ======================= ====================
+
+2 Units
+=======
+
+The core domain holds every unit except the ring node. The cell figures are
+those of the plan, and the measured ones are in runs/.
+
+======================== ===================================================== ========
+Unit                     Function                                              Cells
+======================== ===================================================== ========
+lane (x ``LANES``)       skid buffer, 128-bit bit window, chunk padding,       6,500
+                         stream parser, BPSK to 4096-QAM mapper, pilots,
+                         LDPC tone mapper, gain, 4-entry output queue
+descriptor store         writes the idle 128x64 table, commits it on           1,000
+                         ``desc_last``, retires the active one at PPDU end
+descriptor dispatcher    one pointer a stream over the common entry list,      1,200
+                         entry checks, commands to lanes, ranges to fillers
+null-tone filler (x4)    zero words to every tone no accepted entry covers     300
+write scheduler          per bank a round-robin grant among lanes, filler     3,000
+                         only in idle cycles, registered write port
+grid control, bank       buffer roles, completion, swap, address and write     500
+channels (x4)            muxes at the SRAM pins, read capture and A/B select
+read port                request register, address fan-out, response register 1,200
+ring node, bridge,       hop-count register ring at 100 MHz, four-phase        2,000
+registers                handshake to the core, register file
+======================== ===================================================== ========
+
+Each lane maps one tone a cycle for one spatial stream. A user with ``Nss``
+streams takes ``Nss`` lanes, each of which receives the user's whole coded
+stream and keeps its own share. The input then needs at most 48 bits a tone,
+which the 64-bit port carries. A lane is bound to one stream for a PPDU by
+the table header, so that a bank never waits for tones queued behind another
+bank's in a lane. A lane serves the entries of its stream one after another
+without a bubble.
+
+Every tone of every stream is written in every symbol, by a lane or by the
+stream's filler, so a bank needs no clearing. A stream's fill is complete
+when its filler has passed tone 2,047 and every accepted entry has been
+written. Completion never rests on a count of writes, so a dropped entry can
+never hang a symbol.
+
+3 Memories
+==========
+
+Every SRAM sits behind a wrapper of the project. The project has its own
+simulation model of each, because the kit's 128x64 model is an empty stub
+and its 2048x39 model ORs writes.
+
+============ ================== ============== ====== ===============================
+Memory       Macro              Size (um)      Count  Use
+============ ================== ============== ====== ===============================
+grid bank    fakeram7_2048x39   20.33 x 166.6  8      buffers A and B of streams 0-3
+descriptors  fakeram7_128x64    16.72 x 21.6   2      ping-pong per PPDU
+============ ================== ============== ====== ===============================
+
+Both are single port. In each stream one buffer is only written and the
+other only read, and the roles swap when every fill is complete and the
+mapper has released the read buffer. The SRAM Liberty is typical only
+(about 218 ps clock to output, 50 ps setup and hold), so sign-off derates it
+by 10% and every figure that rests on it is an estimate.
+
+4 Clocks, resets and crossings
+==============================
+
+``clk`` reaches every register of the core and all ten SRAMs. ``ring_clk``
+drives only the ring node. Integrated clock gates sit behind the wrapper
+``clk_gate``: one a lane, a filler and a bank channel. Every gate is open while
+``scan_en`` is high and while its domain's synchronized reset is asserted,
+so that a synchronous reset reaches every register after a scan shift.
+``test_mode`` holds every SRAM disabled, so that shifting writes no memory.
+
+Each reset passes a two-flop synchronizer (``reset_sync``) built of scan
+flops, so it asserts and releases on a clock edge and the synchronizer sits
+in a scan chain. Every register resets synchronously. A reset must last at
+least three cycles of its clock. Ready outputs are the AND of a register and
+the inverted synchronized reset.
+
+Every configuration and status register lives in the core and has one copy.
+The ring node passes each access to the core over one four-phase request and
+acknowledge handshake, with two-flop synchronizers (``sync_2ff``) on request
+and acknowledge and the data held stable while they are up. The outcome of
+each reset and collision is given in the interface datasheet, section 8.2.
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
+core period, with ``set_false_path -hold``. No clock groups and no blanket
+false path are used.
+
+5 Interfaces and budgets
+========================
+
+Port delays count from the mean clock arrival at the port registers, and
+every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. The
+internal budget is the period less the external delay and the 29 ps setup
+uncertainty.
+
+============= ======= ========== ============== ================
+Interface     Edge    Clock      Delay in/out   Internal budget
+============= ======= ========== ============== ================
+``enc_``      west    clk        433 ps         500 ps
+``desc_``     north   clk        385 ps         548 ps
+``ring_``     north   ring_clk   5 ns           4.97 ns
+``map_``      east    clk        625 ps         308 ps
+``scan_``     north   clk        shift mode     n/a
+============= ======= ========== ============== ================
+
+The 308 ps at the mapper ports leave no room for logic. The request register
+and the response register each sit within 30 um of their pins, and nothing
+but a buffer lies between a pin and its flop. ``enc_ready`` and
+``desc_ready`` come straight from registers, gated only by reset.
+
+6 Latency and throughput
+========================
+
+A tone request is answered in exactly four cycles. The request is registered
+at the east edge (cycle 1), drives the address of the four read buffers
+(cycle 2), is captured beside the SRAM pins in the bank channel (cycle 3),
+and is registered at the east edge (cycle 4). Each internal stage has a full
+period for at most 250 um of wire, and the SRAM's 240 ps derated access
+leaves 600 ps in its stage.
+
+A symbol fill needs at least 2,048 cycles, because each bank takes one write
+a cycle and 2,048 writes a symbol. The limit of 2,600 cycles leaves 552
+cycles (27%) for pipeline start, descriptor fetch and the lanes' turns on a
+shared bank. A four-stream user on 1,960 data and 32 pilot tones takes four
+lanes at one tone a cycle, and its encoder input needs 1,470 of the 2,048
+cycles (980 tones x 48 bits / 64 per subblock, twice).
+
+7 Floorplan
+===========
+
+The core is square and is sized so that standard cells, taps and macros fill
+52% of it, judged on the placed database after the scan swap and before the
+clock tree. The macros take 8 x 20.33 x 166.6 + 2 x 16.72 x 21.6 = 27,800 um2.
+The regions follow the data flow from west to east.
+
+============== ===============================================================
+Region         Contents
+============== ===============================================================
+south          the eight grid SRAMs in a row flush with the south edge, in four
+               stream pairs; in a pair buffer A is mirrored (MY, pins east)
+               and buffer B is not (R0, pins west), across a 15 um bank
+               channel; pairs abut back to back
+bank channels  write register outputs, address and write muxes at the top,
+               write data in the middle, read capture and A/B select at the
+               bottom, beside the read data pins
+north, west    lanes along the west edge in lane order, lane 0 at the top
+north, centre  write scheduler east of the lanes; descriptor SRAMs at the
+               north edge beside the descriptor pins; dispatcher and fillers
+north, east    ring node at the north edge; request register beside the
+               ``map_req`` pins on the upper east edge
+east strip     response registers beside the ``map_rsp`` pins on the lower
+               east edge, level with the read data band
+============== ===============================================================
+
+The final core size is fixed at RTL freeze and derived in runs/.
+
+8 Power grid and stack
+======================
+
+A build step writes the seven-layer technology LEF from the installed kit by
+deleting M8, M9, V7 and V8, and the flow and sign-off read only that LEF.
+The grid uses M1 and M2 followpins, M5 straps over the cells and over every
+SRAM (joining the macros' M4 supply pins), M6 straps on at most 15% of M6
+tracks and M7 straps on at most 25% of M7 tracks. The M7 straps are the
+block's supply pins. Static IR drop is judged at the typical corner on the
+sustained workload, with 4 mW for each grid SRAM and 1.5 mW for each
+descriptor SRAM, against 3% per rail.
+
+9 Test
+======
+
+Every register, the reset synchronizers included, is a scan flop. Chains
+hold at most 400 flops and one clock domain each, and are stitched by
+location after global placement, with the stages of each synchronizer
+consecutive and no chain ending on a synchronizer's first stage.
+``SCAN_CHAINS`` is computed in the RTL from ``LANES`` as the core's flop
+count over 360, plus one chain for the ring domain. SRAMs are not scanned
+and have no built-in self-test.
+
+10 Timing plan
+==============
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF, both with 5% OCV on
+cells and nets, 10% on the SRAMs, 29 ps setup and 8 ps hold uncertainty.
+LVT is the main flavour and SLVT is allowed on at most 32% of instances. The
+paths expected to bind are the lane's bit window and gain multiply
+(pipelined), the tone mapper's pilot skip, the grant loop and the mapper
+port paths. The grant loop cannot be pipelined, so the scheduler sits at the
+lanes' east end within 100 um of every lane queue.
+
+Flat timing across a hierarchy does not apply, because the block is one
+level.

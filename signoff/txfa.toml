@@ -1,0 +1,36 @@
+# ============================================================================
+# txfa.toml : sign-off configuration of the txfa level
+# ============================================================================
+
+include = "signoff/txfa.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/txfa.v"
+def   = "build/flow/results/6_final.def"
+gds   = "build/flow/results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/txfa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/txfa_shift.sdc"]
+
+# Memories, with the project's own simulation models
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
