@@ -21,7 +21,8 @@ registers, and is the reference for the testbench and the reference model.
 ---------------------------
 
 All inputs are sampled and all outputs change on the rising edge of their
-clock. The table lists the clock and reset ports.
+clock. An edge named in this document is the edge at which the receiving
+side samples the signal. The table lists the clock and reset ports.
 
 ============== ===== ======== ==================================================
 Port           Dir   Width    Function
@@ -224,13 +225,14 @@ counts ``Nsd`` and the bits a tone ``Nbpscs`` are given in section 6.
 5 Mapper port
 =============
 
-A request at edge ``t`` is answered at edge ``t+4`` with ``map_rsp_valid``
-high and the four streams' words of the requested tone. Every request is
-answered, once, in order.
+A request sampled at edge ``t`` is answered with ``map_rsp_valid`` high and
+the four streams' words of the requested tone, sampled by the mapper at edge
+``t+4``. Every request is answered, once, in order.
 
 After both buffers' roles swap, ``map_sym_ready`` pulses high for one cycle.
-The mapper may request tones in any order and any number of times from the
-edge after the pulse until and including its request with ``map_req_last``,
+If the mapper samples the pulse at edge ``p``, it may request tones in any
+order and any number of times from edge ``p+1`` until and including its
+request with ``map_req_last``,
 which releases the symbol. Such a request returns the symbol's grid words. A
 request outside that window (before the first pulse, or after
 ``map_req_last`` and before the next pulse) is answered after four cycles
@@ -241,7 +243,8 @@ in reset is not answered.
 The fill buffer and the read buffer swap when every stream's fill is
 complete and the read buffer has been released (after reset the read side
 counts as released). A stream's fill is complete when its filler has passed
-tone 2,047 and every accepted entry of the stream has been written. Writes to
+tone 2,047, every accepted entry of the stream has been written, and every
+lane bound to the stream has finished its commands, discards included. Writes to
 a buffer begin at least four cycles after the last request that reads it.
 
 6 Lane processing
