@@ -327,7 +327,8 @@ tones (IEEE Std 802.11be-2024, clause 36, LDPC tone mapper). Data subcarrier
 For level ``v`` and normalisation ``K`` the lane computes ``a = v * K`` and
 ``p = a * gain``, then ``round(p / 1024)`` as ``(p + 512) >> 10`` with an
 arithmetic shift, and saturates it to -131,072 to 131,071. Data and pilots
-are scaled alike. At unity gain a unit-power point has amplitude 32,768.
+are scaled by the same gain, and a pilot always takes the BPSK
+normalisation (K = 32768), whatever the user's modulation. At unity gain a unit-power point has amplitude 32,768.
 
 7 Resets
 ========
