@@ -34,3 +34,19 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Clock and reset ports in func, and every port in shift, take the
+# specification's driver and load
+[[timing.port]]
+name     = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
+modes    = ["func"]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.385]
+output_ns = [0.0, 0.385]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
