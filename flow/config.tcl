@@ -1,0 +1,103 @@
+# ============================================================================
+# config.tcl : layout settings of txfa by stage
+# ============================================================================
+
+set design txfa
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set platform_dir     [file join $::env(FLOW_HOME) platforms asap7]
+set lef_flavours     {L R SL}
+set liberty_flavours {LVT RVT SLVT}
+set liberty_corner   SS
+set macro_cells      {fakeram7_2048x39 fakeram7_128x64}
+set site_name        asap7sc7p5t
+
+# The platform's list, plus the flip-flops that have no scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Cells after the scan swap, taps and macros over the core area. An empty
+# core_side is derived from the netlist; a number freezes the outline.
+set target_utilization 0.52
+set core_side          ""
+
+# 2.16 um is a whole number of rows (0.27), sites (0.054) and M4 and M5
+# tracks (0.048), so macros flush with the core edge keep their pins on track.
+set core_margin        2.16
+
+# Grid SRAMs: south row, buffer A mirrored with pins east, buffer B facing it.
+# The pattern takes stream and buffer from the instance name.
+set bank_cell          fakeram7_2048x39
+set bank_pattern       {grid_s(\d+)_([ab])\M}
+set bank_buffers       {a b}
+set bank_channel       15.0
+
+# Descriptor SRAMs: north edge, pins facing each other across a channel
+set table_cell         fakeram7_128x64
+set table_pattern      {table_(\d+)\M}
+set table_channel      10.0
+set table_centre       0.55
+
+# Rows keep this far from every macro, x then y
+set macro_halo         {1.08 1.08}
+
+set tap_cell           TAPCELL_ASAP7_75t_L
+set tap_distance       25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_length           0.192
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Straps as width, pitch and offset in um. M6 and M7 leave 12% of their
+# tracks to the grid, under the 15% and 25% allowed.
+set rail_width  0.018
+set m5_strap    {0.120 5.40 0.300}
+set m6_strap    {0.288 6.48 0.512}
+set m7_strap    {0.544 10.80 1.296}
+set sram_strap  {0.120 2.70 1.350}
+
+# V6 cuts at pdngen's pitch break the 45 nm cut spacing
+set m7_cut_pitch 0.08
+
+# Share of M6 and M7 tracks that the straps may block
+set m6_track_limit 0.15
+set m7_track_limit 0.25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_cell          SDFHx1_ASAP7_75t_L
+set scan_flop_pattern  {^DFFHQN}
+set scan_cell_pattern  {^SDFH}
+set scan_chain_limit   400
+set sync_first_stage   meta_stage
+set sync_last_stage    sync_stage
+
+# scan_en tree: leaf and upper buffers and their fanout
+set scan_leaf_buffer   BUFx4_ASAP7_75t_L
+set scan_trunk_buffer  BUFx8_ASAP7_75t_L
+set scan_fanout        24
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.60
+set place_seed         1
+set routing_layers     M2-M7
+set setup_margin       0
