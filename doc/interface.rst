@@ -38,7 +38,7 @@ Port           Dir   Width    Function
 ============== ===== ======== ==================================================
 
 ``CHAINS`` is the top parameter ``SCAN_CHAINS``, which is derived from
-``LANES`` in the RTL. ``LANES`` is 6.
+``LANES`` in the RTL. ``LANES`` is 8.
 
 1.2 Encoder lanes (west edge, ``clk``)
 --------------------------------------

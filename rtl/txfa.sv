@@ -3,9 +3,9 @@
 // ============================================================================
 
 module txfa #(
-  parameter  int LANES            = 6,
-  localparam int CORE_FIXED_FLOPS = 2600,
-  localparam int LANE_FLOPS       = 1000,
+  parameter  int LANES            = 8,
+  localparam int CORE_FIXED_FLOPS = 1590,
+  localparam int LANE_FLOPS       = 1012,
   localparam int SCAN_CHAINS      = (CORE_FIXED_FLOPS + LANES * LANE_FLOPS + 359) / 360 + 1
 ) (
   // Clocks, resets and test
