@@ -1,0 +1,153 @@
+.. ===========================================================================
+.. own_checks.rst : project checks beyond sign-off and their fault tests
+.. ===========================================================================
+
+=======================
+Yarra-TXFA own checks
+=======================
+
+The checks below cover the targets of the specification (section 1.2) that
+the sign-off command leaves to the project: the scan chains, the reset from
+unknown clock-gate state, the Vt mix, the strap share of M6 and M7, the
+layers of the GDS and the bench's latency and fill figures. Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero when
+it fails or cannot run, for example on a missing file, an unread line or a
+crash.
+
+1 Checks
+========
+
+``make own-checks`` runs every check and fails if any of them failed. It
+takes the newest layout from placement on (``3_place`` to ``6_final``) in the
+results folders, the newest GDS beside it, the stitch report
+``scan_chains.txt`` of the same flow and the workload run of the sign-off
+bench. Each input can be given on the command line (``OWN_LAYOUT``,
+``OWN_GDS``, ``STITCH_REPORT``, ``BENCH_LOG``). The table lists the checks.
+
+==================== ====================================== ======================== =========================
+Target               Judges                                 Limit                    Reads
+==================== ====================================== ======================== =========================
+check-scan-shift     shift through every chain, then a      every bit at its place;  layout database or DEF,
+                     reset with every gate enable low       every gate open on each  stitch report
+                                                            edge of the reset
+check-reset-x        control outputs after a reset from     no unknown bit           RTL
+                     unknown state and gate enables
+check-layout         SLVT share of logic cells              at most 32%              layout database or DEF
+check-layout         M6 and M7 tracks covered by straps     at most 15% and 25%      layout database or DEF
+check-layout         utilization                            51.5% to 70%             layout database or DEF
+check-gds-layers     shapes on M8, M9, V7 and V8            none                     GDS, KLayout layer map
+check-bench-figures  read latency, symbol fill              5 and 2,600 cycles       workload run log
+==================== ====================================== ======================== =========================
+
+2 Scan shift
+============
+
+The netlist is written from the layout by the layout tool. Cell models are
+generated from the Liberty functions of the LVT, RVT and SLVT views
+(``scripts/liberty_models.py``), so every flavour in the layout has a model
+of the same source. The chains are traced from each ``scan_in`` pin through
+buffers and inverters to the ``SI`` pin of each scan flop and on to its
+``scan_out`` pin (``scripts/scan_chains.py``). The trace fails on a fork, a
+break, a flop reached twice, a scan flop in no chain, or a chain whose length
+differs from the stitch report. It counts the inversions of each chain, which
+are one for each ``SDFHx1`` (the cell has only ``QN``) and one for each
+inverter on the way.
+
+The testbench (``tb/scan/scan_shift_tb.sv``) runs in Verilator, which is also
+the simulator of the sign-off bench. Known patterns need no unknown state,
+and the netlist of 9,850 flops and 16 clock gates builds in about three
+minutes after placement and four after routing, then runs in under a second.
+Flops start from random
+values. With ``scan_en`` and ``test_mode`` high, a walking one and an
+alternating pattern are shifted for the longest chain's length plus 40
+cycles, and every ``scan_out`` bit is compared with the input bit one chain
+length earlier, inverted by the chain's inversion count.
+
+A preload is then shifted in that releases the reset synchronizers and puts
+every null filler past its last tone, which leaves every clock-gate enable
+low. ``scan_en`` and ``test_mode`` fall together with ``rst_n`` and
+``ring_rst_n``, which are held low for three cycles. A watcher bound to each
+clock gate counts its output pulses. A gate must not pulse in the two cycles
+before the synchronized reset arrives, and must pulse on each of the three
+edges at which it is asserted (design review, R4).
+
+3 Four-state reset
+==================
+
+The RTL runs in the four-state simulator from unknown registers, SRAM
+contents and data inputs, with every valid input low (``tests/reset/``).
+The clock gate model is generated from the Liberty function of
+``ICGx1_ASAP7_75t_L`` with one change: a gate whose latched enable is
+unknown passes no clock. A plain model would pass a clock whose edges go
+from 0 to X, which clears the registers behind a gate that the reset never
+opens. ``rst_n`` and ``ring_rst_n`` are low from time zero for three cycles
+of their clocks. From the edge at which each synchronizer releases, the
+outputs listed below are read for 200 core cycles and 20 ring cycles, and
+every bit must be known.
+
+========================= ========= ============
+Output                    Clock     Cycles read
+========================= ========= ============
+``enc_ready``             clk       200
+``desc_ready``            clk       200
+``map_rsp_valid``         clk       200
+``map_sym_ready``         clk       200
+``scan_out``              clk       200
+``ring_out_valid``        ring_clk  20
+========================= ========= ============
+
+4 Layout
+========
+
+The layout check reads a database or a DEF with the flow's LEF files. Vt
+flavour is taken from the cell name suffix (``_L``, ``_R``, ``_SL``) of
+every standard cell, with taps, fill and decaps left out. A track counts as
+covered when a wire of minimum width on it would overlap a supply strap of
+that layer or come within minimum spacing of it, and the share is taken over
+every track of the layer. Utilization is the area of cells, taps and macros
+over the core, with fill and decaps left out, as the core was sized. Its
+floor of 51.5% is that of the floorplan check. The ceiling of 70% bounds
+what the clock tree and repair may add to the placed 52%.
+
+The GDS check takes the layer numbers of M8, M9, V7 and V8 from the layer
+map of the kit's KLayout technology file and counts the shapes on every
+datatype of those layers through the whole hierarchy.
+
+5 Bench figures
+===============
+
+The workload run of the bench prints ``FIGURE read_latency`` and
+``FIGURE fill_cycles``. Every value printed for a figure must meet its
+limit, not only the last. A ``FIGURE`` line that is not a name and a number
+fails the check, and so does a missing figure.
+
+6 Fault tests
+=============
+
+Each check was run on inputs with one fault and failed as the table shows.
+``make test-own-checks`` repeats them with the scripts in
+``tests/own_checks/``. The layout faults are written from the layout under
+test and the scan faults are made in a copy of its netlist. The results in
+the table were taken on the placed layout. On the routed layout the same
+faults failed the same items.
+
+============== ================================================ ==================================================
+Check          Fault                                            Result
+============== ================================================ ==================================================
+scan shift     ``SE`` of one scan flop tied low                 walking one wrong on chain 7
+scan shift     ``ENA`` of one bank channel's clock gate tied    1 gate closed during reset
+               low
+scan shift     stitch report one flop longer on chain 0         chain lengths differ from the stitch report
+reset          lane clock-gate enable without ``core_reset``    ``enc_ready`` unknown from the first cycle
+reset          reset synchronizers that never assert            ``enc_ready`` unknown from the first cycle
+layout         every RVT cell swapped to its SLVT twin          SLVT 88.2%
+layout         a 3 um strap over each M6 strap                  94.8% of M6 tracks
+layout         the eight grid SRAMs removed                     utilization 13.3%
+layout         the upper half of the rows removed               utilization 152.6%
+GDS layers     one M8 shape in a child cell                     2 M8 shapes
+GDS layers     one V7 pin shape (datatype 251) in a child cell  2 V7 shapes
+bench figures  fill 2,713 and latency 6 cycles                  both over their limits
+bench figures  no ``read_latency`` line                         figure missing
+bench figures  ``FIGURE read_latency four``                     line not read
+bench figures  fill 2,650, then 2,412 cycles                    2,650 over the limit
+bench figures  no log                                           log missing
+============== ================================================ ==================================================

@@ -1,0 +1,103 @@
+# ============================================================================
+# checks.mk : project checks beyond sign-off, and their fault tests
+# ============================================================================
+
+OWN_DIR      := build/own_checks
+ASAP7_DIR    := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_TECH := $(ASAP7_DIR)/KLayout/asap7.lyt
+PYTHON_EXE   ?= python3
+
+# The four-state simulator's command line, taking -f FILE and --top NAME.
+# It is set with the other tool settings under tools/.
+FOUR_STATE_SIM ?=
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# Newest layout from placement on, in either results folder, and its GDS
+LAYOUT_CANDIDATES := $(wildcard build/pnr/results/3_place.odb build/pnr/results/[4-6]_*.odb \
+                                build/flow/results/3_place.odb build/flow/results/[4-6]_*.odb \
+                                build/flow/results/6_final.def)
+OWN_LAYOUT ?= $(firstword $(shell ls -t $(LAYOUT_CANDIDATES) /dev/null 2> /dev/null | grep -v '^/dev/null$$'))
+OWN_GDS    ?= $(firstword $(shell ls -t $(wildcard build/pnr/results/*.gds build/flow/results/*.gds) \
+                                  /dev/null 2> /dev/null | grep -v '^/dev/null$$'))
+
+# Stitch report beside the layout, else the placement's
+STITCH_REPORT ?= $(firstword $(wildcard $(dir $(OWN_LAYOUT))../reports/scan_chains.txt) \
+                             build/pnr/reports/scan_chains.txt)
+
+# Workload run of the sign-off bench
+BENCH_LOG ?= $(firstword $(wildcard build/signoff/txfa/bench/run.*workload*.log) \
+                         build/signoff/txfa/bench/run.test=workload.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-scan-shift:
+	@test -n "$(OWN_LAYOUT)" || { echo "FAIL  scan_shift: no layout from placement on"; exit 1; }
+	PNR="$(PNR)" bash scripts/check_scan_shift.sh --layout $(OWN_LAYOUT) --report $(STITCH_REPORT) \
+	    --work $(OWN_DIR)/scan
+
+check-reset-x:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/check_reset_x.sh --work $(OWN_DIR)/reset $(RTL_FILES)
+
+check-layout:
+	@test -n "$(OWN_LAYOUT)" || { echo "FAIL  layout: no layout from placement on"; exit 1; }
+	LAYOUT=$(abspath $(OWN_LAYOUT)) $(PNR) scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO'
+
+check-gds-layers:
+	@test -n "$(OWN_GDS)" || { echo "FAIL  gds_layers: no GDS in the results folders"; exit 1; }
+	$(PYTHON_EXE) scripts/check_gds_layers.py --technology $(KLAYOUT_TECH) $(OWN_GDS)
+
+check-bench-figures:
+	tclsh scripts/check_bench_figures.tcl $(BENCH_LOG)
+
+OWN_CHECKS := check-scan-shift check-reset-x check-layout check-gds-layers check-bench-figures
+
+# Inputs chosen once for every check of a run
+OWN_INPUTS = OWN_LAYOUT="$(OWN_LAYOUT)" OWN_GDS="$(OWN_GDS)" STITCH_REPORT="$(STITCH_REPORT)" \
+             BENCH_LOG="$(BENCH_LOG)"
+
+# Every check runs, and the target fails if any of them failed
+own-checks:
+	@echo "own-checks: layout $(or $(OWN_LAYOUT),none), GDS $(or $(OWN_GDS),none), bench log $(BENCH_LOG)"
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(OWN_INPUTS) || { failed=$$((failed + 1)); echo "own-checks: $$check failed"; }; \
+	done; \
+	echo "own-checks: $$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Fault tests of the checks
+# ----------------------------------------------------------------------------
+
+test-scan-shift-check: check-scan-shift
+	bash tests/own_checks/scan_shift_faults.sh $(OWN_DIR)/scan/netlist.v $(STITCH_REPORT) $(OWN_DIR)/scan_faults
+
+test-reset-x-check:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tests/own_checks/reset_x_faults.sh $(OWN_DIR)/reset_faults \
+	    $(RTL_FILES)
+
+test-layout-check:
+	@test -n "$(OWN_LAYOUT)" || { echo "FAIL  layout_faults: no layout from placement on"; exit 1; }
+	PNR="$(PNR)" PYTHON_EXE=$(PYTHON_EXE) bash tests/own_checks/layout_faults.sh $(OWN_LAYOUT) \
+	    $(OWN_DIR)/layout_faults
+
+test-bench-figures-check:
+	bash tests/own_checks/bench_figures_faults.sh
+
+OWN_CHECK_TESTS := test-scan-shift-check test-reset-x-check test-layout-check test-bench-figures-check
+
+test-own-checks:
+	@failed=0; \
+	for test in $(OWN_CHECK_TESTS); do \
+	    $(MAKE) --no-print-directory $$test $(OWN_INPUTS) || { failed=$$((failed + 1)); echo "test-own-checks: $$test failed"; }; \
+	done; \
+	echo "test-own-checks: $$(( $(words $(OWN_CHECK_TESTS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: check-scan-shift check-reset-x check-layout check-gds-layers check-bench-figures own-checks \
+        test-scan-shift-check test-reset-x-check test-layout-check test-bench-figures-check test-own-checks

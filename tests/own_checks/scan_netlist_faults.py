@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_netlist_faults.py : netlists and reports with one scan fault each
+# ============================================================================
+
+import re
+import sys
+from pathlib import Path
+
+netlist, report, folder = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
+folder.mkdir(parents=True, exist_ok=True)
+text = netlist.read_text()
+
+# One scan flop midway through the netlist loses its scan enable
+flops = list(re.finditer(r"^ SDFH\w+ (\\\S+|\S+)\s+\((.*?)\);", text, re.M | re.S))
+flop = flops[len(flops) // 2]
+body = re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", flop.group(2))
+(folder / "se_tied_low.v").write_text(text[:flop.start(2)] + body + text[flop.end(2):])
+print(f"se_tied_low.v: SE of {flop.group(1)} tied low")
+
+# One clock gate's enable is tied low, so the reset cannot open it
+gate = re.search(r"^ ICG\w+ (\\\S+|\S+)\s+\((.*?)\);", text, re.M | re.S)
+body = re.sub(r"\.ENA\([^)]*\)", ".ENA(1'b0)", gate.group(2))
+(folder / "gate_shut.v").write_text(text[:gate.start(2)] + body + text[gate.end(2):])
+print(f"gate_shut.v: ENA of {gate.group(1)} tied low")
+
+# The stitch report claims one flop more on the first chain
+lines = report.read_text().splitlines()
+fields = lines[1].split()
+lines[1] = lines[1].replace(f" {fields[2]} ", f" {int(fields[2]) + 1} ", 1)
+(folder / "report_long.txt").write_text("\n".join(lines) + "\n")
+print(f"report_long.txt: chain 0 given {int(fields[2]) + 1} flops")
