@@ -1,14 +1,15 @@
 #!/usr/bin/env tclsh
 # ============================================================================
-# eqcheck.tcl : eqcheck proof of the synthesized netlist against the RTL
+# eqcheck.tcl : eqcheck proof of a txfa netlist against the RTL
 # ============================================================================
 #
-# Usage: tclsh tools/eqcheck.tcl [synth=DIR] [files=LIST] [work=DIR] [lanes=N] [threads=N]
+# Usage: tclsh tools/eqcheck.tcl [synth=DIR] [netlist=FILE] [files=LIST] [work=DIR] [lanes=N] [threads=N]
 
 set tools_dir [file dirname [file normalize [info script]]]
 set root      [file dirname $tools_dir]
 
 set option(synth)   [file join $root build synth]
+set option(netlist) ""
 set option(files)   [file join $root build synth txfa.f]
 set option(work)    [file join $root build eqcheck]
 set option(lanes)   ""
@@ -20,6 +21,7 @@ foreach word $argv {
     }
     set option($name) $value
 }
+if {$option(netlist) eq ""} { set option(netlist) [file join $option(synth) txfa.v] }
 
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder with its inputs one level below.
@@ -52,9 +54,15 @@ if {$option(lanes) ne ""} { lappend command -G LANES=$option(lanes) }
 lappend command {*}$sources
 exec {*}$command >@stdout 2>@stderr
 
-set handle [open [file join $option(synth) txfa.v]]
+set handle [open $option(netlist)]
 set netlist [read $handle]
 close $handle
+
+# Taps and fill have no pins and no Liberty view, so instances without a
+# single connection are left out of a layout netlist.
+set unconnected [regsub -all {\n\s*[\w$]+\s+(\\\S+|[\w$]+)\s*\(\s*\);} $netlist "" netlist]
+if {$unconnected} { puts "eqcheck.tcl: $unconnected instances without connections left out" }
+
 set header_end [string first ";" $netlist [string first "module txfa" $netlist]]
 set header [string range $netlist 0 $header_end]
 if {![regsub {,\s*scan_out\M} $header "" header]} {

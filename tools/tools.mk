@@ -22,12 +22,15 @@ $(STACK_LEF): scripts/make_stack_lef.tcl
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(SYNTH_DIR)/txfa.f: $(RTL_FILES)
-	mkdir -p $(SYNTH_DIR)
-	printf '%s\n' $(RTL_FILES) > $@
+# Rewritten only when the list changes, as for the stamps
+$(SYNTH_DIR)/txfa.f: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) | cmp -s - $@ || printf '%s\n' $(RTL_FILES) > $@
 
-$(SYNTH_DIR)/txfa.v: $(SYNTH_DIR)/txfa.f $(RTL_FILES) $(STACK_LEF) $(wildcard constraints/*.sdc) \
-                     tools/synth.tcl tools/asap7_libraries.tcl
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_DIR)/txfa.f $(RTL_FILES) $(STACK_LEF) $(wildcard constraints/*.sdc) \
+                            tools/synth.tcl tools/asap7_libraries.tcl
+
+$(SYNTH_DIR)/txfa.v: $(SYNTH_DIR)/inputs.sha256
 	TMPDIR=/tmp gatesyn tools/synth.tcl out=$(SYNTH_DIR) files=$(SYNTH_DIR)/txfa.f \
 	    stack=$(STACK_LEF) threads=$(SYNTH_THREADS) 2> $(SYNTH_DIR)/synth.log \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -39,8 +42,28 @@ synth: $(SYNTH_DIR)/txfa.v
 # Equivalence
 # ----------------------------------------------------------------------------
 
-eqcheck: $(SYNTH_DIR)/txfa.v
-	TMPDIR=/tmp tclsh tools/eqcheck.tcl synth=$(SYNTH_DIR) files=$(SYNTH_DIR)/txfa.f \
-	    threads=$(SYNTH_THREADS)
+EQCHECK := tclsh tools/eqcheck.tcl synth=$(SYNTH_DIR) files=$(SYNTH_DIR)/txfa.f \
+           threads=$(SYNTH_THREADS)
 
-.PHONY: synth eqcheck
+eqcheck: $(SYNTH_DIR)/txfa.v
+	$(EQCHECK)
+
+# The last layout netlist, scan flops swapped and chains stitched. Taps
+# and the scan outputs are taken off, and scan_en is held at 0.
+eqcheck-placed: global-place
+	$(EQCHECK) netlist=$(GLOBAL_PLACE).v work=$(PNR_DIR)/eqcheck
+
+# The same proof on a copy with one gate swapped must fail
+test-eqcheck-placed: global-place
+	PROOF="$(EQCHECK)" tclsh tests/equivalence_faults.tcl $(GLOBAL_PLACE).v
+
+EQUIVALENCE_PLACED := eqcheck-placed test-eqcheck-placed
+
+.PHONY: synth eqcheck eqcheck-placed test-eqcheck-placed
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+# The reset check runs the RTL in four states
+FOUR_STATE_SIM ?= poppy sim
