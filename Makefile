@@ -8,6 +8,17 @@ NUM_CORES   ?= 4
 SYNTH_THREADS := $(NUM_CORES)
 export TMPDIR := /tmp
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on a stamp that holds the sums of its inputs and is
+# rewritten only when one of them changes, so a stage is redone for new
+# content and never for a new date alone.
+%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
+
 include tools/tools.mk
 include tools/pnr.mk
 
@@ -40,20 +51,26 @@ define layout_stage
 	echo "$(2): $$SECONDS s, log in $(LOG_DIR)/$(2).log" | tee -a $(LOG_DIR)/$(2).log
 endef
 
-$(FLOORPLAN).odb $(FLOORPLAN).def &: $(NETLIST) $(STACK_LEF) $(STAGE_SCRIPTS) flow/floorplan.tcl \
+STAMP_DIR := $(PNR_DIR)/stamps
+
+$(STAMP_DIR)/2_floorplan.sha256: $(SYNTH_DIR)/txfa.v $(STACK_LEF) $(STAGE_SCRIPTS) flow/floorplan.tcl \
         flow/tracks.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(STAMP_DIR)/3_1_global_place.sha256: $(FLOORPLAN).odb $(STAGE_SCRIPTS) flow/global_place.tcl \
+        flow/scan_stitch.tcl
+$(STAMP_DIR)/3_place.sha256: $(GLOBAL_PLACE).odb $(STAGE_SCRIPTS) flow/place.tcl
+
+$(FLOORPLAN).odb $(FLOORPLAN).def &: $(STAMP_DIR)/2_floorplan.sha256
 	$(call layout_stage,flow/floorplan.tcl,2_floorplan)
 
-$(GLOBAL_PLACE).odb $(GLOBAL_PLACE).def &: $(FLOORPLAN).odb $(STAGE_SCRIPTS) flow/global_place.tcl \
-        flow/scan_stitch.tcl
+$(GLOBAL_PLACE).odb $(GLOBAL_PLACE).def $(GLOBAL_PLACE).v &: $(STAMP_DIR)/3_1_global_place.sha256
 	$(call layout_stage,flow/global_place.tcl,3_1_global_place)
 
-$(PLACE).odb $(PLACE).def &: $(GLOBAL_PLACE).odb $(STAGE_SCRIPTS) flow/place.tcl
+$(PLACE).odb $(PLACE).def &: $(STAMP_DIR)/3_place.sha256
 	$(call layout_stage,flow/place.tcl,3_place)
 
 stack: $(STACK_LEF)
 floorplan: $(FLOORPLAN).odb
-global-place: $(GLOBAL_PLACE).odb
+global-place: $(GLOBAL_PLACE).odb $(GLOBAL_PLACE).v
 place: $(PLACE).odb
 
 # ----------------------------------------------------------------------------
@@ -89,5 +106,47 @@ layout-image: doc/layout_placed.png
 clean-pnr:
 	rm -rf $(PNR_DIR)
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Function: lock, design, bench and mutants
+ci-function:
+	signoff run -j $(NUM_CORES) signoff/txfa.toml --only lock,design,bench,mutants
+
+# Constraints and taps on the placed layout, with the chains stitched
+ci-early:
+	signoff run -j $(NUM_CORES) signoff/txfa.toml --early $(PNR_DIR)/results/3_1_global_place.def
+
+# Proof of the placed netlist against the RTL, and its fault test
+ci-equivalence:
+	$(MAKE) -k $(EQUIVALENCE_PLACED)
+
+# Each piece runs even when one before it failed, and the last line counts them
+CI_PIECES := function flow early equivalence
+
+ci:
+	@passed=0; failed=0; summary=""; \
+	for piece in $(CI_PIECES); do \
+	    echo "ci: $$piece"; \
+	    SECONDS=0; \
+	    if $(MAKE) --no-print-directory ci-$$piece; then result=passed; passed=$$((passed + 1)); \
+	    else result=failed; failed=$$((failed + 1)); fi; \
+	    echo "ci: $$piece $$result in $$SECONDS s"; \
+	    summary+="ci: $$piece $$result in $$SECONDS s"$$'\n'; \
+	done; \
+	printf '%s' "$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 .PHONY: stack floorplan global-place place check-floorplan test-floorplan-check ci-flow \
-        layout-image clean-pnr
+        layout-image clean-pnr ci ci-function ci-early ci-equivalence FORCE
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing; own checks
+# ----------------------------------------------------------------------------
+
+-include flow/backend.mk
+-include scripts/checks.mk

@@ -39,3 +39,4 @@ report_tns              >> [file join $::env(REPORTS_DIR) 3_1_global_place_wns.t
 
 write_db  [file join $::env(RESULTS_DIR) 3_1_global_place.odb]
 write_def [file join $::env(RESULTS_DIR) 3_1_global_place.def]
+write_verilog [file join $::env(RESULTS_DIR) 3_1_global_place.v]

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/txfa.v"
-def   = "build/flow/results/6_final.def"
-gds   = "build/flow/results/6_final.gds"
+def   = "build/pnr/results/6_final.def"
+gds   = "build/pnr/results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -48,5 +48,14 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.385]
 output_ns = [0.0, 0.385]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Scan ports in func: half a core period, as in shift
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.481]
+output_ns = [0.0, 0.481]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
