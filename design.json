@@ -63,7 +63,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=modulations",
+      "+test=stalls",
+      "+test=malformed",
+      "+test=mapper",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=padding",
+      "+test=ppdu",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -398,6 +398,9 @@ ring reset during an access                         the access is dropped
                                                     taken completes
 flits arriving during a ring reset                  lost; ``ring_out_valid`` is
                                                     low
+access within five ring cycles after a core reset   may be answered with an error,
+ends                                                while the node still sees the
+                                                    core in reset
 =================================================== ===========================
 
 8.3 Registers
@@ -417,7 +420,8 @@ Addr  Name              Type  Reset        Contents
 0x03  ``STATUS``        W1C   0            bits 3:0 ``drop`` by stream, 4
                                            ``early``, 5 ``table_long``, 6
                                            ``symbols_zero``
-0x04  ``DROP``          RO    0            last drop: bits 6:0 entry index,
+0x04  ``DROP``          RO    0            last drop: bits 6:0 entry index
+                                           (0 for table word 1),
                                            9:8 stream, 12:10 check code
 0x05  ``SYMBOLS``       RO    0            symbols filled since reset
 0x06  ``PPDUS``         RO    0            tables retired since reset

@@ -1,0 +1,230 @@
+.. ===========================================================================
+.. verification.rst : testbench, reference model and test plan
+.. ===========================================================================
+
+=====================================
+Yarra-TXFA testbench and test plan
+=====================================
+
+1 Testbench
+===========
+
+The top-level testbench ``txfa_tb`` instantiates the block once, as ``dut``,
+with its default parameters. It drives every port from the interface
+datasheet and checks every output against a reference model that was written
+from the datasheet alone. Scan is held off (``scan_en`` and ``test_mode`` at
+0, ``scan_in`` at 0, ``scan_out`` open).
+
+``clk`` runs at the period given by ``+period_ns`` (0.962 ns by default) and
+``ring_clk`` at 10 ns, with its first rising edge 3.217 ns after time 0, so
+the two clocks have no fixed phase. The testbench drives inputs and samples
+outputs at the falling edge of each clock, so a value seen at a falling edge
+is the one that the block or the mapper samples at the next rising edge.
+Every run is selected by ``+test=NAME`` and ``+seed=N`` and ends with the line
+``BENCH PASS``, or with ``BENCH FAIL`` and a failed ``$error``.
+
+1.1 Reference model
+-------------------
+
+The package ``txfa_model_pkg`` holds the model. A table object decodes the
+words written on the descriptor port (header, entry count, the 128-word
+limit, ``symbols`` = 0) and runs the four entry checks for each stream in
+table order. The testbench stores the coded bits of every entry in every
+symbol as a chunk. From those the model builds the expected grid of any
+symbol since core reset: the stream parser, the Gray-coded constellation, the
+pilots with their polarity, the LDPC tone mapper, gain with rounding and
+saturation, the null tones, and the parity bit. The model also gives the
+lanes that take each chunk (data or discard), the ``STATUS`` drop bits and
+the ``DROP`` value of the last drop of each stream.
+
+At time 0 every run checks the model against values worked out by hand: the
+first 16 pilot polarity values, two rounding ties (QPSK at gain 256, 256-QAM
+at gain 512), saturation at 4096-QAM, the 64-QAM Gray levels, samples of the
+52- and 996-tone mappers, and a 26-tone BPSK RU with its two pilots.
+
+1.2 Stimulus
+------------
+
+Tables are built by layout functions and written as one burst each. For
+every table the testbench draws the coded bits of each chunk and queues them
+on each lane that the table binds to the entry's stream, in table order, so
+the encoder traffic follows the datasheet's chunk rules. The chunk length is
+normally the words that hold ``Ncbps`` bits. A run can shorten the chunks of
+a PPDU's last symbol to a padding factor of 1/4, 2/4 or 3/4, lengthen the
+other chunks, or vary lengths at random. The chunk of an entry with an
+illegal RU size or modulation has 1 to 6 words.
+Lanes, the descriptor port and the mapper can each be stalled at random.
+
+1.3 Checks in every run
+-----------------------
+
+The table lists the checks that run on every edge of every run.
+
+=========================== ===================================================
+Check                       Rule
+=========================== ===================================================
+grid words                  every response inside the read window equals the
+                            model's four words of that tone, bit for bit
+window                      a response outside it (before a pulse, at the
+                            pulse edge, after ``map_req_last``) is all zero
+latency                     every answered request is answered exactly four
+                            cycles after it; no response without a request
+symbol order                ``map_sym_ready`` never pulses while the read
+                            symbol is still held, and never pulses for a
+                            symbol that was not sent
+readies in reset            ``enc_ready`` and ``desc_ready`` are low at every
+                            edge at which the core is in reset
+outputs in reset            ``map_sym_ready``, ``map_rsp_valid`` and
+                            ``ring_out_valid`` are low while their domain is
+                            in reset
+known outputs               control outputs are never unknown once reset has
+                            acted, nor response data when valid
+passing flits               a request with ``hop`` > 0 leaves one ring cycle
+                            later with ``hop`` one lower; a response leaves
+                            unchanged; nothing displaces them
+node responses              every response of the node answers a request of
+                            this node, one each, with its address
+=========================== ===================================================
+
+At the end of each run, when every symbol sent has been read and the block
+has stopped, the testbench reads ``STATUS`` (against the flags the model
+expects), ``DROP`` (one of the last drops of each stream of the last PPDU
+with drops), ``SYMBOLS``, ``PPDUS`` and ``FILL_CYCLES`` (at least 2,048),
+checks that ``desc_ready`` is high, and checks that no request, flit or
+response is left over.
+
+1.4 Reset edges
+---------------
+
+Each reset passes two flip-flops, so the testbench numbers the rising edges
+of the domain from the first edge that samples the reset low (edge ``f``)
+and the first that samples it high (edge ``r``). The table gives the rules
+that follow from the datasheet, section 7.
+
+===================== =============== =========================================
+Edges                 State           Checked
+===================== =============== =========================================
+``f`` and ``f+1``     reset arriving  nothing; requests there may be lost
+``f+2`` to ``r+1``    in reset        readies low; requests and flits lost
+``f+3`` to ``r+2``    outputs cleared registered valid outputs low
+from ``r+2``          running         requests answered, flits handled
+===================== =============== =========================================
+
+Checks begin at edge 2 of the first reset, since the block may start from
+any state.
+
+2 Runs
+======
+
+The sign-off runs the testbench once for each entry below. The table lists
+what each run drives, what it checks beyond section 1.3, and the hazard or
+review case that it covers. Review cases R1 to R9 are those of the first
+review in the design review results.
+
+=============== ================================== ================================== ==============================
+Run             Drives                             Checks                             Covers
+=============== ================================== ================================== ==============================
+``workload``    five PPDUs back to back, encoders  every tone of 14 symbols; fill     R2 (MU-MIMO users A and B on
+                never stalled: one user on two     and latency figures against 2,600  the lower 996-tone RU, C on
+                996-tone entries with four streams and 5 cycles; ``FILL_CYCLES`` at   four streams on the upper);
+                of 4096-QAM; users A, B and C;     most 2,600                         second review, one entry for
+                random small RUs; four 484-tone                                       each user and RU with a
+                RUs of four streams; 32 four-                                         stream mask
+                stream users on 52-tone RUs
+``modulations`` every RU size on every stream,     every tone of 8 symbols            pilots, tone mapper, gain
+                every modulation on every RU size,                                    ties and saturation; lanes
+                one to four streams per user,                                         whose tones all go to one
+                masks with gaps, gains 0 to 4,095;                                    bank
+                all eight lanes on stream 0
+``stalls``      random gaps on every lane and on   every tone, read in random order   backpressure on every port;
+                the descriptor port, one encoder   with repeats                       an encoder that stops
+                stopped for 5,000 cycles, a slow
+                mapper, register and passing
+                flits on the ring throughout
+``malformed``   a table with each check code       zero tones and class 0 for every   R6; second review, a dropped
+                (lane bound to no stream or to     dropped entry, ``DROP`` after each entry that leaves its chunk
+                another, illegal RU and            table, ``STATUS`` drop bits,       on the lane; second review,
+                modulation, last tone above        ``table_long``, ``symbols_zero``;  an entry inside an accepted
+                2,047, overlap by one tone, out of later chunks on the lane of a      RU after a dropped one, and
+                order, an entry after a dropped    discard land right; the next       an RU that would wrap past
+                one inside the accepted one), an   symbol completes                   tone 2,047
+                empty table, a header longer than
+                its entries, a 128-word table, a
+                131-word table, ``symbols`` = 0
+``mapper``      requests before any table, some    zeros and ``STATUS.early``;        second review, the mapper
+                with ``map_req_last``; requests up no pulse while the symbol is held; telling symbols apart; a
+                to the first pulse; a symbol held  held reads return that symbol;     mapper that never releases
+                6,000 cycles; a partial read;      ``map_req_last`` outside the
+                requests after the release; slow   window releases nothing
+                and random-order reads
+``core_reset``  ``rst_n`` low for 3 to 5 cycles    readies low in reset; registers at R3, R5; second review, a
+                in mid-symbol, with a write        their defaults after it; the write register write that repeats
+                meeting it; an access at every     has no effect after the reset;     after a short core reset or
+                port in the first cycle after it;  accesses in reset answered with an executes after a long one
+                a long reset with a write meeting  error; traffic after each reset
+                it and accesses inside it          checked from symbol 0, parity 0
+``ring_reset``  ``ring_rst_n`` low in mid-traffic  no response to a dropped access;   R3
+                during a read, during a write and  flits in reset lost; the first
+                during passing flits; flits in the handled flit answered; registers
+                first ring cycles after it         kept; core traffic unharmed
+``registers``   every register, writes to read-    defaults, write data returned,     second ring access to this
+                only and unused addresses, W1C,    error responses with no change,    node while one is crossing
+                a second access while one is held, reserved bits 0, ``fill_enable``
+                passing requests and responses,    stops and resumes symbols
+                ``fill_enable`` cleared and set
+``padding``     one user on a 2x996-tone RU, last  every tone of 9 symbols            R1 for padding factors 1/4,
+                symbol padded to 1/4, 2/4 and 3/4,                                    2/4 and 3/4
+                chunks 3 and 9 words longer than
+                ``Ncbps``
+``ppdu``        a PPDU of 10 symbols, a second     the first PPDU ends after exactly  second review, the end of a
+                table committed during its symbol  10 symbols and the second starts   PPDU; a descriptor transfer
+                3, and a third table offered while on the next (pilot index from 0);  while both tables are full
+                both are full                      ``desc_ready`` low until symbol 9
+                                                   of the first starts
+``random``      ``+seed=1`` and ``+seed=2``:       every tone                         mixed traffic
+                random layouts with malformed
+                entries, padding and chunk
+                lengths, stalls, read order and
+                ring traffic
+=============== ================================== ================================== ==============================
+
+Review cases R4 (clock gates during reset), R7, R8 and R9 concern the
+implementation and are covered by the four-state reset run, the scan and
+floorplan checks and sign-off timing, not by this testbench.
+
+3 Figures
+=========
+
+The ``workload`` run prints two figures. The table defines them.
+
+======================== ========================================================
+Figure                   Measurement
+======================== ========================================================
+``fill_cycles``          largest number of cycles between two successive
+                         ``map_sym_ready`` pulses in the run
+``read_latency``         largest number of cycles from a request to its response
+======================== ========================================================
+
+In ``workload`` the mapper reads the 2,048 tones of each symbol in the 2,048
+cycles after its pulse and releases it with the last one, and every table is
+committed and every chunk queued before it is needed. A fill can only end
+after 2,048 writes to each bank, so the interval between pulses is the fill
+time plus the cycles from its last write to the next pulse, and is an upper
+bound on the fill time. The run fails when either figure exceeds its limit,
+and also when ``FILL_CYCLES`` reads above 2,600.
+
+4 Limits
+========
+
+The testbench does not check the following.
+
+* The ring slot in which a response leaves: only that passing flits keep
+  their slot.
+* Which outcome a core reset gives to an access that it meets: either
+  response is accepted, and the register must read its default afterwards.
+* How soon after a core reset the ring node accepts accesses again. The
+  datasheet gives no bound, so the testbench waits five ring cycles.
+* ``SYMBOLS``, ``PPDUS`` and ``FILL_CYCLES`` in mid-traffic; they are read
+  only when the block has stopped.
+* Check code 1 for a lane index of ``LANES`` or more, which the 3-bit lane
+  field cannot express at eight lanes.
