@@ -110,9 +110,11 @@ clean-pnr:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and mutants, in a folder of its
+# own so that a whole sign-off run's reports stay
 ci-function:
-	signoff run -j $(NUM_CORES) signoff/txfa.toml --only lock,design,bench,mutants
+	signoff run -j $(NUM_CORES) signoff/txfa.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/txfa.function
 
 # Constraints and taps on the placed layout, with the chains stitched
 ci-early:
