@@ -101,3 +101,38 @@ set place_density      0.60
 set place_seed         1
 set routing_layers     M2-M7
 set setup_margin       0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Tree nets above the registers route on M4 and up, and are estimated at
+# M5's resistance rather than the platform's 51 ohm/um average.
+set clock_layers       M4-M7
+set clock_wire_layer   M5
+
+# Skew and register clock-pin slew in ps at the slow corner
+set clock_max_skew     30
+set clock_max_slew     60
+
+# SRAM clock pins join the register tree after it is built, each through a
+# buffer of its own, tapped where they arrive this far (ps, fast corner)
+# ahead of the mean register arrival, which covers most of their hold need.
+set sram_clock_pin     clk
+set sram_clock_buffer  BUFx4_ASAP7_75t_R
+set sram_clock_lead    35
+
+# A clock net that drives registers straight from a port or a clock gate
+# gets one buffer of this cell
+set clock_fix_buffer   BUFx4_ASAP7_75t_R
+
+# Repair margins in ps: setup at SS, hold at FF
+set cts_setup_margin   10
+set hold_margin        10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_setup_margin 5
+set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -43,6 +43,8 @@ add_pdn_stripe -grid sram -layer M5 -width $width -pitch $pitch -offset $offset
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m7_cut_pitch
+
+# M6 to M7 vias over the SRAMs come from the core grid. A second set from
+# this grid lands 8 nm from them and breaks the V6 cut spacing.
 
 pdngen

@@ -1,0 +1,233 @@
+# ============================================================================
+# cts.tcl : clock trees, repair at both corners and legalization
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir config.tcl]
+source [file join $flow_dir libraries.tcl]
+source [file join $flow_dir checks.tcl]
+
+source [file join $flow_dir corners.tcl]
+read_db [file join $::env(RESULTS_DIR) 3_place.odb]
+source [file join $flow_dir timing.tcl]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port meets a buffer of its own, which later repairs keep.
+# Clock ports and ports under case analysis are left out here.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers, so their clock pins wait outside until the
+# register tree stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm $sram_clock_pin]
+    lappend sram_pins $pin [[$pin getNet] getName]
+    $pin disconnect
+}
+
+# A non-default rule made on the seven-layer stack has no entry for M8 and
+# M9, and the DEF then fails to load on the kit's full technology LEF
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Clock nets without a buffer
+# ----------------------------------------------------------------------------
+
+# The tree builder may leave a clock of a few registers as it is. Any net
+# that reaches register clock pins straight from a port or a clock gate
+# gets one buffer.
+proc is_clock_buffer {inst} {
+    regexp {^(BUF|INV)x} [[$inst getMaster] getName]
+}
+
+set bare_nets {}
+foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net in {NULL ""} || [$net getName] in $bare_nets} continue
+    set driver [$net getFirstOutput]
+    if {$driver in {NULL ""} || ![is_clock_buffer [$driver getInst]]} {
+        lappend bare_nets [$net getName]
+    }
+}
+set index 0
+foreach name $bare_nets {
+    insert_buffer -net [get_nets $name] -buffer_cell $clock_fix_buffer \
+        -buffer_name clock_fix_buffer_$index -net_name clock_fix_net_$index
+    incr index
+}
+puts "cts: [llength $bare_nets] clock nets without a buffer got one"
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+
+# Nets from the clock port down to the given net through tree buffers only;
+# empty behind a clock gate.
+proc tree_path {net} {
+    set chain [list $net]
+    while {![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver in {NULL ""} || ![is_clock_buffer [$driver getInst]]} { return {} }
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+        set chain [linsert $chain 0 $net]
+    }
+    return $chain
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+estimate_parasitics -placement
+set registers {}
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    lappend registers [sta::sta_to_db_pin $pin]
+    lappend arrivals [get_property $pin arrival_min_rise]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set tap_target [expr {$mean_arrival - $sram_clock_lead}]
+
+# Each SRAM gets a buffer beside its clock pin. The buffer's input tries
+# every net on the way from the port to the nearest ungated register, and
+# keeps the one whose arrival comes closest to the target.
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set tap_report {}
+set index 0
+foreach {pin clock_name} $sram_pins {
+    set inst [$pin getInst]
+    lassign [pin_centre $pin] pin_x pin_y
+    set box [$inst getBBox]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set buffer_x [expr {[$box xMin] - 3 * $dbu}]
+    } else {
+        set buffer_x [expr {[$box xMax] + 2 * $dbu}]
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    set output [odb::dbNet_create $block sram_clock_$index]
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+
+    set nearest {}
+    foreach register $registers {
+        lassign [[$register getInst] getLocation] x y
+        lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $register]
+    }
+    set chain {}
+    foreach entry [lsort -integer -index 0 $nearest] {
+        set chain [tree_path [[lindex $entry 1] getNet]]
+        if {[llength $chain]} break
+    }
+    if {![llength $chain]} { error "cts: no ungated register path for [$inst getName]" }
+
+    set sta_pin [get_pins "[$inst getName]/$sram_clock_pin"]
+    set best ""
+    foreach net $chain {
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [get_property $sta_pin arrival_min_rise]
+        set miss [expr {abs($arrival - $tap_target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $arrival] }
+        [$buffer findITerm A] disconnect
+    }
+    lassign $best miss net arrival
+    [$buffer findITerm A] connect $net
+    lappend tap_report [format "%-36s %-28s %8.1f" [$inst getName] [$net getName] $arrival]
+    incr index
+}
+estimate_parasitics -placement
+puts [format "cts: SRAM clock taps aimed at %.1f ps at FF, registers at %.1f ps on average" \
+    $tap_target $mean_arrival]
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port delays now count from the mean register arrival
+set ::clock_tree_built 1
+source [file join $flow_dir timing.tcl]
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+check_constraints
+check_macros
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Every load of the scan_en port is a buffer of its tree
+set enable_loads 0
+set enable_buffers 0
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    incr enable_loads
+    if {[is_clock_buffer [$iterm getInst]]} { incr enable_buffers }
+}
+if {$enable_loads != $enable_buffers} {
+    error "cts: scan_en drives [expr {$enable_loads - $enable_buffers}] cells outside its buffer tree"
+}
+puts "cts: scan_en drives $enable_buffers buffers"
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+set handle [open [file join $reports 4_cts_timing.txt] w]
+puts $handle [corner_slacks]
+close $handle
+report_clock_latency                                             > [file join $reports 4_cts_clock.txt]
+report_clock_skew                                               >> [file join $reports 4_cts_clock.txt]
+report_clock_skew -hold                                         >> [file join $reports 4_cts_clock.txt]
+set handle [open [file join $reports 4_cts_sram_taps.txt] w]
+puts $handle [join $tap_report \n]
+close $handle
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 -corner slow  > [file join $reports 4_cts_paths.txt]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 -corner fast >> [file join $reports 4_cts_paths.txt]
+report_design_area                                               > [file join $reports 4_cts_area.txt]
+report_cell_usage                                               >> [file join $reports 4_cts_area.txt]
+puts "cts: [join [split [corner_slacks] \n] {; }]"
+
+write_db  [file join $::env(RESULTS_DIR) 4_cts.odb]
+write_def [file join $::env(RESULTS_DIR) 4_cts.def]
