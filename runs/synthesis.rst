@@ -31,4 +31,4 @@ The same commit, synthesized by ``make synth``, gave 52,007 cells, 9,850
 registers and an estimated slack of +4 ps. Its latest path runs from the
 core reset synchronizer to ``enc_ready``, whose 433 ps output budget leaves
 about 500 ps inside the block. Both netlists were proved equal to the RTL
-(``make eqcheck``, log excerpts in tools/logs).
+by the equivalence checker (log excerpts in tools/logs).

@@ -200,8 +200,19 @@ module txfa_tb;
   int core_rise  = -FAR;
 
   // Encoder lanes
+  typedef struct packed {
+    int position;
+    int symbol;
+    int delay;
+  } enc_hold_t;
+
   bit [64:0] enc_queue[LANES][$];
   int        enc_gap_pct[LANES];
+  int        enc_pushed[LANES];
+  int        enc_popped[LANES];
+  enc_hold_t enc_hold[LANES][$];
+  int        hold_plan[$];
+  int        hold_cycles        = 2500;
 
   // Descriptor port
   bit [64:0] desc_queue[$];
@@ -209,6 +220,7 @@ module txfa_tb;
   int        desc_tables        = 0;
   int        desc_word_index    = 0;
   int        desc_first_edge[int];
+  int        desc_commit_edge[int];
   bit        expect_desc_blocked = 0;
 
   // Mapper
@@ -231,6 +243,7 @@ module txfa_tb;
   int        symbols_read    = 0;
   int        pulses          = 0;
   int        pulse_edge[$];
+  int        symbol_edge[int];
   bit        map_auto        = 1;
   int        map_order       = 0;
   int        map_gap_pct     = 0;
@@ -244,6 +257,8 @@ module txfa_tb;
   // Expected register state
   bit [6:0]  status_expect   = '0;
   int        drop_candidates[$];
+  int        fill_seen       = 0;
+  int        core_resets     = 0;
 
   function automatic bit core_in_reset(int e);
     return e >= core_fall + 2 && (core_rise < core_fall || e <= core_rise + 1);
@@ -259,12 +274,20 @@ module txfa_tb;
 
   // Drop everything that a core reset clears
   function automatic void core_reset_state();
-    for (int l = 0; l < LANES; l++)
+    for (int l = 0; l < LANES; l++) begin
       enc_queue[l].delete();
+      enc_hold[l].delete();
+      enc_pushed[l] = 0;
+      enc_popped[l] = 0;
+    end
     desc_queue.delete();
     desc_word_index = 0;
     desc_tables     = 0;
     desc_first_edge.delete();
+    desc_commit_edge.delete();
+    symbol_edge.delete();
+    fill_seen = 0;
+    core_resets++;
     manual.delete();
     plan.delete();
     for (int i = 0; i < pending.size(); i++)
@@ -329,7 +352,7 @@ module txfa_tb;
       bit ready;
       bit valid;
       ready = enc_ready[l] === 1'b1;
-      valid = rst_n && enc_queue[l].size() > 0 && !chance(enc_gap_pct[l]);
+      valid = rst_n && enc_queue[l].size() > 0 && !chance(enc_gap_pct[l]) && !encoder_held(l);
       enc_valid[l] = valid;
       if (valid) begin
         enc_data[64*l +: 64] = enc_queue[l][0][63:0];
@@ -339,9 +362,23 @@ module txfa_tb;
         enc_data[64*l +: 64] = random64();
         enc_last[l]          = random32() & 1;
       end
-      if (valid && ready)
+      if (valid && ready) begin
         void'(enc_queue[l].pop_front());
+        enc_popped[l]++;
+      end
     end
+  endfunction
+
+  // A planned hold stops a lane before one word until the fill of its symbol has
+  // run for the hold's delay. Fill n starts when symbol n-1 is made readable.
+  function automatic bit encoder_held(int l);
+    enc_hold_t hold;
+    while (enc_hold[l].size() > 0 && enc_hold[l][0].position < enc_popped[l])
+      void'(enc_hold[l].pop_front());
+    if (enc_hold[l].size() == 0 || enc_hold[l][0].position != enc_popped[l])
+      return 0;
+    hold = enc_hold[l][0];
+    return !(symbol_edge.exists(hold.symbol - 1) && cycle >= symbol_edge[hold.symbol - 1] + hold.delay);
   endfunction
 
   function automatic void drive_descriptors();
@@ -363,6 +400,7 @@ module txfa_tb;
         desc_first_edge[desc_tables] = cycle;
       desc_word_index++;
       if (desc_queue[0][64]) begin
+        desc_commit_edge[desc_tables] = cycle;
         desc_tables++;
         desc_word_index = 0;
       end
@@ -460,6 +498,7 @@ module txfa_tb;
         fill_max = cycle - pulse_edge[pulse_edge.size() - 1];
       pulse_edge.push_back(cycle);
       read_symbol = next_symbol;
+      symbol_edge[read_symbol] = cycle;
       next_symbol++;
       if (read_symbol >= model.total_symbols)
         error($sformatf("symbol %0d made readable, but only %0d were sent", read_symbol,
@@ -764,8 +803,11 @@ module txfa_tb;
     return (words < 1) ? 1 : words;
   endfunction
 
+  // The lane in hold_plan[n] stops in the middle of its last chunk of symbol n
   function automatic void submit(txfa_ppdu p, int pad_quarters = 4, int extra_words = 0,
                                  int random_pct = 0);
+    int first_symbol;
+    first_symbol = model.total_symbols;
     model.add(p);
     status_expect[3:0] = status_expect[3:0] | p.drop_streams();
     if (p.table_long)
@@ -780,6 +822,13 @@ module txfa_tb;
     end
 
     for (int n = 0; n < p.symbols; n++) begin
+      int held_lane;
+      int held_entry;
+      held_lane  = (n < hold_plan.size() && first_symbol + n > 0) ? hold_plan[n] : -1;
+      held_entry = -1;
+      for (int e = 0; e < p.entry_count; e++)
+        if (held_lane >= 0 && p.stream_on_lane(e, held_lane) >= 0)
+          held_entry = e;
       for (int e = 0; e < p.entry_count; e++) begin
         txfa_chunk c;
         bit        used;
@@ -796,11 +845,16 @@ module txfa_tb;
           p.set_chunk(n, e, c);
           for (int l = 0; l < LANES; l++)
             if (p.stream_on_lane(e, l) >= 0)
-              for (int w = 0; w < count; w++)
+              for (int w = 0; w < count; w++) begin
+                if (l == held_lane && e == held_entry && w == count / 2)
+                  enc_hold[l].push_back('{enc_pushed[l], first_symbol + n, hold_cycles});
                 enc_queue[l].push_back({w == count - 1, c.words[w]});
+                enc_pushed[l]++;
+              end
         end
       end
     end
+    hold_plan.delete();
 
     foreach (p.words[i])
       desc_queue.push_back({i == p.words.size() - 1, p.words[i]});
@@ -969,6 +1023,37 @@ module txfa_tb;
     return layout_finish(symbols);
   endfunction
 
+  // Lane l on stream (l + shift) mod 4, three single-stream users on each lane below tone 350
+  function automatic txfa_ppdu layout_rotation(int shift, int symbols);
+    int starts[6];
+    int sizes[6];
+    starts = '{2, 30, 90, 150, 260, 290};
+    sizes  = '{0, 1, 1, 2, 0, 1};
+    layout_start();
+    for (int l = 0; l < LANES; l++)
+      layout_bind(l, (l + shift) % STREAMS);
+    for (int k = 0; k < 6; k++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        int lanes[STREAMS];
+        int modulation;
+        for (int i = 0; i < STREAMS; i++)
+          lanes[i] = 0;
+        lanes[s]   = (s + STREAMS - shift) % STREAMS + 4 * (k % 2);
+        modulation = (k < 4) ? (3 * k + s + shift) % 7 : 2 + (k + s + shift) % 5;
+        layout_add(starts[k] + s, sizes[k], modulation, 1 << s, lanes[0], lanes[1], lanes[2], lanes[3],
+                   300 + 500 * k + 100 * s);
+      end
+    end
+    return layout_finish(symbols);
+  endfunction
+
+  // Eight symbols on the rotated binding, lane n made to finish last in symbol n
+  function automatic void submit_rotation(int shift);
+    for (int l = 0; l < LANES; l++)
+      hold_plan.push_back(l);
+    submit(layout_rotation(shift, LANES));
+  endfunction
+
   // ==========================================================================
   // Waiting and final checks
   // ==========================================================================
@@ -1026,6 +1111,66 @@ module txfa_tb;
                       value, value[6:0], value[9:8], value[12:10], drop_candidates[0]));
   endtask
 
+  // Table that holds symbol g since core reset
+  function automatic int table_of_symbol(int g);
+    int base;
+    base = 0;
+    foreach (model.ppdus[i]) begin
+      if (g < base + model.ppdus[i].symbols)
+        return i;
+      base += model.ppdus[i].symbols;
+    end
+    return -1;
+  endfunction
+
+  // Earliest edge at which fill g can start: its table committed and, after the
+  // first symbol, symbol g-1 made readable; -1 when it cannot have started
+  function automatic int fill_start_bound(int g);
+    int table_index;
+    int start;
+    table_index = table_of_symbol(g);
+    if (table_index < 0 || !desc_commit_edge.exists(table_index))
+      return -1;
+    start = desc_commit_edge[table_index];
+    if (g > 0) begin
+      if (!symbol_edge.exists(g - 1))
+        return -1;
+      if (symbol_edge[g - 1] > start)
+        start = symbol_edge[g - 1];
+    end
+    return start;
+  endfunction
+
+  // FILL_CYCLES lies between 2,048 (once a symbol has been made readable) and the
+  // longest span from a fill's earliest start to its pulse, or to the response for
+  // a fill that has not pulsed; it never falls between core resets.
+  task automatic check_fill_cycles(output bit [31:0] value);
+    int resets;
+    int lower;
+    int upper;
+    int start;
+    resets = core_resets;
+    lower  = (next_symbol > 0) ? TONES : 0;
+    if (fill_seen > lower)
+      lower = fill_seen;
+    reg_read(ADDR_FILL_CYCLES, value);
+    if (core_resets != resets || core_settling(cycle))
+      return;
+    upper = 0;
+    for (int g = 0; g < next_symbol; g++) begin
+      start = fill_start_bound(g);
+      if (start >= 0 && symbol_edge[g] - start > upper)
+        upper = symbol_edge[g] - start;
+    end
+    start = fill_start_bound(next_symbol);
+    if (start >= 0 && cycle - start > upper)
+      upper = cycle - start;
+    if (int'(value) < lower || int'(value) > upper)
+      error($sformatf("FILL_CYCLES reads %0d, expected %0d to %0d after %0d symbols", value, lower, upper,
+                      next_symbol));
+    fill_seen = int'(value);
+  endtask
+
   task automatic check_status();
     bit [31:0] value;
     reg_read(ADDR_STATUS, value);
@@ -1044,9 +1189,7 @@ module txfa_tb;
     check_drop_register();
     reg_expect(ADDR_SYMBOLS, model.total_symbols);
     reg_expect(ADDR_PPDUS, model.ppdus.size());
-    reg_read(ADDR_FILL_CYCLES, value);
-    if (model.total_symbols > 0 && value < TONES)
-      error($sformatf("FILL_CYCLES reads %0d, below the %0d writes of a bank", value, TONES));
+    check_fill_cycles(value);
     if (fill_limit && value > FILL_LIMIT)
       error($sformatf("FILL_CYCLES reads %0d, above the limit of %0d", value, FILL_LIMIT));
     $display("note: FILL_CYCLES register %0d after %0d symbols", value, model.total_symbols);
@@ -1162,11 +1305,18 @@ module txfa_tb;
   endtask
 
   task automatic run_modulations();
+    bit [31:0] value;
     submit(layout_sizes(0, 2));
     submit(layout_sizes(1, 2));
     submit(layout_sizes(2, 2));
     submit(layout_sizes(3, 1));
     submit(layout_one_stream(1));
+    submit_rotation(0);
+    submit_rotation(1);
+    wait_pulses(1, "first symbol");
+    check_fill_cycles(value);
+    wait_pulses(12, "symbol 12");
+    check_fill_cycles(value);
     settle(0);
   endtask
 
@@ -1187,6 +1337,7 @@ module txfa_tb;
       ring_push(flit(below(64), 2 + below(2), below(256), random32()));
       ring_gap(below(3));
       reg_read(ADDR_STATUS, data);
+      check_fill_cycles(data);
     end
     ring_traffic_busy = 0;
   endtask
@@ -1607,11 +1758,16 @@ module txfa_tb;
   endtask
 
   task automatic run_padding();
+    bit [31:0] value;
     submit(layout_wide(6, 4'b1111, 2, 1024), 1);
     submit(layout_wide(5, 4'b0011, 1, 2048), 2);
     submit(layout_wide(3, 4'b1011, 2, 3000), 3);
+    submit_rotation(2);
+    submit_rotation(3);
     submit(layout_wide(2, 4'b1111, 2, 1024), 4, 3);
     submit(layout_wide(4, 4'b0110, 2, 512), 4, 9);
+    wait_pulses(1, "first symbol");
+    check_fill_cycles(value);
     settle(0);
   endtask
 
