@@ -59,3 +59,41 @@ input_ns  = [0.0, 0.481]
 output_ns = [0.0, 0.481]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk, and the asynchronous resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.meta_stage"]
+reason = "core reset pin, asynchronous to clk, enters only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.meta_stage"]
+reason = "ring reset pin, asynchronous to ring_clk, enters only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request", "u_reg_bridge.acknowledge"]
+reason = "four-phase register access handshake, each direction through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.sync_stage"]
+reason = "the core's reset state tells the ring node to refuse accesses"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_wdata"]
+reason = "held stable while the request is up; the bridge loads them only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.response_rdata", "u_reg_bridge.response_error"]
+reason = "held stable while the acknowledge is up; the ring node loads them only after its acknowledge synchronizer"
