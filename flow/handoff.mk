@@ -1,0 +1,97 @@
+# ============================================================================
+# handoff.mk : hand-off views, default goal and sign-off run
+# ============================================================================
+
+.DEFAULT_GOAL := all
+
+HANDOFF_DIR     := build/handoff
+HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+
+HANDOFF_COPIES  := $(HANDOFF_DIR)/txfa.gds $(HANDOFF_DIR)/txfa.v $(HANDOFF_DIR)/txfa.spef
+HANDOFF_LEF     := $(HANDOFF_DIR)/txfa.lef
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/txfa_$(corner).lib)
+HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/txfa_$(mode).sdc)
+HANDOFF_VIEWS   := $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_SDC)
+
+# The mode constraints are written by the static timer, the rest by the
+# layout tool
+STA ?= sta -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Runs flow/handoff.tcl for one view in a session of its own: tool,
+# settings, then log name
+define handoff_session
+	@mkdir -p $(HANDOFF_LOG_DIR)
+	@SECONDS=0; \
+	$(2) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(1) flow/handoff.tcl > $(HANDOFF_LOG_DIR)/$(3).log 2>&1 \
+	    || { tail -30 $(HANDOFF_LOG_DIR)/$(3).log; exit 1; }; \
+	grep -E '^handoff:' $(HANDOFF_LOG_DIR)/$(3).log; \
+	echo "$(3): $$SECONDS s, log in $(HANDOFF_LOG_DIR)/$(3).log" | tee -a $(HANDOFF_LOG_DIR)/$(3).log
+endef
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/stamps/inputs.sha256: $(FINAL).odb $(FINAL).v $(FINAL).spef flow/config.tcl flow/libraries.tcl \
+        flow/handoff.tcl constraints/txfa_func.sdc constraints/txfa_shift.sdc constraints/txfa_common.sdc
+
+$(HANDOFF_DIR)/txfa.gds: $(FINAL).gds
+$(HANDOFF_DIR)/txfa.v: $(FINAL).v
+$(HANDOFF_DIR)/txfa.spef: $(FINAL).spef
+
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LEF): $(HANDOFF_DIR)/stamps/inputs.sha256
+	$(call handoff_session,$(PNR),HANDOFF_VIEW=abstract,abstract)
+
+$(HANDOFF_DIR)/txfa_%.lib: $(HANDOFF_DIR)/stamps/inputs.sha256
+	$(call handoff_session,$(PNR),HANDOFF_VIEW=liberty HANDOFF_CORNER=$*,liberty_$*)
+
+$(HANDOFF_DIR)/txfa_%.sdc: $(HANDOFF_DIR)/stamps/inputs.sha256
+	$(call handoff_session,$(STA),HANDOFF_VIEW=sdc HANDOFF_MODE=$*,sdc_$*)
+
+# Sums of every view, written last
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
+	@ls -l $(HANDOFF_VIEWS)
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+
+all: handoff
+
+clean-handoff:
+	rm -rf $(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS := 8
+SIGNOFF_RUN  := signoff run -j $(SIGNOFF_JOBS) signoff/txfa.toml
+SIGNOFF_LOG  := build/signoff/txfa.log
+SIGNOFF_EXIT := build/signoff/txfa.exit
+OWN_EXIT     := build/signoff/own_checks.exit
+
+# The sign-off command exits 0 with SIGNOFF OPEN when every failure stands on
+# the pending list, so its exit code decides and its verdict is printed.
+# The own checks run after it even when it failed, since they read its bench
+# run, and a missing verdict line counts as a failure. Exit codes pass
+# through files because make runs every line that names $(MAKE) even under
+# -n, and the sign-off run must stay on a line of its own.
+signoff:
+	$(MAKE) --no-print-directory gds
+	@mkdir -p $(dir $(SIGNOFF_LOG)) && rm -f $(SIGNOFF_EXIT) $(OWN_EXIT)
+	$(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_LOG); echo $$? > $(SIGNOFF_EXIT)
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(OWN_EXIT)
+	@judged=$$(cat $(SIGNOFF_EXIT) 2> /dev/null || echo none); \
+	checked=$$(cat $(OWN_EXIT) 2> /dev/null || echo none); \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG) | tail -1); \
+	echo "signoff: $${verdict:-no verdict line in $(SIGNOFF_LOG)}; sign-off command exit $$judged," \
+	    "own checks exit $$checked"; \
+	test -n "$$verdict" && test "$$judged" = 0 && test "$$checked" = 0
+
+.PHONY: all handoff clean-handoff signoff
