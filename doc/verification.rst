@@ -55,6 +55,18 @@ other chunks, or vary lengths at random. The chunk of an entry with an
 illegal RU size or modulation has 1 to 6 words.
 Lanes, the descriptor port and the mapper can each be stalled at random.
 
+A run can also hold one lane in each symbol of a PPDU. The lane stops in the
+middle of its last chunk of the symbol and resumes 2,500 cycles after the
+pulse of the symbol before, which is the earliest start of this fill. Every
+other lane has finished by then and the null-tone filler has passed tone
+2,047, so the held lane is the last to finish. The rotated layout used with
+it binds lane ``l`` to stream ``(l + k) mod 4`` for a shift ``k`` and gives
+each lane three single-stream users on touching RUs below tone 650. The
+null-tone filler hands these ranges over at once, so the third command of a
+lane waits while the lane is still busy with its first, 242-tone RU. Over the
+four shifts every lane is bound to every stream, takes commands from it under
+backpressure, and is the last to finish in one symbol.
+
 1.3 Checks in every run
 -----------------------
 
@@ -89,9 +101,18 @@ node responses              every response of the node answers a request of
 At the end of each run, when every symbol sent has been read and the block
 has stopped, the testbench reads ``STATUS`` (against the flags the model
 expects), ``DROP`` (one of the last drops of each stream of the last PPDU
-with drops), ``SYMBOLS``, ``PPDUS`` and ``FILL_CYCLES`` (at least 2,048),
-checks that ``desc_ready`` is high, and checks that no request, flit or
-response is left over.
+with drops), ``SYMBOLS``, ``PPDUS`` and ``FILL_CYCLES``, checks that
+``desc_ready`` is high, and checks that no request, flit or response is left
+over.
+
+Every read of ``FILL_CYCLES`` is checked against bounds measured at the
+ports. A fill cannot start before its table is committed, nor before the
+pulse of the symbol before, and its last write comes before its own pulse.
+The value must therefore lie between 2,048 (once a symbol has been made
+readable since the core reset) and the longest interval from that earliest
+start to the pulse, taken over the symbols made readable. A fill that has not
+yet pulsed counts up to the edge at which the response arrives. The value
+never falls below an earlier reading between two core resets.
 
 1.4 Reset edges
 ---------------
@@ -131,14 +152,17 @@ Run             Drives                             Checks                       
                 random small RUs; four 484-tone                                       each user and RU with a
                 RUs of four streams; 32 four-                                         stream mask
                 stream users on 52-tone RUs
-``modulations`` every RU size on every stream,     every tone of 8 symbols            pilots, tone mapper, gain
-                every modulation on every RU size,                                    ties and saturation; lanes
-                one to four streams per user,                                         whose tones all go to one
-                masks with gaps, gains 0 to 4,095;                                    bank
-                all eight lanes on stream 0
+``modulations`` every RU size on every stream,     every tone of 24 symbols;          pilots, tone mapper, gain
+                every modulation on every RU size, ``FILL_CYCLES`` after the first    ties and saturation; lanes
+                one to four streams per user,      symbol and after symbol 12         whose tones all go to one
+                masks with gaps, gains 0 to 4,095;                                    bank; a stream taken as
+                all eight lanes on stream 0; the                                      complete while a bound lane
+                rotated layout at shifts 0 and 1,                                     is busy; commands from each
+                each lane held in one symbol                                          stream to each lane under
+                                                                                      backpressure
 ``stalls``      random gaps on every lane and on   every tone, read in random order   backpressure on every port;
-                the descriptor port, one encoder   with repeats                       an encoder that stops
-                stopped for 5,000 cycles, a slow
+                the descriptor port, one encoder   with repeats; ``FILL_CYCLES`` in   an encoder that stops
+                stopped for 5,000 cycles, a slow   mid-traffic
                 mapper, register and passing
                 flits on the ring throughout
 ``malformed``   a table with each check code       zero tones and class 0 for every   R6; second review, a dropped
@@ -163,26 +187,32 @@ Run             Drives                             Checks                       
                 port in the first cycle after it;  accesses in reset answered with an executes after a long one
                 a long reset with a write meeting  error; traffic after each reset
                 it and accesses inside it          checked from symbol 0, parity 0
-``ring_reset``  ``ring_rst_n`` low in mid-traffic  no response to a dropped access;   R3
-                during a read, during a write and  flits in reset lost; the first
-                during passing flits; flits in the handled flit answered; registers
-                first ring cycles after it         kept; core traffic unharmed
+``ring_reset``  ``ring_rst_n`` low in mid-traffic  no response to a dropped access;   R3; a ring node that trusts
+                during a read, during a write and  flits in reset lost; the first     its synchronizers before they
+                during passing flits; flits in the handled flit answered; registers   have refilled after a ring
+                first ring cycles after it; a ring kept; core traffic unharmed; the   reset
+                reset inside a long core reset,    write in core reset answered with
+                with a write at the first ring     an error and not executed
+                edge after it, about 3 ns before
+                the core reset ends
 ``registers``   every register, writes to read-    defaults, write data returned,     second ring access to this
                 only and unused addresses, W1C,    error responses with no change,    node while one is crossing
                 a second access while one is held, reserved bits 0, ``fill_enable``
                 passing requests and responses,    stops and resumes symbols
                 ``fill_enable`` cleared and set
-``padding``     one user on a 2x996-tone RU, last  every tone of 9 symbols            R1 for padding factors 1/4,
-                symbol padded to 1/4, 2/4 and 3/4,                                    2/4 and 3/4
-                chunks 3 and 9 words longer than
-                ``Ncbps``
+``padding``     one user on a 2x996-tone RU, last  every tone of 25 symbols;          R1 for padding factors 1/4,
+                symbol padded to 1/4, 2/4 and 3/4, ``FILL_CYCLES`` after the first    2/4 and 3/4; as
+                chunks 3 and 9 words longer than   symbol                             ``modulations`` for the other
+                ``Ncbps``; the rotated layout at                                      two shifts
+                shifts 2 and 3, each lane held in
+                one symbol
 ``ppdu``        a PPDU of 10 symbols, a second     the first PPDU ends after exactly  second review, the end of a
                 table committed during its symbol  10 symbols and the second starts   PPDU; a descriptor transfer
                 3, and a third table offered while on the next (pilot index from 0);  while both tables are full
                 both are full                      ``desc_ready`` low until symbol 9
                                                    of the first starts
-``random``      ``+seed=1`` and ``+seed=2``:       every tone                         mixed traffic
-                random layouts with malformed
+``random``      ``+seed=1`` and ``+seed=2``:       every tone; ``FILL_CYCLES`` in     mixed traffic
+                random layouts with malformed      mid-traffic
                 entries, padding and chunk
                 lengths, stalls, read order and
                 ring traffic
@@ -224,7 +254,10 @@ The testbench does not check the following.
   response is accepted, and the register must read its default afterwards.
 * How soon after a core reset the ring node accepts accesses again. The
   datasheet gives no bound, so the testbench waits five ring cycles.
-* ``SYMBOLS``, ``PPDUS`` and ``FILL_CYCLES`` in mid-traffic; they are read
-  only when the block has stopped.
+* ``SYMBOLS`` and ``PPDUS`` in mid-traffic; they are read only when the
+  block has stopped.
+* The core cycle in which ``FILL_CYCLES`` takes a new fill time. The
+  datasheet gives no latency for it, and a ring read cannot be placed in a
+  chosen core cycle from the ports, so a delay of a few cycles passes.
 * Check code 1 for a lane index of ``LANES`` or more, which the 3-bit lane
   field cannot express at eight lanes.

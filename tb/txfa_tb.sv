@@ -208,8 +208,8 @@ module txfa_tb;
 
   bit [64:0] enc_queue[LANES][$];
   int        enc_gap_pct[LANES];
-  int        enc_pushed[LANES];
-  int        enc_popped[LANES];
+  int        enc_pushed[LANES]  = '{default: 0};
+  int        enc_popped[LANES]  = '{default: 0};
   enc_hold_t enc_hold[LANES][$];
   int        hold_plan[$];
   int        hold_cycles        = 2500;
@@ -436,6 +436,10 @@ module txfa_tb;
   function automatic void check_response();
     bit        valid;
     pending_t  head;
+    // The response register holds its power-up value until the synchronized
+    // reset reaches it at the third edge, so nothing is judged before that.
+    if (cycle < 3)
+      return;
     valid = map_rsp_valid === 1'b1;
     while (pending.size() > 0 && pending[0].maybe && pending[0].at_edge + MAP_LATENCY < cycle)
       void'(pending.pop_front());
@@ -1023,12 +1027,14 @@ module txfa_tb;
     return layout_finish(symbols);
   endfunction
 
-  // Lane l on stream (l + shift) mod 4, three single-stream users on each lane below tone 350
+  // Lane l on stream (l + shift) mod 4, three single-stream users on each lane below tone 650.
+  // The RUs of a stream touch, so the filler hands over the ranges at once and the third
+  // command of a lane waits while the lane is still busy with its first, large RU.
   function automatic txfa_ppdu layout_rotation(int shift, int symbols);
     int starts[6];
     int sizes[6];
-    starts = '{2, 30, 90, 150, 260, 290};
-    sizes  = '{0, 1, 1, 2, 0, 1};
+    starts = '{2, 244, 486, 512, 564, 590};
+    sizes  = '{3, 3, 0, 1, 0, 1};
     layout_start();
     for (int l = 0; l < LANES; l++)
       layout_bind(l, (l + shift) % STREAMS);
@@ -1595,6 +1601,9 @@ module txfa_tb;
   task automatic run_ring_reset();
     int        kind;
     bit [31:0] data;
+    real       release_ns;
+    real       arrival_ns;
+    real       core_edge_ns;
 
     submit(layout_ofdma(2, 4, 0));
     submit(layout_mu_mimo(2));
@@ -1638,6 +1647,37 @@ module txfa_tb;
     wait (ring_rst_n == 1'b1);
     for (int i = 0; i < 6; i++)
       ring_push(flit(1 + i, KIND_WRITE, 30 + i, random32()));
+    settle(0);
+
+    // Ring reset inside a long core reset. A write reaches the node at the first
+    // ring edge out of ring reset, about 3 ns before the core reset ends, so it
+    // must be refused although the core is running one ring cycle later.
+    core_reset(FAR);
+    wait_cycles(20);
+    ring_reset(FAR);
+    repeat (4)
+      @(posedge ring_clk);
+    ring_gap(2);
+    ring_push(flit(0, KIND_WRITE, ADDR_SCRATCH, 32'h6666_9999));
+    @(posedge ring_clk);
+    release_ns = $realtime + RING_HALF;
+    ring_hold  = 0;
+    #(release_ns + 27.0 - $realtime);
+    core_hold = 0;
+    wait (rst_n == 1'b1);
+    arrival_ns   = release_ns + 5.0 * RING_HALF;
+    core_edge_ns = $realtime + period_ns / 2.0;
+    if (arrival_ns > core_edge_ns + period_ns - 1.0 ||
+        arrival_ns + 2.0 * RING_HALF < core_edge_ns + 2.0 * period_ns)
+      error($sformatf("bench: write at %0.3f ns and core reset release at %0.3f ns out of step", arrival_ns,
+                      core_edge_ns));
+    ring_response(ADDR_SCRATCH, 60, kind, data);
+    if (kind != KIND_ERROR)
+      error($sformatf("write arriving in core reset just after a ring reset answered with kind %0d", kind));
+    repeat (6)
+      @(posedge ring_clk);
+    reg_expect(ADDR_SCRATCH, 0);
+    reg_expect(ADDR_CONTROL, 1);
     settle(0);
   endtask
 
