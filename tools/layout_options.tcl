@@ -1,0 +1,11 @@
+# ============================================================================
+# layout_options.tcl : layout tool options beyond OpenROAD's own
+# ============================================================================
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it,
+# and -max_slew sets the aim at the register clock pins.
+set clock_tree_options [list -max_skew $clock_max_skew -max_slew $clock_max_slew]
+
+# laypnr's repairs remove port buffers that do not pay for themselves in
+# timing, unless the design keeps them.
+set port_buffer_options {-keep_port_buffers 1}
