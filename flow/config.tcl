@@ -106,6 +106,9 @@ set setup_margin       0
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Buffer on the scan and test enable ports, which stay under case analysis
+set port_buffer        BUFx4_ASAP7_75t_R
+
 # Tree nets above the registers route on M4 and up, and are estimated at
 # M5's resistance rather than the platform's 51 ohm/um average.
 set clock_layers       M4-M7

@@ -8,6 +8,7 @@ source [file join $flow_dir libraries.tcl]
 source [file join $flow_dir checks.tcl]
 
 source [file join $flow_dir corners.tcl]
+source [file join [file dirname $flow_dir] tools layout_options.tcl]
 read_db [file join $::env(RESULTS_DIR) 3_place.odb]
 source [file join $flow_dir timing.tcl]
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -22,8 +23,15 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Every switching port meets a buffer of its own, which later repairs keep.
 # Clock ports and ports under case analysis are left out here.
-set_opt_config -keep_port_buffers 1
+set_opt_config {*}$port_buffer_options
 buffer_ports
+
+# The scan and test enables sit under case analysis, which buffer_ports
+# leaves out, so they get one by hand
+foreach port {scan_en test_mode} {
+    insert_buffer -net [get_nets [[[$block findBTerm $port] getNet] getName]] \
+        -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -36,13 +44,13 @@ set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm $sram_clock_pin]
-    lappend sram_pins $pin [[$pin getNet] getName]
+    lappend sram_pins $pin
     $pin disconnect
 }
 
 # A non-default rule made on the seven-layer stack has no entry for M8 and
 # M9, and the DEF then fails to load on the kit's full technology LEF
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+clock_tree_synthesis {*}$clock_tree_options -apply_ndr none
 
 # ----------------------------------------------------------------------------
 # Clock nets without a buffer
@@ -96,23 +104,35 @@ proc pin_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-estimate_parasitics -placement
-set registers {}
-set arrivals {}
-foreach pin [all_registers -clock clk -clock_pins] {
-    lappend registers [sta::sta_to_db_pin $pin]
-    lappend arrivals [get_property $pin arrival_min_rise]
+# Connects the buffer's input to each net of the chain in turn and keeps the
+# one whose arrival at the SRAM pin comes closest to the target
+proc choose_tap {buffer sram_pin chain target} {
+    set best ""
+    foreach net $chain {
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set miss [expr {abs([get_property $sram_pin arrival_min_rise] - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
+        [$buffer findITerm A] disconnect
+    }
+    [$buffer findITerm A] connect [lindex $best 1]
 }
-set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set tap_target [expr {$mean_arrival - $sram_clock_lead}]
 
-# Each SRAM gets a buffer beside its clock pin. The buffer's input tries
-# every net on the way from the port to the nearest ungated register, and
-# keeps the one whose arrival comes closest to the target.
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_min_rise }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+estimate_parasitics -placement
+set register_pins [all_registers -clock clk -clock_pins]
+set registers [lmap pin $register_pins { sta::sta_to_db_pin $pin }]
+
+# Each SRAM gets a buffer beside its clock pin, whose input may take any
+# net on the way from the port to the nearest ungated register.
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set tap_report {}
+set taps {}
 set index 0
-foreach {pin clock_name} $sram_pins {
+foreach pin $sram_pins {
     set inst [$pin getInst]
     lassign [pin_centre $pin] pin_x pin_y
     set box [$inst getBBox]
@@ -141,24 +161,32 @@ foreach {pin clock_name} $sram_pins {
     }
     if {![llength $chain]} { error "cts: no ungated register path for [$inst getName]" }
 
-    set sta_pin [get_pins "[$inst getName]/$sram_clock_pin"]
-    set best ""
-    foreach net $chain {
-        [$buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        set arrival [get_property $sta_pin arrival_min_rise]
-        set miss [expr {abs($arrival - $tap_target)}]
-        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $arrival] }
-        [$buffer findITerm A] disconnect
-    }
-    lassign $best miss net arrival
-    [$buffer findITerm A] connect $net
-    lappend tap_report [format "%-36s %-28s %8.1f" [$inst getName] [$net getName] $arrival]
+    lappend taps [list $buffer [get_pins "[$inst getName]/$sram_clock_pin"] $chain]
     incr index
 }
+
+# The taps load the tree, so the choice is made twice: first with the taps
+# before it in place, then with all the others in place and the registers'
+# mean read again.
+foreach round {1 2} {
+    set tap_target [expr {[mean_arrival $register_pins] - $sram_clock_lead}]
+    foreach tap $taps {
+        lassign $tap buffer sram_pin chain
+        if {$round == 2} { [$buffer findITerm A] disconnect }
+        choose_tap $buffer $sram_pin $chain $tap_target
+    }
+}
+
 estimate_parasitics -placement
+set mean [mean_arrival $register_pins]
+set tap_report [list [format "%-24s %-22s %8s" SRAM "tap net" arrival]]
+foreach tap $taps {
+    lassign $tap buffer sram_pin chain
+    lappend tap_report [format "%-24s %-22s %8.1f" [get_full_name [get_cells -of_objects $sram_pin]] \
+        [[[$buffer findITerm A] getNet] getName] [get_property $sram_pin arrival_min_rise]]
+}
 puts [format "cts: SRAM clock taps aimed at %.1f ps at FF, registers at %.1f ps on average" \
-    $tap_target $mean_arrival]
+    $tap_target $mean]
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

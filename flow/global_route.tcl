@@ -10,9 +10,9 @@ source [file join $flow_dir checks.tcl]
 source [file join $flow_dir corners.tcl]
 read_db [file join $::env(RESULTS_DIR) 4_cts.odb]
 
-# The fast views of XNOR2 and XOR2 lack an arc group of the slow ones
-# (STA-1122), which the timer reports when it first builds its graph. That
-# is done here, ahead of the constraint check.
+# The fast views of XNOR2 and XOR2 lack an arc group of the slow ones, which
+# the timer warns of when it first builds its graph. That is done here, so
+# that the constraint check below sees the SDC's messages alone.
 with_output_to_variable graph_messages { report_worst_slack }
 
 set ::clock_tree_built 1
@@ -39,6 +39,7 @@ puts $handle [corner_slacks]
 
 global_route -start_incremental
 repair_design
+
 # Setup repair at this stage also resizes cells on paths that meet, which
 # costs hold buffers afterwards, so it runs only on a miss.
 if {[worst_slack -max -corner slow] < $route_setup_margin} {
@@ -57,7 +58,7 @@ check_constraints
 # ----------------------------------------------------------------------------
 
 # The seven-layer technology LEF carries no antenna rules, so the check is
-# expected to find nothing; a finding is repaired with metal bridges.
+# expected to find nothing. A finding would be repaired with metal bridges.
 set antennas [check_antennas -report_file [file join $reports 5_1_antenna.txt]]
 if {$antennas} { repair_antennas -jumper_only }
 puts "route: antenna check found $antennas nets"

@@ -10,9 +10,9 @@ source [file join $flow_dir checks.tcl]
 source [file join $flow_dir corners.tcl]
 read_db [file join $::env(RESULTS_DIR) 5_1_global_route.odb]
 
-# The fast views of XNOR2 and XOR2 lack an arc group of the slow ones
-# (STA-1122), which the timer reports when it first builds its graph. That
-# is done here, ahead of the constraint check.
+# The fast views of XNOR2 and XOR2 lack an arc group of the slow ones, which
+# the timer warns of when it first builds its graph. That is done here, so
+# that the constraint check below sees the SDC's messages alone.
 with_output_to_variable graph_messages { report_worst_slack }
 
 set ::clock_tree_built 1
@@ -43,6 +43,13 @@ check_placement -verbose
 check_macros
 check_supplies
 
+# A layout with router violations is kept under another name for
+# inspection, so that no later stage takes it up
+if {$violations} {
+    write_db [file join $::env(RESULTS_DIR) 5_route_violations.odb]
+    error "route: $violations router violations in [file tail $drc_report]"
+}
+
 write_db  [file join $::env(RESULTS_DIR) 5_route.odb]
 write_def [file join $::env(RESULTS_DIR) 5_route.def]
 
@@ -51,7 +58,9 @@ write_def [file join $::env(RESULTS_DIR) 5_route.def]
 # ----------------------------------------------------------------------------
 
 # Extraction drops the router's patches, so it follows the writes above
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $reports 5_route.spef]
+read_spef [file join $reports 5_route.spef]
 set handle [open [file join $reports 5_route_timing.txt] w]
 puts $handle [corner_slacks]
 close $handle

@@ -53,9 +53,35 @@ setup WNS at SS (ps)                  +2.8        +10.7
 hold WNS at FF (ps)                   +9.9        +9.9
 ===================================== =========== ===========
 
-4 Not checked
+4 Taps on the final tree
+========================
+
+The choice is now made twice, the second time with every other tap in
+place and the registers' mean read again. On run 9 the second round kept
+the nets of the first. The taps and their arrivals at FF with all taps in
+place are listed below (``4_cts_sram_taps.txt``), against a target of
+157.6 ps and a register mean of 192.6 ps.
+
+::
+
+    SRAM                     tap net                 arrival
+    u_grid_s0_a.u_macro      clknet_leaf_0_clk         159.2
+    u_grid_s2_a.u_macro      clknet_leaf_1_clk         137.6
+    u_grid_s3_a.u_macro      clknet_leaf_0_clk         184.5
+    u_table_0.u_macro        clknet_leaf_0_clk         174.9
+
+Six SRAMs lead the registers by 33 to 56 ps, and the two grid SRAMs of
+stream 3 and both descriptor tables by only 8 to 18 ps, since no net on
+their paths arrives closer to the target. On the routed database of run 9,
+58 single-fanout buffers stand in front of the 572 SRAM input pins. Of the
+5,285 hold buffers, 2,165 end at a scan input (SI) and 2,140 feed further
+hold buffers, most of them on scan paths; 325 end at a D pin, 624 at other
+logic and 31 at an SRAM pin.
+
+5 Not checked
 =============
 
-Each SRAM is placed in turn, so the taps chosen first see the load of those
-added later only in the final timing, not in their own choice. The taps of
-four grid SRAMs share one trunk net, which adds about 400 um of wire to it.
+Only the nets on the way to the nearest ungated register are tried, so a
+tree net nearer the target elsewhere is not. The taps of seven SRAMs share
+one net, ``clknet_leaf_0_clk``, which adds several hundred microns of wire
+to it.

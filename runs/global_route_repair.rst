@@ -12,16 +12,20 @@ Setup repair on global routes
 The global route stage of run 3 read setup WNS of +8.0 ps at SS and hold WNS
 of -6.3 ps at FF on the routed estimates, with no overflow (``Total ... 0 /
 0 / 0`` in the final congestion report). Setup repair with a margin of 5 ps
-then resized 7,197 cells, 4,828 of them to another threshold flavour, and
-raised setup WNS to +25.4 ps. The hold repair after it found 697 endpoints
-under its 10 ps margin and inserted 2,678 buffers.
+then resized 7,197 cells, 4,828 of them to another threshold flavour and
+most of them on paths that met, and raised setup WNS to +25.4 ps. The hold
+repair after it found 697 endpoints under its 10 ps margin and inserted
+2,678 buffers. The stage's timing report read as follows
+(``5_1_global_route_timing.txt``).
 
 ::
 
-    [INFO RSZ-0051] Resized 7197 instances: 1581 up, 0 up match, 788 down, 4828 VT
-    [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area, whichever ends fail: most of these are on paths that met.
-    [INFO RSZ-0046] Found 697 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 2678 hold buffers.
+    before repair
+    slow  setup WNS      8.0 ps  TNS        0.0 ps  hold WNS     10.2 ps
+    fast  setup WNS    148.4 ps  TNS        0.0 ps  hold WNS     -6.3 ps
+    after repair
+    slow  setup WNS     25.4 ps  TNS        0.0 ps  hold WNS     17.3 ps
+    fast  setup WNS    147.0 ps  TNS        0.0 ps  hold WNS     10.1 ps
 
 2 Cause and fix
 ===============

@@ -14,10 +14,9 @@ In run 4 the detailed router closed the signal nets in six rounds (4,901,
 the fixed supply wiring, then found 11,578 markers, all on V6 between
 cuts of VSS and VDD.
 
-::
+The first entries of the router's report (``5_route_drc.rpt``) read:
 
-    [INFO DRT-0199]   Number of violations = 11578.
-    Violations left: 11578 Cut Spacing on V6.
+::
 
     violation type: Cut Spacing
         srcs: net:VSS
@@ -54,6 +53,6 @@ setup WNS at SS, extracted (ps)    --          +13.9
 hold WNS at FF, extracted (ps)     --          +8.5
 ================================== =========== ===========
 
-Run 4 also stopped at fill placement (DPL-0050, no filler for the RVT
-rows), since the fill list held only the LVT fillers. It now holds the
+Run 4 also stopped at fill placement, which found no filler for the RVT
+rows, since the fill list held only the LVT fillers. It now holds the
 FILLER and FILLERxp5 cells of every flavour in use.
