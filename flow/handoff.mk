@@ -70,8 +70,11 @@ clean-handoff:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures
 SIGNOFF_JOBS := 8
-SIGNOFF_RUN  := signoff run -j $(SIGNOFF_JOBS) signoff/txfa.toml
+SIGNOFF_ARGS ?=
+SIGNOFF_RUN  := signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/txfa.toml
 SIGNOFF_LOG  := build/signoff/txfa.log
 SIGNOFF_EXIT := build/signoff/txfa.exit
 OWN_EXIT     := build/signoff/own_checks.exit
