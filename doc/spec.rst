@@ -215,7 +215,11 @@ east strip     response registers beside the ``map_rsp`` pins on the lower
                east edge, level with the read data band
 ============== ===============================================================
 
-The final core size is fixed at RTL freeze and derived in runs/.
+The RTL was frozen at commit ``f262436``, the last one to change it, and
+the outline with it. The placed cells after the scan swap take 8,021 um2 and
+the taps 269 um2, which with the macros fill 52.00% of a core of 263.52 um
+square (976 rows). The die adds 2.16 um on every side, so it is 267.84 um
+square, or 71,738 um2. The derivation is in runs/floorplan.rst.
 
 8 Power grid and stack
 ======================

@@ -23,9 +23,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DH
 # ----------------------------------------------------------------------------
 
 # Cells after the scan swap, taps and macros over the core area. An empty
-# core_side is derived from the netlist; a number freezes the outline.
+# core_side is derived from the netlist; a number freezes the outline. The
+# outline was frozen with the RTL at the side derived for eight lanes.
 set target_utilization 0.52
-set core_side          ""
+set core_side          263.52
 
 # 2.16 um is a whole number of rows (0.27), sites (0.054) and M4 and M5
 # tracks (0.048), so macros flush with the core edge keep their pins on track.

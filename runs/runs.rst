@@ -1,12 +1,19 @@
 .. ===========================================================================
-.. runs.rst : layout runs of txfa from the clock tree on
+.. runs.rst : table of the layout runs of txfa
 .. ===========================================================================
 
 =======================
 Layout runs of txfa
 =======================
 
-Each run below starts from the placed database of eight lanes (52,007
+Runs P1 and P2 are the placement runs of the trial netlist, at six lanes
+(39,677 synthesized cells, 7,798 flip-flops) and at eight (52,007 cells),
+each from synthesis through detailed placement with ``make place`` on four
+threads. Their slack is read at SS with 5% OCV (10% on the SRAMs), 29 ps
+setup uncertainty and estimated wires, before the clock tree, and their
+records are runs/floorplan.rst and runs/synthesis.rst.
+
+Each later run starts from the placed database of eight lanes (52,007
 synthesized cells, 9,850 flip-flops, 28 scan chains) and goes as far as the
 stage named. Setup is read at SS and hold at FF, both with 5% OCV, on
 estimated wires up to global routing and on wires extracted with the kit's
@@ -25,6 +32,8 @@ run that decided something.
 Run  Commit  Make target      Stage reached  WNS (ps) TNS (ps) Hold     Overflow Router   Area (um2),    Record
                                                                (ps)              DRC      utilization
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
+P1   d53a8a3 ``place``        detailed place +50.3    0        --       --       --       --, 52.3%      ``floorplan.rst``
+P2   f262436 ``place``        detailed place +33.0    0        --       --       --       36,317, 52.3%  ``synthesis.rst``
 1    aa2dfa3 ``cts``          clock tree     +2.8     0        +9.9     --       --       36,915, 53.2%  ``cts_sram_taps.rst``
 2    aa2dfa3 ``cts``          clock tree     +10.7    0        +9.9     --       --       36,751, 52.9%  ``cts_sram_taps.rst``
 3    aa2dfa3 ``global-route`` global route   +25.4    0        +10.1    0        --       --             ``global_route_repair.rst``
