@@ -44,6 +44,7 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 8    b5d8191 ``finish``       GDS            +36.3    0        +7.2     0        0        36,922, 53.2%  ``signoff_first.rst``
 9    b5d8191 ``finish``       GDS, sign-off  +21.8    0        +8.9     0        0        36,929, 53.2%  ``signoff_first.rst``
 10   ae53328 ``finish``       GDS            +21.8    0        +8.9     0        0        36,929, 53.2%  ``cts_sram_taps.rst``
+11   4292925 ``signoff``      GDS, sign-off  +21.4    0        +8.8     0        0        36,929, 53.2%  ``signoff_pass.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -51,7 +52,8 @@ after the router's final check. Runs 5 to 7 start again from the floorplan,
 because the fix of run 4 lies in the power grid, and run 9 because a new
 setting in ``flow/config.tcl`` reaches the floorplan's inputs. Run 6 reached
 the GDS, and sign-off could not load its DEF. Run 7 had the full sign-off
-and run 9 the layout checks again. Run 10 chooses the SRAM clock taps in two
+and run 9 the layout checks again. Run 11 is ``make signoff`` from a clean
+checkout, with every stage rebuilt, and gave SIGNOFF PASS. Run 10 chooses the SRAM clock taps in two
 rounds, kept the same nets and wrote the same DEF as run 9.
 
 2 Stage checks on bad input
