@@ -2,9 +2,9 @@
 .. interface.rst : ports, formats and registers of Yarra-TXFA
 .. ===========================================================================
 
-=============================
+==============================
 Yarra-TXFA interface datasheet
-=============================
+==============================
 
 Yarra-TXFA builds the frequency-domain grid of one 160 MHz segment. Each
 user lane takes LDPC-coded bits from an encoder, maps them to constellation
@@ -382,7 +382,7 @@ Case                                                Outcome
 request for this node while an access is held       error response at once, no
                                                     access
 access while the core is in reset                   error response, no change
-core reset during an access, before the core has   error response, and a write
+core reset during an access, before the core has    error response, and a write
 acknowledged it                                     is not executed after the
                                                     reset
 core reset after the core has acknowledged, before  OK response; the write took

@@ -79,11 +79,12 @@ descriptor store         writes the idle 128x64 table, commits it on           1
 descriptor dispatcher    one pointer a stream over the common entry list,      1,200
                          entry checks, commands to lanes, ranges to fillers
 null-tone filler (x4)    zero words to every tone no accepted entry covers     300
-write scheduler          per bank a round-robin grant among lanes, filler     3,000
+write scheduler          per bank a round-robin grant among lanes, filler      3,000
                          only in idle cycles, registered write port
 grid control, bank       buffer roles, completion, swap, address and write     500
 channels (x4)            muxes at the SRAM pins, read capture and A/B select
-read port                request register, address fan-out, response register 1,200
+read port                request register, address fan-out, response           1,200
+                         register
 ring node, bridge,       hop-count register ring at 100 MHz, four-phase        2,000
 registers                handshake to the core, register file
 ======================== ===================================================== ========

@@ -2,9 +2,9 @@
 .. synthesis.rst : first synthesis and the choice of lane count
 .. ===========================================================================
 
-======================================
+=======================================
 First synthesis and choice of ``LANES``
-======================================
+=======================================
 
 The plan sets the lane count after the first synthesis, within 4 to 8, to
 come nearest 50,000 cells. The full RTL of commit ``d53a8a3`` was
