@@ -126,7 +126,7 @@ runs the whole sign-off and then the own checks (about 80 minutes on eight
 threads).
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
-checkout in about 20 minutes on four threads. It runs four parts and goes
+checkout in about 17 minutes on four threads. It runs four parts and goes
 on after a failure:
 
 1. the sign-off command's lock, design, bench, coverage and mutant checks;
