@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size 50,000 cells; the ceiling is twice that
+# Twice the estimate of 50,000 cells, because synthesis settings alone move
+# the count by half
 cells = 100000
 
 [limits]
@@ -73,11 +74,19 @@ output_ns = [0.0, 0.625]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
-# Symbol fill and tone read latency, from the sustained workload
+# Symbol fill and tone read latency, the largest over every bench run
+# that prints them
 [[goal]]
-figure = "bench_fill_cycles"
+figure = "bench_max_fill_cycles"
 max    = 2600
 
 [[goal]]
-figure = "bench_read_latency"
+figure = "bench_max_read_latency"
 max    = 5
+
+# Outline fixed at RTL freeze: a square core of 263.52 um filled to 52%
+# after the scan swap, in a die of 267.84 um
+[[goal]]
+figure = "die_area_um2"
+min    = 71738
+max    = 71739
