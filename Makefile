@@ -56,7 +56,7 @@ STAMP_DIR := $(PNR_DIR)/stamps
 $(STAMP_DIR)/2_floorplan.sha256: $(SYNTH_DIR)/txfa.v $(STACK_LEF) $(STAGE_SCRIPTS) flow/floorplan.tcl \
         flow/tracks.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 $(STAMP_DIR)/3_1_global_place.sha256: $(FLOORPLAN).odb $(STAGE_SCRIPTS) flow/global_place.tcl \
-        flow/scan_stitch.tcl
+        flow/scan_stitch.tcl flow/scan_common.tcl
 $(STAMP_DIR)/3_place.sha256: $(GLOBAL_PLACE).odb $(STAGE_SCRIPTS) flow/place.tcl
 
 $(FLOORPLAN).odb $(FLOORPLAN).def &: $(STAMP_DIR)/2_floorplan.sha256

@@ -238,9 +238,15 @@ descriptor SRAM, against 3% per rail.
 ======
 
 Every register, the reset synchronizers included, is a scan flop. Chains
-hold at most 400 flops and one clock domain each, and are stitched by
-location after global placement, with the stages of each synchronizer
-consecutive and no chain ending on a synchronizer's first stage.
+hold at most 400 flops and one clock domain each, with the stages of each
+synchronizer consecutive and no chain ending on a synchronizer's first
+stage. They are stitched twice. A first stitch by location after global
+placement gives the placed netlist its chains. Once the clock tree stands,
+and before hold repair, the chains are taken apart and stitched again in
+tree order: flops are grouped by leaf net, the leaves are walked by
+location and cut into chains of about equal length, and within a chain the
+leaves follow from the latest clock arrival to the earliest, so that no
+step between leaves captures later than it launches.
 ``SCAN_CHAINS`` is computed in the RTL from ``LANES`` as the core's flop
 count over 360, plus one chain for the ring domain. SRAMs are not scanned
 and have no built-in self-test.

@@ -13,7 +13,7 @@ define backend_stage
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	@SECONDS=0; \
 	$(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }; \
-	grep -E '^(checks|cts|route|finish):' $(LOG_DIR)/$(2).log; \
+	grep -E '^(checks|cts|scan_order|route|finish):' $(LOG_DIR)/$(2).log; \
 	echo "$(2): $$SECONDS s, log in $(LOG_DIR)/$(2).log" | tee -a $(LOG_DIR)/$(2).log
 endef
 
@@ -21,7 +21,7 @@ endef
 # Clock tree, routing and final views
 # ----------------------------------------------------------------------------
 
-$(STAMP_DIR)/4_cts.sha256: $(PLACE).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/cts.tcl \
+$(STAMP_DIR)/4_cts.sha256: $(PLACE).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/cts.tcl flow/scan_order.tcl flow/scan_common.tcl \
         tools/layout_options.tcl
 $(STAMP_DIR)/5_1_global_route.sha256: $(CTS).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/global_route.tcl
 $(STAMP_DIR)/5_route.sha256: $(GROUTE).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/route.tcl
