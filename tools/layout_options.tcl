@@ -9,3 +9,10 @@ set clock_tree_options [list -max_skew $clock_max_skew -max_slew $clock_max_slew
 # laypnr's repairs remove port buffers that do not pay for themselves in
 # timing, unless the design keeps them.
 set port_buffer_options {-keep_port_buffers 1}
+
+# Evens out the standing clock tree again, within the given skew, once the
+# SRAM clock taps hang on it. laypnr's repair_clock_tree keeps the taps and
+# moves only tree cells and connections.
+proc rebalance_clock_tree {max_skew} {
+    repair_clock_tree -max_skew $max_skew
+}
