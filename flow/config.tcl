@@ -115,9 +115,11 @@ set port_buffer        BUFx4_ASAP7_75t_R
 set clock_layers       M4-M7
 set clock_wire_layer   M5
 
-# Skew and register clock-pin slew in ps at the slow corner
+# Skew and register clock-pin slew in ps at the slow corner, and the skew
+# that the tree is evened out to once the SRAM taps hang on it
 set clock_max_skew     30
 set clock_max_slew     60
+set clock_rebalance_skew 10
 
 # SRAM clock pins join the register tree after it is built, each through a
 # buffer of its own, tapped where they arrive this far (ps, fast corner)

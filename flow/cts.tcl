@@ -189,6 +189,17 @@ puts [format "cts: SRAM clock taps aimed at %.1f ps at FF, registers at %.1f ps 
     $tap_target $mean]
 
 # ----------------------------------------------------------------------------
+# Tree evened out around the taps
+# ----------------------------------------------------------------------------
+
+# The taps hang on the nets that lead to the registers behind no clock gate,
+# and leave those registers about 30 ps behind the mean. Among them are the
+# descriptor and mapper port registers, whose inputs then need hold buffers
+# against a minimum delay of 0 at the mean, and those buffers lay on the
+# worst setup paths.
+rebalance_clock_tree $clock_rebalance_skew
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 
