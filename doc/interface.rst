@@ -196,6 +196,14 @@ receives a discard command, which consumes the encoder's chunk through
 ``enc_last`` and writes nothing. An entry that fails check 1 gets no chunk
 from the encoder. A lane bound to no stream takes no commands.
 
+A legal table is one whose every entry passes the checks, and the fill limit
+of the specification (section 6.2) holds for legal tables. The chunk of an
+entry dropped by checks 2 to 4 is still consumed at one word a cycle, in
+table order, so a table with drops can take longer. In run ``malformed`` of
+the testbench, a table whose two four-stream users are dropped on one
+stream fills in 2,708 cycles, with 2,711 cycles between pulses (figure
+``drop_fill_cycles``).
+
 3.3 PPDU boundary
 -----------------
 

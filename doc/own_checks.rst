@@ -19,9 +19,11 @@ crash.
 ``make own-checks`` runs every check and fails if any of them failed. It
 takes the newest layout from placement on (``3_place`` to ``6_final``) in the
 results folders, the newest GDS beside it, the stitch report
-``scan_chains.txt`` of the same flow and the workload run of the sign-off
-bench. Each input can be given on the command line (``OWN_LAYOUT``,
-``OWN_GDS``, ``STITCH_REPORT``, ``BENCH_LOG``). The table lists the checks.
+``scan_chains.txt`` of the same flow and the run logs of the sign-off bench
+(``build/signoff/txfa/bench``), with the runs that the design file lists.
+Each input can be given on the command line (``OWN_LAYOUT``, ``OWN_GDS``,
+``STITCH_REPORT``, ``BENCH_DIR``, ``BENCH_RUNS``). The table lists the
+checks.
 
 ==================== ====================================== ======================== =========================
 Target               Judges                                 Limit                    Reads
@@ -35,7 +37,8 @@ check-layout         SLVT share of logic cells              at most 32%         
 check-layout         M6 and M7 tracks covered by straps     at most 15% and 25%      layout database or DEF
 check-layout         utilization                            51.5% to 70%             layout database or DEF
 check-gds-layers     shapes on M8, M9, V7 and V8            none                     GDS, KLayout layer map
-check-bench-figures  read latency, symbol fill              5 and 2,600 cycles       workload run log
+check-bench-figures  largest read latency and symbol fill   5 and 2,600 cycles       every run log of the
+                     over every bench run                                            sign-off bench
 ==================== ====================================== ======================== =========================
 
 2 Scan shift
@@ -115,10 +118,14 @@ datatype of those layers through the whole hierarchy.
 5 Bench figures
 ===============
 
-The workload run of the bench prints ``FIGURE read_latency`` and
-``FIGURE fill_cycles``. Every value printed for a figure must meet its
-limit, not only the last. A ``FIGURE`` line that is not a name and a number
-fails the check, and so does a missing figure.
+The check takes the largest ``FIGURE read_latency`` and
+``FIGURE fill_cycles`` over the logs of every bench run, as the sign-off
+limits do, so every value printed in any run must meet its limit, not only
+the last. It fails when a listed run has no log, when a log has no
+``BENCH PASS`` line, when the ``workload`` or ``ppdu`` run lacks either
+figure, and on a ``FIGURE`` line that is not a name and a number. Other
+figures, such as ``drop_fill_cycles`` of the ``malformed`` run, are read but
+have no limit here.
 
 6 Fault tests
 =============
@@ -145,9 +152,15 @@ layout         the eight grid SRAMs removed                     utilization 13.3
 layout         the upper half of the rows removed               utilization 152.6%
 GDS layers     one M8 shape in a child cell                     2 M8 shapes
 GDS layers     one V7 pin shape (datatype 251) in a child cell  2 V7 shapes
-bench figures  fill 2,713 and latency 6 cycles                  both over their limits
-bench figures  no ``read_latency`` line                         figure missing
+bench figures  fill 2,713 cycles in ``ppdu``                    2,713 over the limit
+bench figures  latency 6 cycles in ``workload``                 6 over the limit
+bench figures  fill 2,650, then 2,565 cycles in ``ppdu``        2,650 over the limit
+bench figures  fill 2,604 cycles in a ``random`` run            2,604 over the limit
+bench figures  no ``read_latency`` line in ``ppdu``             figure missing
 bench figures  ``FIGURE read_latency four``                     line not read
-bench figures  fill 2,650, then 2,412 cycles                    2,650 over the limit
-bench figures  no log                                           log missing
+bench figures  no ``BENCH PASS`` line in ``malformed``          run not passed
+bench figures  no log of a ``random`` run                       log missing
+bench figures  no ``ppdu`` log, ``ppdu`` not listed             log missing
+bench figures  no bench folder                                  folder missing
+bench figures  no run listed                                    usage
 ============== ================================================ ==================================================

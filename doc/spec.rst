@@ -180,7 +180,11 @@ at the east edge (cycle 1), drives the address of the four read buffers
 (cycle 2), is captured beside the SRAM pins in the bank channel (cycle 3),
 and is registered at the east edge (cycle 4). Each internal stage has a full
 period for at most 250 um of wire, and the SRAM's 240 ps derated access
-leaves 600 ps in its stage.
+leaves 600 ps in its stage. No request sequence can lengthen this, because
+the three stages after the request register have no enable and no
+arbitration, and a read takes the SRAM pins ahead of a write to the same
+buffer. The bench measures 4 cycles in runs ``workload`` and ``ppdu``,
+against the limit of 5.
 
 A symbol fill needs at least 2,048 cycles, because each bank takes one write
 a cycle and 2,048 writes a symbol. The limit of 2,600 cycles leaves 552
@@ -188,6 +192,97 @@ cycles (27%) for pipeline start, descriptor fetch and the lanes' turns on a
 shared bank. A four-stream user on 1,960 data and 32 pilot tones takes four
 lanes at one tone a cycle, and its encoder input needs 1,470 of the 2,048
 cycles (980 tones x 48 bits / 64 per subblock, twice).
+
+6.1 Cycles of a fill
+--------------------
+
+The table gives the cycles that each step of a fill takes in the RTL, with
+cycle 0 the cycle in which the fill starts and every encoder ready with its
+next word. Each stream has its own pointer, lane commands and filler, and
+the four pointers share the one read port of the active table.
+
+======================================== =================================
+Step                                     Cycles
+======================================== =================================
+start to the first table read            2
+table read, entry outside the stream     3 for its pointer
+table read, entry handed to a lane       4 for its pointer, plus any wait
+                                         for the lane's held command and
+                                         the filler's held range
+table port                               one read a cycle, in turn over
+                                         the pointers that ask
+last table read to the end of the walk   4
+lane, pilot or data tone                 1
+lane, next command                       0, because it is held
+lane, discard                            1 a chunk word
+filler, null tone                        1, when no lane writes the bank
+filler, step over an accepted range      1
+write register                           1
+bank                                     1 write a cycle, 2,048 a fill
+======================================== =================================
+
+6.2 Longest fill
+----------------
+
+A fill lasts 2,048 cycles plus the cycles in which its slowest bank has
+nothing to write, that is, in which no lane of the stream has a word and its
+filler may not write. The filler may write a null tone only while it holds a
+later range or after its pointer has read the last entry. The wait is
+therefore longest for a stream that has no accepted entry before the end of
+the table, whose filler writes nothing until its pointer has walked every
+entry.
+
+The walk is longest when the table holds its limit of 127 entries and all
+four pointers read every entry without waiting, because the port then
+serves them in turn and each pointer reads one entry every 4 cycles. A
+pointer waits when its entry goes to a lane whose held command has not yet
+started, or to a filler that still holds a range. A bank finishes at most one
+26-tone RU every 26 cycles, so once each lane holds two commands, a stream
+takes accepted entries no faster than that, and a stalled pointer leaves the
+port to the others at 3 cycles an entry. The longest walk thus comes from
+entries with an empty stream mask, which pass every check and hand out
+nothing, mixed with users sparse enough that no pointer waits for a lane.
+Each entry below the limit shortens the walk by 4 cycles.
+
+RU size, modulation and pilots do not add to the wait. A lane spends one
+cycle on every tone, pilot or data, and pilots need no encoder bits. The
+streams of an entry and the lanes of a stream only decide how soon a pointer
+stalls. A table change at a PPDU boundary adds nothing, because the
+committed table becomes active in the cycle in which the old one is retired,
+before the next fill starts.
+
+The worst case, a table of 127 entries that keeps all four pointers
+walking with stream 3 served only by the last entry, adds up as follows.
+
+================================================ ==========
+Part                                             Cycles
+================================================ ==========
+start to the first read of stream 3's pointer    5
+126 further reads, one every 4 cycles            504
+last read to the end of the walk                 4
+first null tone through the write register       1
+writes to bank 3                                 2,048
+fill time                                        2,562
+================================================ ==========
+
+This is 38 cycles (1.5%) inside the limit. Run ``ppdu`` fills this table
+twice, the first time just after a table change, and reads 2,562 cycles in
+``FILL_CYCLES``. The worst case rests on the argument above. Searches over
+random legal tables of 127 entries and a hill-climb over their layouts were
+run outside the bench and are not recorded. They found no slower fill, but
+they are not a proof.
+
+The limit holds for legal tables, in which every entry passes the checks of
+the interface datasheet, section 3.2. A discard holds its lane for one cycle
+a chunk word, and the lanes and the pointer of a stream take their commands
+in table order, so the chunks of dropped entries add to the fill. The
+datasheet bounds no such chunk. For example, when two four-stream 484-tone
+users at 4096-QAM overlap a 996-tone user on its stream, that stream's lane
+discards 351 words for each of them between its own two 996-tone RUs and
+spends 996 + 351 + 351 + 996 = 2,694 cycles on the symbol. Run
+``malformed`` fills this table, reads 2,708 cycles in ``FILL_CYCLES`` and
+measures 2,711 cycles between pulses (figure ``drop_fill_cycles``), above
+the limit.
 
 7 Floorplan
 ===========

@@ -165,16 +165,19 @@ Run             Drives                             Checks                       
                 stopped for 5,000 cycles, a slow   mid-traffic
                 mapper, register and passing
                 flits on the ring throughout
-``malformed``   a table with each check code       zero tones and class 0 for every   R6; second review, a dropped
-                (lane bound to no stream or to     dropped entry, ``DROP`` after each entry that leaves its chunk
-                another, illegal RU and            table, ``STATUS`` drop bits,       on the lane; second review,
-                modulation, last tone above        ``table_long``, ``symbols_zero``;  an entry inside an accepted
-                2,047, overlap by one tone, out of later chunks on the lane of a      RU after a dropped one, and
-                order, an entry after a dropped    discard land right; the next       an RU that would wrap past
-                one inside the accepted one), an   symbol completes                   tone 2,047
-                empty table, a header longer than
-                its entries, a 128-word table, a
-                131-word table, ``symbols`` = 0
+``malformed``   a table with each check code (lane zero tones and class 0 for every   R6; second review, a dropped
+                bound to no stream or to another,  dropped entry, ``DROP`` after each entry that leaves its chunk on
+                illegal RU and modulation, last    table, ``STATUS`` drop bits,       the lane; second review, an
+                tone above 2,047, overlap by one   ``table_long``, ``symbols_zero``;  entry inside an accepted RU
+                tone, out of order, an entry after later chunks on the lane of a      after a dropped one, and an RU
+                a dropped one inside the accepted  discard land right; the next       that would wrap past tone
+                one), an empty table, a header     symbol completes; the overlap's    2,047; the fill of a table
+                longer than its entries, a         pulse interval at most 4 cycles    with drops
+                128-word table, a 131-word table,  above ``FILL_CYCLES``; the drop
+                ``symbols`` = 0; then two symbols  fill figure
+                in which two four-stream 484-tone
+                users overlap a 996-tone user on
+                stream 0, encoders never stalled
 ``mapper``      requests before any table, some    zeros and ``STATUS.early``;        second review, the mapper
                 with ``map_req_last``; requests up no pulse while the symbol is held; telling symbols apart; a
                 to the first pulse; a symbol held  held reads return that symbol;     mapper that never releases
@@ -208,9 +211,14 @@ Run             Drives                             Checks                       
                 one symbol
 ``ppdu``        a PPDU of 10 symbols, a second     the first PPDU ends after exactly  second review, the end of a
                 table committed during its symbol  10 symbols and the second starts   PPDU; a descriptor transfer
-                3, and a third table offered while on the next (pilot index from 0);  while both tables are full
-                both are full                      ``desc_ready`` low until symbol 9
-                                                   of the first starts
+                3, and a third table offered while on the next (pilot index from 0);  while both tables are full;
+                both are full; then two symbols of ``desc_ready`` low until symbol 9  the longest fill of a legal
+                a table of 127 entries that keeps  of the first starts; every tone of table, just after a table
+                all four pointers walking: 31      the 127-entry table; its pulse     change and within a PPDU
+                single-stream users on streams 0   intervals at most 4 cycles above
+                to 2, one on stream 3 in the last  ``FILL_CYCLES``; fill and latency
+                entry, empty masks in between;     figures against 2,600 and 5;
+                encoders never stalled             ``FILL_CYCLES`` at most 2,600
 ``random``      ``+seed=1`` and ``+seed=2``:       every tone; ``FILL_CYCLES`` in     mixed traffic
                 random layouts with malformed      mid-traffic
                 entries, padding and chunk
@@ -225,7 +233,10 @@ floorplan checks and sign-off timing, not by this testbench.
 3 Figures
 =========
 
-The ``workload`` run prints two figures. The table defines them.
+The ``workload`` and ``ppdu`` runs print the first two figures below, and
+the sign-off takes the largest value of each over the runs. The
+``malformed`` run prints the third, for a table with drops, to which the
+fill limit does not apply. The table defines them.
 
 ======================== ========================================================
 Figure                   Measurement
@@ -233,6 +244,8 @@ Figure                   Measurement
 ``fill_cycles``          largest number of cycles between two successive
                          ``map_sym_ready`` pulses in the run
 ``read_latency``         largest number of cycles from a request to its response
+``drop_fill_cycles``     as ``fill_cycles``, for the symbols of the overlapping
+                         users in ``malformed``
 ======================== ========================================================
 
 In ``workload`` the mapper reads the 2,048 tones of each symbol in the 2,048
@@ -242,6 +255,25 @@ after 2,048 writes to each bank, so the interval between pulses is the fill
 time plus the cycles from its last write to the next pulse, and is an upper
 bound on the fill time. The run fails when either figure exceeds its limit,
 and also when ``FILL_CYCLES`` reads above 2,600.
+
+In ``ppdu`` the fill figure covers only the two symbols of the 127-entry
+table, the longest fill of a legal table (specification, section 6). The
+mapper reads as in ``workload``, the table is committed during the symbol
+before, and its users' chunks are queued from the start, so the interval is
+again an upper bound on the fill time. The run also fails when the interval
+exceeds ``FILL_CYCLES`` by more than 4 cycles, which shows that it measures
+the fill and not a wait for the mapper or a table. The run gives an interval
+of 2,565 cycles for a ``FILL_CYCLES`` of 2,562. The latency figure covers
+every request of the run.
+
+In ``malformed`` the drop figure covers the second symbol of a table in
+which two four-stream 484-tone users at 4096-QAM overlap a 996-tone user on
+stream 0 and are dropped there (specification, section 6.2). The mapper
+reads as in ``workload``, the table is active before that fill starts, and
+every chunk is queued from the start, so the same 4-cycle bound against
+``FILL_CYCLES`` applies. The run gives an interval of 2,711 cycles
+for a ``FILL_CYCLES`` of 2,708. It prints no ``fill_cycles``, because the
+limit holds for legal tables only.
 
 4 Limits
 ========

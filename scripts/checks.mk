@@ -27,9 +27,11 @@ OWN_GDS    ?= $(firstword $(shell ls -t $(wildcard build/pnr/results/*.gds build
 STITCH_REPORT ?= $(firstword $(wildcard $(dir $(OWN_LAYOUT))../reports/scan_chains.txt) \
                              build/pnr/reports/scan_chains.txt)
 
-# Workload run of the sign-off bench
-BENCH_LOG ?= $(firstword $(wildcard build/signoff/txfa/bench/run.*workload*.log) \
-                         build/signoff/txfa/bench/run.test=workload.log)
+# Sign-off bench folder, and its runs as the logs name them (+test=random
+# +seed=1 writes run.test=random,seed=1.log)
+BENCH_DIR  ?= build/signoff/txfa/bench
+BENCH_RUNS ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(",".join(word.lstrip("+") \
+                  for word in run.split()) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -52,17 +54,17 @@ check-gds-layers:
 	$(PYTHON_EXE) scripts/check_gds_layers.py --technology $(KLAYOUT_TECH) $(OWN_GDS)
 
 check-bench-figures:
-	tclsh scripts/check_bench_figures.tcl $(BENCH_LOG)
+	tclsh scripts/check_bench_figures.tcl $(BENCH_DIR) $(BENCH_RUNS)
 
 OWN_CHECKS := check-scan-shift check-reset-x check-layout check-gds-layers check-bench-figures
 
 # Inputs chosen once for every check of a run
 OWN_INPUTS = OWN_LAYOUT="$(OWN_LAYOUT)" OWN_GDS="$(OWN_GDS)" STITCH_REPORT="$(STITCH_REPORT)" \
-             BENCH_LOG="$(BENCH_LOG)"
+             BENCH_DIR="$(BENCH_DIR)" BENCH_RUNS="$(BENCH_RUNS)"
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
-	@echo "own-checks: layout $(or $(OWN_LAYOUT),none), GDS $(or $(OWN_GDS),none), bench log $(BENCH_LOG)"
+	@echo "own-checks: layout $(or $(OWN_LAYOUT),none), GDS $(or $(OWN_GDS),none), bench folder $(BENCH_DIR)"
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(OWN_INPUTS) || { failed=$$((failed + 1)); echo "own-checks: $$check failed"; }; \

@@ -1053,6 +1053,35 @@ module txfa_tb;
     return layout_finish(symbols);
   endfunction
 
+  // 127 entries that keep all four pointers walking: a 26-tone user on stream 0, 1 or 2 in
+  // every fourth entry, empty stream masks between them and a user on stream 3 in the last.
+  // The pointers share the table port at 4 cycles an entry, and stream 3's filler waits for
+  // the whole walk before its first null tone, which is the longest fill of a legal table.
+  function automatic txfa_ppdu layout_walk(int symbols);
+    int users[STREAMS];
+    int position;
+    layout_start();
+    bind_standard();
+    users    = '{default: 0};
+    position = 0;
+    for (int e = 0; e < MAX_ENTRIES - 1; e++) begin
+      if (e % 4 == 2) begin
+        int s;
+        int lanes[STREAMS];
+        s        = (e / 4) % 3;
+        position = 26 * users[s];
+        lanes    = '{default: 0};
+        lanes[s] = lane_for(s, users[s] % 2);
+        layout_add(position, 0, (e / 4) % 7, 1 << s, lanes[0], lanes[1], lanes[2], lanes[3], 300 + 60 * e);
+        users[s]++;
+      end
+      else
+        layout_add(position, 0, 0, 0, 0, 0, 0, 0, 1024);
+    end
+    layout_add(TONES - 26, 0, 6, 4'b1000, 0, 0, 0, lane_for(3, 1), 2500);
+    return layout_finish(symbols);
+  endfunction
+
   // Eight symbols on the rotated binding, lane n made to finish last in symbol n
   function automatic void submit_rotation(int shift);
     for (int l = 0; l < LANES; l++)
@@ -1381,7 +1410,9 @@ module txfa_tb;
   endtask
 
   task automatic run_malformed();
-    txfa_ppdu p;
+    txfa_ppdu  p;
+    bit [31:0] value;
+    int        overlap_first;
 
     // Every check code; lane 7 is left unbound
     layout_start();
@@ -1464,6 +1495,29 @@ module txfa_tb;
     submit(layout_finish(0));
     settle(0);
     reg_expect(ADDR_DROP, (1 << 10) | (3 << 8) | 0);
+
+    // Two four-stream 484-tone users overlap a 996-tone user on stream 0, where
+    // lane 0 discards both 351-word chunks between its own two RUs. The fill
+    // runs past the limit, which holds for legal tables only, so its figure
+    // goes out under a name of its own.
+    layout_start();
+    bind_standard();
+    layout_add(0, 5, 6, 4'b0001, 0, 0, 0, 0, 1024);
+    layout_add(0, 4, 6, 4'b1111, 0, 1, 2, 3, 1024);
+    layout_add(512, 4, 6, 4'b1111, 0, 1, 2, 3, 1024);
+    layout_add(1052, 5, 6, 4'b0001, 0, 0, 0, 0, 1024);
+    overlap_first = model.total_symbols;
+    submit(layout_finish(2));
+    wait_pulses(overlap_first + 1, "the first symbol of the overlapping users");
+    measure_fill = 1;
+    settle(0);
+    reg_expect(ADDR_DROP, (4 << 10) | (0 << 8) | 2);
+
+    // The pulse interval must be the fill itself, not a wait for the mapper
+    reg_read(ADDR_FILL_CYCLES, value);
+    if (fill_max < int'(value) || fill_max > int'(value) + 4)
+      error($sformatf("pulse interval %0d around the overlapping users, FILL_CYCLES %0d", fill_max, value));
+    $display("FIGURE drop_fill_cycles %0d", fill_max);
   endtask
 
   task automatic run_mapper();
@@ -1812,6 +1866,8 @@ module txfa_tb;
   endtask
 
   task automatic run_ppdu();
+    bit [31:0] value;
+    int        walk_first;
     submit(layout_ofdma(10, 3, 0));
     wait_pulses(3, "symbol 3 of the first PPDU");
     submit(layout_484x4(2));
@@ -1823,10 +1879,27 @@ module txfa_tb;
     submit(layout_sizes(2, 1));
     wait_pulses(9, "symbol 9 of the first PPDU");
     expect_desc_blocked = 0;
-    settle(0);
+
+    // Longest walk, its first fill right after a table change
+    walk_first = model.total_symbols;
+    submit(layout_walk(2));
+    wait_pulses(walk_first, "the symbol before the longest walk");
+    measure_fill = 1;
+    settle(1);
     if (desc_first_edge[2] <= pulse_edge[8])
       error($sformatf("third table taken at edge %0d, before the last symbol of the first PPDU started at %0d",
                       desc_first_edge[2], pulse_edge[8]));
+
+    // The pulse interval must be the fill itself, not a wait for the mapper or a table
+    reg_read(ADDR_FILL_CYCLES, value);
+    if (fill_max < int'(value) || fill_max > int'(value) + 4)
+      error($sformatf("pulse interval %0d around the longest walk, FILL_CYCLES %0d", fill_max, value));
+    $display("FIGURE fill_cycles %0d", fill_max);
+    $display("FIGURE read_latency %0d", latency_max);
+    if (fill_max > FILL_LIMIT)
+      error($sformatf("fill time %0d above the limit of %0d", fill_max, FILL_LIMIT));
+    if (latency_max > LATENCY_LIMIT)
+      error($sformatf("read latency %0d above the limit of %0d", latency_max, LATENCY_LIMIT));
   endtask
 
   task automatic run_random();
