@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer M5 -width $width -pitch $pitch -offset $offset
 lassign $m6_strap width pitch offset
 add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset
 lassign $m7_strap width pitch offset
-add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset $offset -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
