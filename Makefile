@@ -47,7 +47,7 @@ define layout_stage
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	@SECONDS=0; \
 	$(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }; \
-	grep -E '^(checks|floorplan|scan_swap|scan_stitch):' $(LOG_DIR)/$(2).log; \
+	grep -E '^(checks|floorplan|fences|scan_swap|scan_stitch):' $(LOG_DIR)/$(2).log; \
 	echo "$(2): $$SECONDS s, log in $(LOG_DIR)/$(2).log" | tee -a $(LOG_DIR)/$(2).log
 endef
 
@@ -56,7 +56,7 @@ STAMP_DIR := $(PNR_DIR)/stamps
 $(STAMP_DIR)/2_floorplan.sha256: $(SYNTH_DIR)/txfa.v $(STACK_LEF) $(STAGE_SCRIPTS) flow/floorplan.tcl \
         flow/tracks.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 $(STAMP_DIR)/3_1_global_place.sha256: $(FLOORPLAN).odb $(STAGE_SCRIPTS) flow/global_place.tcl \
-        flow/scan_stitch.tcl flow/scan_common.tcl
+        flow/fences.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 $(STAMP_DIR)/3_place.sha256: $(GLOBAL_PLACE).odb $(STAGE_SCRIPTS) flow/place.tcl
 
 $(FLOORPLAN).odb $(FLOORPLAN).def &: $(STAMP_DIR)/2_floorplan.sha256

@@ -167,9 +167,10 @@ Interface     Edge    Clock      Delay in/out   Internal budget
 ``scan_``     north   clk        shift mode     n/a
 ============= ======= ========== ============== ================
 
-The 308 ps at the mapper ports leave no room for logic. The request register
-and the response register each sit within 30 um of their pins, and nothing
-but a buffer lies between a pin and its flop. ``enc_ready`` and
+The 308 ps at the mapper ports leave no room for logic. The request
+registers sit 20 um from the east edge, level with their pins, and the
+response registers in the east strip, at most 39 um from the edge (13 um at
+the median), and only buffers lie between a pin and its flop. ``enc_ready`` and
 ``desc_ready`` come straight from registers, gated only by reset.
 
 6 Latency and throughput
@@ -299,17 +300,27 @@ south          the eight grid SRAMs in a row flush with the south edge, in four
                stream pairs; in a pair buffer A is mirrored (MY, pins east)
                and buffer B is not (R0, pins west), across a 15 um bank
                channel; pairs abut back to back
-bank channels  write register outputs, address and write muxes at the top,
-               write data in the middle, read capture and A/B select at the
-               bottom, beside the read data pins
-north, west    lanes along the west edge in lane order, lane 0 at the top
+bank channels  read capture registers, A/B select and the channel's control
+               registers at the bottom, beside the read data pins
+north, west    lanes along the west edge in lane order, lane 0 at the top,
+               each in a band level with its encoder pins
 north, centre  write scheduler east of the lanes; descriptor SRAMs at the
                north edge beside the descriptor pins; dispatcher and fillers
-north, east    ring node at the north edge; request register beside the
-               ``map_req`` pins on the upper east edge
+north, east    ring node at the north edge; request registers in a strip
+               20 um deep along the east edge, level with the ``map_req``
+               pins
 east strip     response registers beside the ``map_rsp`` pins on the lower
                east edge, level with the read data band
 ============== ===============================================================
+
+The capture, response, request and lane groups are held in place by
+exclusive placement regions, which are found from pins, macros and register
+names and removed again before the clock tree is built. The channel
+regions reach from the core edge to 1.08 um above the read data pins, and
+each lane region spans its pins' rows and is sized for 65% of its cells.
+Kept through the tree, the regions pushed the clock buffers out of the
+channels and lengthened the whole tree. The derivation and the figures are
+in runs/floorplan_fences.rst.
 
 The RTL was frozen at commit ``f262436``, the last one to change it, and
 the outline with it. The placed cells after the scan swap take 8,021 um2 and

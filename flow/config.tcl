@@ -103,6 +103,16 @@ set place_seed         1
 set routing_layers     M2-M7
 set setup_margin       0
 
+# Regions for placement only. Capture regions end this far above the read
+# data pins, the response region as far above the response pins.
+set read_pin_pattern      {rd_out*}
+set response_port_pattern {map_rsp_*}
+set request_port_pattern  {map_req_*}
+set request_depth         20.0
+set lane_pattern          {^g_lane\[(\d+)\]\.}
+set region_margin         1.08
+set lane_utilization      0.65
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -17,6 +17,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Placement regions end here. Kept, they push the tree's buffers out of the
+# bank channels, away from the capture registers, and the whole tree is
+# then built later to match them.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
@@ -177,16 +183,7 @@ foreach round {1 2} {
     }
 }
 
-estimate_parasitics -placement
-set mean [mean_arrival $register_pins]
-set tap_report [list [format "%-24s %-22s %8s" SRAM "tap net" arrival]]
-foreach tap $taps {
-    lassign $tap buffer sram_pin chain
-    lappend tap_report [format "%-24s %-22s %8.1f" [get_full_name [get_cells -of_objects $sram_pin]] \
-        [[[$buffer findITerm A] getNet] getName] [get_property $sram_pin arrival_min_rise]]
-}
-puts [format "cts: SRAM clock taps aimed at %.1f ps at FF, registers at %.1f ps on average" \
-    $tap_target $mean]
+puts [format "cts: SRAM clock taps aimed at %.1f ps at FF" $tap_target]
 
 # ----------------------------------------------------------------------------
 # Tree evened out around the taps
@@ -198,6 +195,16 @@ puts [format "cts: SRAM clock taps aimed at %.1f ps at FF, registers at %.1f ps 
 # against a minimum delay of 0 at the mean, and those buffers lay on the
 # worst setup paths.
 rebalance_clock_tree $clock_rebalance_skew
+
+estimate_parasitics -placement
+set mean [mean_arrival $register_pins]
+set tap_report [list [format "%-24s %-22s %8s" SRAM "tap net" arrival]]
+foreach tap $taps {
+    lassign $tap buffer sram_pin chain
+    lappend tap_report [format "%-24s %-22s %8.1f" [get_full_name [get_cells -of_objects $sram_pin]] \
+        [[[$buffer findITerm A] getNet] getName] [get_property $sram_pin arrival_min_rise]]
+}
+puts [format "cts: after rebalancing, registers at %.1f ps on average at FF" $mean]
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

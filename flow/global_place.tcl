@@ -12,6 +12,9 @@ read_db [file join $::env(RESULTS_DIR) 2_floorplan.odb]
 source [file join $flow_dir timing.tcl]
 set_routing_layers -signal $routing_layers
 
+# Capture, response and lane regions, dropped again before the clock tree
+source [file join $flow_dir fences.tcl]
+
 # ----------------------------------------------------------------------------
 # Placement, then chains, then placement of the new cells
 # ----------------------------------------------------------------------------

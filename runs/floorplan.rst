@@ -159,7 +159,9 @@ buffers only in the channels, and WNS fell to -95 ps. With the lanes also
 held to stripes of 14.7 x 110 um along the west edge in lane order, wire
 length tripled and WNS was -7.9 ps. Without fences the lanes sit in the
 north-west quarter with lane 0 at the top, the scheduler east of them and
-the read capture flops between their channels and the east strip.
+the read capture flops between their channels and the east strip. The
+cause of the 95 ps was found later, and the regions now stand from global
+placement to the clock tree (runs/floorplan_fences.rst).
 
 6 Not checked
 =============
