@@ -45,6 +45,14 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 9    b5d8191 ``finish``       GDS, sign-off  +21.8    0        +8.9     0        0        36,929, 53.2%  ``signoff_first.rst``
 10   ae53328 ``finish``       GDS            +21.8    0        +8.9     0        0        36,929, 53.2%  ``cts_sram_taps.rst``
 11   4292925 ``signoff``      GDS, sign-off  +21.4    0        +8.8     0        0        36,929, 53.2%  ``signoff_pass.rst``
+12   4ed72f0 ``route``        detailed route +29.4    0        +10.0    0        0        36,683, 52.8%  ``scan_tree_order.rst``
+13   4ed72f0 ``finish``       GDS            +23.1    0        +9.9     0        0        36,686, 52.8%  ``port_hold.rst``
+14   4ed72f0 ``finish``       GDS            +16.6    0        +6.9     0        0        --             ``port_hold.rst``
+15   f490112 ``finish``       GDS            +27.6    0        +6.6     0        0        36,645, 52.8%  ``port_hold.rst``
+15s  f490112 ``--only``       sign-off part  +39.2    0        +10.4    --       --       --             ``port_hold.rst``
+16   f490112 ``finish``       GDS            +29.4    0        +10.3    0        0        --             ``floorplan_fences.rst``
+17   f490112 ``finish``       GDS            +31.1    0        +11.2    0        0        36,657, 52.8%  ``floorplan_fences.rst``
+18   96dc3c8 ``finish``       GDS            +28.6    0        +10.7    0        0        36,635, 52.8%  ``floorplan_fences.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -55,6 +63,18 @@ the GDS, and sign-off could not load its DEF. Run 7 had the full sign-off
 and run 9 the layout checks again. Run 11 is ``make signoff`` from a clean
 checkout, with every stage rebuilt, and gave SIGNOFF PASS. Run 10 chooses the SRAM clock taps in two
 rounds, kept the same nets and wrote the same DEF as run 9.
+
+Runs 12 to 15 start again from the floorplan, because the clock stage's
+settings stand in ``flow/config.tcl``. Run 12 stitches the scan chains
+again in clock tree order after the tree. Runs 13 and 14 gave the mapper
+port registers, and then the descriptor port registers too, clock taps of
+their own, and were rejected. Run 15 evens the tree out after the SRAM taps
+instead. Run 15s is sign-off's slack, clocks, electrical and sdc checks
+alone on the layout of run 15, with their own output folder. Runs 16 to 18
+add the placement regions of ``runs/floorplan_fences.rst``: run 16 for the
+capture, response and lane groups, run 17 with the M7 straps drawn to the
+die edge, and run 18 with the request registers' region as well. Runs 12
+and 14 ran on four threads, the others on eight.
 
 2 Stage checks on bad input
 ===========================
