@@ -53,8 +53,7 @@ of run 15 gives::
 
 The scan shift simulation, the floorplan and scan check and the equivalence
 proof of the final netlist follow the new chains and passed on run 15
-(28 chains, 9,850 flops, longest 382) and on run 18 (longest 400, at the
-limit).
+(28 chains, 9,850 flops, longest 382) and on run 18 (longest 387).
 
 4 Result
 ========
