@@ -9,7 +9,8 @@ Yarra-TXFA own checks
 The checks below cover the targets of the specification (section 1.2) that
 the sign-off command leaves to the project: the scan chains, the reset from
 unknown clock-gate state, the Vt mix, the strap share of M6 and M7, the
-layers of the GDS and the bench's latency and fill figures. Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero when
+layers of the GDS and the bench's latency and fill figures. One more holds
+the hand-off timing models to flat timing of the block. Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero when
 it fails or cannot run, for example on a missing file, an unread line or a
 crash.
 
@@ -22,8 +23,9 @@ results folders, the newest GDS beside it, the stitch report
 ``scan_chains.txt`` of the same flow and the run logs of the sign-off bench
 (``build/signoff/txfa/bench``), with the runs that the design file lists.
 Each input can be given on the command line (``OWN_LAYOUT``, ``OWN_GDS``,
-``STITCH_REPORT``, ``BENCH_DIR``, ``BENCH_RUNS``). The table lists the
-checks.
+``STITCH_REPORT``, ``BENCH_DIR``, ``BENCH_RUNS``). The timing model check
+reads the hand-off views in ``build/handoff/``, which make builds first when
+they are missing or out of date. The table lists the checks.
 
 ==================== ====================================== ======================== =========================
 Target               Judges                                 Limit                    Reads
@@ -39,6 +41,8 @@ check-layout         utilization                            51.5% to 70%        
 check-gds-layers     shapes on M8, M9, V7 and V8            none                     GDS, KLayout layer map
 check-bench-figures  largest read latency and symbol fill   5 and 2,600 cycles       every run log of the
                      over every bench run                                            sign-off bench
+check-timing-model   port paths of each corner's model      5 ps above and 20 ps     hand-off models, netlist
+                     against flat timing                    below flat slack         and SPEF
 ==================== ====================================== ======================== =========================
 
 2 Scan shift
@@ -127,7 +131,40 @@ figure, and on a ``FIGURE`` line that is not a name and a number. Other
 figures, such as ``drop_fill_cycles`` of the ``malformed`` run, are read but
 have no limit here.
 
-6 Fault tests
+6 Timing models
+===============
+
+The check times a small parent in the static timer, one corner and one view
+a session. The parent is generated from the port list of ``txfa.v``. It has
+the block's ports and one instance of ``txfa``, wired straight through, so
+each port path is the block's own. One session links the instance to the
+corner's model from ``build/handoff/``, and the other to ``txfa.v`` with
+``txfa.spef``. Read under the instance path, the SPEF leaves every net that
+reaches a port without parasitics, because the net's driver or load lies in
+the parent. The check therefore writes a copy whose name map carries the
+instance path on every name but a port's, and reads that.
+
+Both sessions take the same constraints: ``clk`` at 962 ps and ``ring_clk``
+at 10 ns, propagated, ``scan_en`` and ``test_mode`` at 0, every input driven
+by ``BUFx2_ASAP7_75t_R``, every output loaded with 5 fF, and a delay of 0
+outside the block on every port, against ``ring_clk`` for the ring ports
+and the last chain and against ``clk`` for the rest. The resets get no hold
+check, as in the block's constraints. Both sessions take the derates of the
+block's constraints, which the models hold in their setup and hold arcs and
+not in their clock-to-output arcs (Yarra-TXFA integration notes, section
+1.2).
+
+For each port the worst setup and hold slack of the paths from an input, and
+the worst late and early slack of the paths to an output, are compared. A
+model passes when no slack lies more than 5 ps above the flat one, or more
+than 20 ps below it. The bounds are unequal on purpose: a pessimistic model
+costs the parent margin, while an optimistic one hides a miss. The models'
+hold arcs at 24 inputs are 5 to 15.8 ps pessimistic at SS, and every other
+difference is within 5 ps. A port path that is timed in one view and not in
+the other fails the check. ``make check-timing-model`` took 8.5 minutes on
+four threads, most of it in the three flat sessions.
+
+7 Fault tests
 =============
 
 Each check was run on inputs with one fault and failed as the table shows.
@@ -163,4 +200,14 @@ bench figures  no log of a ``random`` run                       log missing
 bench figures  no ``ppdu`` log, ``ppdu`` not listed             log missing
 bench figures  no bench folder                                  folder missing
 bench figures  no run listed                                    usage
+timing model   FF model written in one session with the FF and  1,600 of 1,860 port paths beyond the bounds,
+               SS views both read, SS last                      early clock to output 88 to 239 ps optimistic
 ============== ================================================ ==================================================
+
+The timing model fault was taken on the hand-off views of the layout of
+run 11. Its test first runs the hand-off FF model, which must pass. With
+both corners defined in one session and the model written for the fast one
+by name, the layout tool wrote the same port arcs as in a session of its
+own. Only the minimum period took the slow value, and one hold table moved
+by 0.5 ps, so that input is no fault for this check. The fault test therefore reads both
+views into one corner, where the slow cells bind.

@@ -67,6 +67,22 @@ clean-handoff:
 	rm -rf $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract and the timing models are kept in views/ exactly as built,
+# and sign-off compares them with the next build
+VIEWS_DIR       := views
+COMMITTED_VIEWS := $(HANDOFF_LEF) $(HANDOFF_LIBERTY)
+
+views: $(COMMITTED_VIEWS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(COMMITTED_VIEWS) $(VIEWS_DIR)/
+	@for view in $(notdir $(COMMITTED_VIEWS)); do \
+	    cmp $(HANDOFF_DIR)/$$view $(VIEWS_DIR)/$$view && head -1 $(VIEWS_DIR)/$$view; \
+	done
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -79,14 +95,16 @@ SIGNOFF_LOG  := build/signoff/txfa.log
 SIGNOFF_EXIT := build/signoff/txfa.exit
 OWN_EXIT     := build/signoff/own_checks.exit
 
-# The sign-off command exits 0 with SIGNOFF OPEN when every failure stands on
-# the pending list, so its exit code decides and its verdict is printed.
+# The hand-off views are built first, since sign-off compares the committed
+# ones with them. The sign-off command exits 0 with SIGNOFF OPEN when every
+# failure stands on the pending list, so its exit code decides and its
+# verdict is printed.
 # The own checks run after it even when it failed, since they read its bench
 # run, and a missing verdict line counts as a failure. Exit codes pass
 # through files because make runs every line that names $(MAKE) even under
 # -n, and the sign-off run must stay on a line of its own.
 signoff:
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory handoff
 	@mkdir -p $(dir $(SIGNOFF_LOG)) && rm -f $(SIGNOFF_EXIT) $(OWN_EXIT)
 	$(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_LOG); echo $$? > $(SIGNOFF_EXIT)
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(OWN_EXIT)
@@ -97,4 +115,4 @@ signoff:
 	    "own checks exit $$checked"; \
 	test -n "$$verdict" && test "$$judged" = 0 && test "$$checked" = 0
 
-.PHONY: all handoff clean-handoff signoff
+.PHONY: all handoff clean-handoff views signoff

@@ -36,6 +36,30 @@ proc check_written {file} {
     puts "handoff: [file tail $file] [file size $file] bytes"
 }
 
+# Opens a view with a comment line that names the command behind it, so
+# that views/ holds exactly the built file. A first line that the writer
+# stamps with its own name and build is moved to the log, since it would
+# make the view differ between tool builds.
+proc label_view {file opening closing command} {
+    set handle [open $file]
+    fconfigure $handle -translation binary
+    set text [read $handle]
+    close $handle
+
+    set first [string range $text 0 [string first \n $text]]
+    if {[regexp {^(/\*|#|//)\s*generated-by:} $first]} {
+        puts "handoff: [file tail $file] written by [string trim $first]"
+        set text [string range $text [string length $first] end]
+    }
+    set label "$opening [file tail $file] : written by $command in flow/handoff.tcl, make handoff"
+    if {$closing ne ""} { append label " $closing" }
+
+    set handle [open $file w]
+    fconfigure $handle -translation binary
+    puts -nonewline $handle "$label\n$text"
+    close $handle
+}
+
 # Liberty of the three flavours and the SRAMs at one corner. The SRAM
 # views are typical only and serve every corner.
 proc corner_liberty {corner} {
@@ -67,6 +91,7 @@ if {$view eq "abstract"} {
     set lef [file join $handoff_dir $design.lef]
     write_abstract_lef -bloat_occupied_layers $lef
     check_written $lef
+    label_view $lef # "" write_abstract_lef
 }
 
 # ----------------------------------------------------------------------------
@@ -106,6 +131,7 @@ if {$view eq "liberty"} {
     set model [file join $handoff_dir ${design}_$corner.lib]
     write_timing_model -library_name ${design}_$corner -cell_name $design $model
     check_written $model
+    label_view $model /* */ write_timing_model
 }
 
 # ----------------------------------------------------------------------------

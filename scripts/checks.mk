@@ -56,7 +56,29 @@ check-gds-layers:
 check-bench-figures:
 	tclsh scripts/check_bench_figures.tcl $(BENCH_DIR) $(BENCH_RUNS)
 
-OWN_CHECKS := check-scan-shift check-reset-x check-layout check-gds-layers check-bench-figures
+# Hand-off timing models against the flat netlist, one corner and one side
+# a session
+MODEL_CORNERS := SS TT FF
+MODEL_VIEWS   := $(foreach corner,$(MODEL_CORNERS),build/handoff/txfa_$(corner).lib) \
+                 build/handoff/txfa.v build/handoff/txfa.spef
+MODEL_DIR     := $(OWN_DIR)/timing_model
+
+check-timing-model: $(MODEL_VIEWS)
+	@mkdir -p $(MODEL_DIR)
+	@failed=0; \
+	for corner in $(MODEL_CORNERS); do \
+	    for side in model flat; do \
+	        MODEL_SIDE=$$side MODEL_CORNER=$$corner MODEL_WORK=$(MODEL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	            $(STA) scripts/check_timing_model.tcl > $(MODEL_DIR)/$${side}_$$corner.log 2>&1 \
+	            || tail -5 $(MODEL_DIR)/$${side}_$$corner.log; \
+	    done; \
+	    MODEL_SIDE=compare MODEL_CORNER=$$corner MODEL_WORK=$(MODEL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	        tclsh scripts/check_timing_model.tcl || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+OWN_CHECKS := check-scan-shift check-reset-x check-layout check-gds-layers check-bench-figures \
+              check-timing-model
 
 # Inputs chosen once for every check of a run
 OWN_INPUTS = OWN_LAYOUT="$(OWN_LAYOUT)" OWN_GDS="$(OWN_GDS)" STITCH_REPORT="$(STITCH_REPORT)" \
@@ -91,7 +113,12 @@ test-layout-check:
 test-bench-figures-check:
 	bash tests/own_checks/bench_figures_faults.sh
 
-OWN_CHECK_TESTS := test-scan-shift-check test-reset-x-check test-layout-check test-bench-figures-check
+test-timing-model-check: $(MODEL_VIEWS)
+	PNR="$(PNR)" STA="$(STA)" bash tests/own_checks/timing_model_faults.sh $(HANDOFF_DIR) $(FINAL).odb \
+	    $(FINAL).spef $(OWN_DIR)/timing_model_faults
+
+OWN_CHECK_TESTS := test-scan-shift-check test-reset-x-check test-layout-check test-bench-figures-check \
+                   test-timing-model-check
 
 test-own-checks:
 	@failed=0; \
@@ -101,5 +128,6 @@ test-own-checks:
 	echo "test-own-checks: $$(( $(words $(OWN_CHECK_TESTS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-scan-shift check-reset-x check-layout check-gds-layers check-bench-figures own-checks \
-        test-scan-shift-check test-reset-x-check test-layout-check test-bench-figures-check test-own-checks
+.PHONY: check-scan-shift check-reset-x check-layout check-gds-layers check-bench-figures check-timing-model \
+        own-checks test-scan-shift-check test-reset-x-check test-layout-check test-bench-figures-check \
+        test-timing-model-check test-own-checks

@@ -28,7 +28,17 @@ model = ["sim/fakeram7_2048x39.sv"]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
-# Scan is stitched after placement
+# Hand-off abstract and timing models, kept in views/ as make views copies
+# them from the hand-off build
+[[rebuilt]]
+committed = "views/txfa.lef"
+built     = "build/handoff/txfa.lef"
+
+[[rebuilt]]
+committed = "views/txfa_*.lib"
+built     = "build/handoff/txfa_*.lib"
+
+# Scan is stitched after placement, and again after the clock tree
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
