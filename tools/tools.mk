@@ -59,7 +59,11 @@ test-eqcheck-placed: global-place
 
 EQUIVALENCE_PLACED := eqcheck-placed test-eqcheck-placed
 
-.PHONY: synth eqcheck eqcheck-placed test-eqcheck-placed
+# The final netlist, whose chains the clock stage stitched again
+eqcheck-final: finish
+	$(EQCHECK) netlist=$(FINAL).v work=$(PNR_DIR)/eqcheck_final
+
+.PHONY: synth eqcheck eqcheck-placed test-eqcheck-placed eqcheck-final
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
