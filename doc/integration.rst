@@ -7,102 +7,304 @@ Yarra-TXFA integration notes
 ==============================
 
 Yarra-TXFA is delivered as one hardened block, ``txfa``, laid out flat on
-ASAP7 with metal up to M7. The block is 267.84 um square and has no pins on
-its south edge. Its ports, word formats and registers are given in the
-Yarra-TXFA interface datasheet, and its structure and budgets in the
-Yarra-TXFA specification. This document gives what a parent design needs in
-order to place, connect and time the block.
+ASAP7 with the product's seven-layer stack. The chip routes on M1 to M7
+only. Above M7 it has just its pad level (Pad, joined to M7 by V9), which
+also lies over the block. The block is 267.84 um square, and the chip
+carries three instances of it: two for the 160 MHz segments of the 6 GHz
+radio and one for the 5 GHz radio. Ports, word formats and registers are
+given in the Yarra-TXFA interface datasheet, and structure, floorplan and
+budgets in the Yarra-TXFA specification.
 
 1 Views
 =======
 
+1.1 Hand-off files
+------------------
+
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-final layout database, and ``make``, whose default target is ``all``, builds
-every stage from synthesis up to them. The table lists each view and its
-source.
+final layout database, and ``make`` builds every stage from synthesis up to
+them. The abstract and the three timing models are also kept in ``views/``.
+The table lists each view and its source.
 
-==================== ====================================================== ==========================
-File                 Contents                                               Written from
-==================== ====================================================== ==========================
-``txfa.gds``         layout, standard cells merged from the kit             copy of the final GDS
-``txfa.lef``         abstract: outline, signal pins, supply straps,         final database
+==================== ====================================================== ==============
+File                 Contents                                               In ``views/``
+==================== ====================================================== ==============
+``txfa.gds``         layout, standard cells merged from the kit             no
+``txfa.lef``         abstract: outline, signal pins, supply pins,           yes
                      obstructions on M1 to M7 over the whole block
-``txfa_SS.lib``      timing model at SS, 0.63 V, 100 C                      final database and SPEF
-``txfa_TT.lib``      timing model at TT, 0.70 V, 25 C                       final database and SPEF
-``txfa_FF.lib``      timing model at FF, 0.77 V, 0 C                        final database and SPEF
-``txfa.v``           netlist without taps, fillers or supply ports          copy of the final netlist
-``txfa.spef``        parasitics of every routed net                         copy of the final SPEF
-``txfa_func.sdc``    functional mode constraints                            final netlist and SPEF
-``txfa_shift.sdc``   scan shift mode constraints                            final netlist and SPEF
-``SHA256SUMS``       checksums of the files above
-==================== ====================================================== ==========================
+``txfa_SS.lib``      timing model at SS, 0.63 V, 100 C                      yes
+``txfa_TT.lib``      timing model at TT, 0.70 V, 25 C                       yes
+``txfa_FF.lib``      timing model at FF, 0.77 V, 0 C                        yes
+``txfa.v``           netlist without taps, fillers or supply ports          no
+``txfa.spef``        parasitics of every routed net                         no
+``txfa_func.sdc``    functional mode constraints                            no
+``txfa_shift.sdc``   scan shift mode constraints                            no
+``SHA256SUMS``       checksums of the files above                           no
+==================== ====================================================== ==============
 
-Each timing model is written in a session that has only its own corner
-loaded, because with several corners loaded every model takes the slow
-clock-to-output. The models are written in functional mode (``scan_en`` and
-``test_mode`` at 0) with the block's propagated clock tree and its extracted
-parasitics. The input driving cell of the constraints is left out, so the
-parent's own drivers are counted once. ``scan_en`` and ``test_mode`` carry
-no timing arcs. ``rst_n`` and ``ring_rst_n`` carry a setup arc only, that of
-the path to the first stage of their synchronizer.
+Each file in ``views/`` opens with a comment line that names the command
+and the flow script that wrote it, in place of the writer's own first line,
+which names the tool's build. ``make views`` copies the four files from
+``build/handoff/``, and the sign-off configuration lists them as rebuilt
+views, so sign-off fails when a committed view differs from the one just
+built. From the layout of run 18 the abstract and the three models were
+written again with four threads and with one thread, and every copy was
+byte-identical to the file in ``views/``.
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
 The two SDC files are written by the static timer from the project's
-constraints after reading ``txfa.v`` and ``txfa.spef``. They need no other
-file, but name the kit's cells ``BUFx2_ASAP7_75t_R``, ``fakeram7_2048x39``
-and ``fakeram7_128x64``, so the kit's Liberty must be read first.
+constraints after reading ``txfa.v`` and ``txfa.spef``. They name the kit's
+cells ``BUFx2_ASAP7_75t_R``, ``fakeram7_2048x39`` and ``fakeram7_128x64``,
+so the kit's Liberty must be read first.
 
 The SRAMs have no layout in the kit. Their eight ``fakeram7_2048x39`` and
 two ``fakeram7_128x64`` instances are empty cells in ``txfa.gds``, so a
 layout that holds the memories needs their own GDS merged in.
 
+1.2 Timing models
+-----------------
+
+Each model is written in a session that has only its own corner loaded, in
+functional mode (``scan_en`` and ``test_mode`` at 0), with the block's
+propagated clock tree and its extracted parasitics. The input driving cell
+of the constraints is left out, so the parent's own drivers are counted
+once. ``scan_en`` and ``test_mode`` carry no timing arcs. ``rst_n`` and
+``ring_rst_n`` carry a setup arc only, that of the path to the first stage
+of their synchronizer. Path exceptions with ``-to`` or ``-through`` are left
+out, so the crossing bounds inside the block are not in the models.
+
+The setup and hold arcs hold the block's 5% on-chip variation (10% on the
+SRAMs), and the clock-to-output arcs hold none. A parent therefore applies
+its own 5% cell delay derate to the ``txfa`` cell as to any other cell, and
+no check derate. The timing model check (Yarra-TXFA own checks, section 6)
+times a parent with one instance from each model, and the same parent flat
+with ``txfa.v`` and ``txfa.spef``, both with the block's derates, the port
+driver and load of the specification and no delay outside the block. On the
+layout of run 18 it passed at every corner with the differences below, as
+model slack less flat slack over every port.
+
+============================ ================== ================== ==================
+Port path                    SS                 TT                 FF
+============================ ================== ================== ==================
+input setup (686)            -8.3 to +0.4 ps    -6.1 to +0.2 ps    -4.5 to +0.2 ps
+input hold (684)             -16.3 to +3.6 ps   -11.8 to +3.8 ps   -8.3 to +3.9 ps
+clock to output, late (244)  -0.9 to +0.1 ps    -0.7 to +0.1 ps    -0.6 to +0.2 ps
+clock to output, early (244) -0.5 to +0.3 ps    -0.4 to +0.3 ps    -0.3 to +0.3 ps
+============================ ================== ================== ==================
+
+The models are pessimistic in hold by more than 5 ps at 27 inputs at SS (18
+bits of ``desc_data``, 7 ``enc_valid`` bits and 2 ring inputs), by up to
+16.3 ps, and at 21 inputs at TT and FF. In setup they are pessimistic by
+more than 5 ps at 3 bits of ``desc_data`` at SS (up to 8.3 ps) and 4 at TT.
+The largest optimism is 3.9 ps, in hold at the scan inputs, and every other
+port path agrees with flat timing within 5 ps.
+
+The models give the earliest and latest clock arrival at the block's clock
+sinks as clock tree paths from each clock pin. The table gives their
+rising-edge values at an ideal transition on the pin, from the models of
+run 18.
+
+=========== ========================= =============================
+Corner      ``clk``, earliest/latest  ``ring_clk``, earliest/latest
+=========== ========================= =============================
+SS          270 / 351 ps              103 / 112 ps
+TT          187 / 255 ps              74 / 80 ps
+FF          139 / 202 ps              57 / 61 ps
+=========== ========================= =============================
+
 2 Physical interface
 ====================
 
-2.1 Signal pins
----------------
+2.1 Orientation and pins
+------------------------
 
-Every signal pin is a rectangle 0.192 um deep from the block edge and one
-track wide (0.024 um), on the layer that the table gives for its edge.
+Every instance is placed unrotated and unmirrored (R0), which keeps the
+encoder pins on the west, the descriptor, ring and test pins on the north
+and the mapper pins on the east. Any other orientation moves a pin edge to
+another side. Each signal pin is a rectangle 0.192 um deep from the block
+edge and 0.024 um wide, centred on a track of the 0.048 um grid of M4 and M5
+that starts 0.012 um from the block's origin. Where the parent's M4 and M5
+tracks start 0.012 um from its own origin too, an instance placed on the
+0.048 um grid has every pin on a parent track. The table gives the pins of
+each edge from the abstract of run 18.
 
-====== ======= ===== ====================================================
-Edge   Layer   Pins  Ports
-====== ======= ===== ====================================================
-west   M4      536   ``enc_valid``, ``enc_ready``, ``enc_last``,
-                     ``enc_data``, lane 0 at the top
-north  M5      227   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-                     at the west end, then ``clk``, ``rst_n``, the
-                     descriptor port above the descriptor SRAMs, and
-                     ``ring_clk``, ``ring_rst_n`` and the ring ports at
-                     the east end
-east   M4      171   ``map_req_*`` and ``map_sym_ready`` just above the
-                     SRAM row, ``map_rsp_data`` and ``map_rsp_valid``
-                     level with the SRAM read data pins
+====== ======= ===== ================== ============================================
+Edge   Layer   Pins  Band (um)          Ports in order
+====== ======= ===== ================== ============================================
+west   M4      536   y 170.8 to 265.6   lane 0 at the top, each lane from the top
+                                        ``enc_valid``, ``enc_ready``,
+                                        ``enc_last``, ``enc_data`` from its bit 0
+north  M5      58    x 3.4 to 33.5      ``scan_en``, ``test_mode``, then
+                                        ``scan_in`` and ``scan_out`` of each chain
+north  M5      2     x 108.1 to 109.1   ``clk``, ``rst_n``
+north  M5      67    x 125.7 to 168.5   ``desc_valid``, ``desc_last``,
+                                        ``desc_ready``, ``desc_data``, above the
+                                        descriptor SRAMs
+north  M5      100   x 187.0 to 254.8   ``ring_clk``, ``ring_rst_n``, then each
+                                        ring bit in and out side by side
+east   M4      157   y 2.2 to 71.3      ``map_rsp_data``, ``map_rsp_valid``, level
+                                        with the SRAM read data pins
+east   M4      14    y 173.8 to 199.7   ``map_req_*`` and ``map_sym_ready``, just
+                                        above the SRAM row
 south  none    0
-====== ======= ===== ====================================================
+====== ======= ===== ================== ============================================
 
-The abstract blocks M1 to M7 over the whole outline, so the parent routes
-no signal across the block below M8.
+2.2 Routing around the block
+----------------------------
 
-2.2 Supplies
+The abstract obstructs M1 to M7 over the whole outline, and the chip routes
+no signal above M7. No parent signal can therefore cross the block, and
+every parent route goes around it. Only the chip's supply on the pad level
+passes over the block (section 2.3). The pins leave straight out on their
+own layer, so the parent must keep its cells and wires off those tracks
+next to each pin band.
+
+Where the parent turns an edge's pins along the block, each signal takes a
+track of the other direction. A channel along the edge offers 27.8 tracks
+per um on M3, 20.8 on M5 and 15.6 on M7 for vertical runs, and 20.8 on M4
+and 15.6 on M6 for horizontal ones. With half of them free for the bus, the
+channels below are the narrowest that carry a whole edge.
+
+====== ======= ================================== ==============
+Edge   Pins    Turn on                            Channel
+====== ======= ================================== ==============
+west   536     M3, M5, M7 (32.1 tracks per um)    17 um
+north  227     M4, M6 (18.2 tracks per um)        13 um
+east   171     M3, M5, M7 (32.1 tracks per um)    6 um
+south  0                                          none for signals
+====== ======= ================================== ==============
+
+Two instances may not abut on a pin edge. The south edge has no signal pins.
+
+2.3 Supplies
 ------------
 
-The block has one supply pair. Its pins are the M7 straps of its power grid,
-which run north to south from y = 2.151 um to y = 265.689 um, as listed
-below.
+The block has one supply pair, and its pins are the M7 straps of its grid.
+The straps run north to south over the whole height of the block, from
+y = 0 to y = 267.84 um, and the abstract gives each of them as a pin of the
+same extent. The flow settings place them 0.544 um wide at a pitch of
+10.8 um for each net, with the first strap's centre 1.296 um from the
+core's west edge (x = 3.456 um), and the VDD straps 5.4 um east of the VSS
+straps. The table gives the straps of the final DEF of run 18 in the
+block's own coordinates.
 
-====== ======== ========= ========= ====================================
-Pin    Straps   Width     Pitch     First strap (left edge)
-====== ======== ========= ========= ====================================
-VSS    25       0.544 um  10.8 um   x = 3.184 um
-VDD    24       0.544 um  10.8 um   x = 8.584 um
-====== ======== ========= ========= ====================================
+====== ======== ========= ========= ===================== ======================
+Pin    Straps   Width     Pitch     First strap, x (um)   Last strap, x (um)
+====== ======== ========= ========= ===================== ======================
+VSS    25       0.544 um  10.8 um   3.184 to 3.728        262.384 to 262.928
+VDD    24       0.544 um  10.8 um   8.584 to 9.128        256.984 to 257.528
+====== ======== ========= ========= ===================== ======================
 
-VDD and VSS straps alternate 5.4 um apart. The parent's grid reaches them
-from M8 through V7, since the block itself has no M8 or V7 shapes.
+A parent can abut the straps with its own M7 at the north and south edges.
+A parent M7 strap joins a block strap when it has the same x range in the
+instance's frame and meets the block edge. The parent's grid must then keep
+its VSS straps at x = 3.456 + 10.8 k um and its VDD straps at
+x = 8.856 + 10.8 k um (centres, k from 0) from each instance's origin,
+0.544 um wide. Since 10.8 um is 225 pitches of the pin grid, one parent
+strap pattern can serve all three instances when their origins lie a whole
+number of strap pitches apart in x.
 
-3 Clocks and resets
-===================
+Feeding the straps at their ends alone is not enough. As a hand estimate at
+the workload power of run 11 (86.7 mW at 0.70 V), the block draws 124 mA on
+each rail, or 5.2 mA on each of the 24 VDD straps. The kit's layer RC
+settings give M7 12.5 ohm/um at its 0.032 um minimum width, or 0.40 ohm a
+square, so a strap is 0.74 ohm/um and 197 ohm over its 267.84 um. With
+its current spread evenly and fed at both ends, a strap drops I R / 8,
+about 127 mV or 18% of the supply, at its middle. That is six times the
+whole budget of section 2.4. The estimate counts M7 alone.
+
+The chip must therefore land its supply on the straps along their length,
+from the pad level down through V9 to M7, for example with a bump array or
+a redistribution grid on Pad over the block, joined to each strap of its
+net where it crosses it. The abstract holds no obstruction above M7. With
+landings at a pitch p along a strap, the strap drops i r p\ :sup:`2` / 8
+midway between two of them, where i is its current and r its resistance
+per um. This holds with the ends fed by abutment, or without it when the
+outermost landings lie within half a pitch of the north and south edges.
+The table gives the drop on VDD for landings evenly spaced between the two
+fed ends, by the same hand estimate. VSS, with 25 straps, drops 4% less.
+
+======================== =========== ==================
+Landings between ends    Pitch       Strap drop, VDD
+======================== =========== ==================
+none                     267.8 um    127 mV, 18.2%
+1                        133.9 um    31.8 mV, 4.55%
+2                        89.3 um     14.2 mV, 2.02%
+3                        67.0 um     8.0 mV, 1.14%
+4                        53.6 um     5.1 mV, 0.73%
+5                        44.6 um     3.5 mV, 0.51%
+======================== =========== ==================
+
+2.4 Static IR drop
+------------------
+
+The specification allows 3% static drop on each rail, and the drops of the
+block and of the chip add. The block's share is its signed-off drop at TT on
+the sustained workload, with 4 mW for each grid SRAM and 1.5 mW for each
+descriptor SRAM. The sign-off configuration names no supply sources, so
+sign-off feeds each net over its block pins and holds every M7 strap at the
+supply along its whole length. The block's figure thus counts the drop from
+the straps down to the cells. It is the figure of the final sign-off run,
+see the project README. Run 11 gave 1.02% (7.1 mV of 0.70 V). Both are
+estimates, because the SRAM views are typical only.
+
+The chip's share is what remains. Its drop at the strap landing points,
+together with the drop along the straps between landings, which neither
+figure contains, must stay within 3% less the block's figure, on VDD and on
+VSS. With the figure of run 11 this is 1.98%, or 13.9 mV at 0.70 V. The
+strap drop of section 2.3 alone takes all of that at a pitch of 88 um, so
+the landings must lie closer than 88 um along every strap. Landings every
+53.6 um (four between the ends) take 5.1 mV and leave 8.8 mV, or 1.25%, for
+the chip's drop at the landing points.
+
+3 Instances on the chip
+=======================
+
+The three instances are the same block, with the same views and the same
+connections. The table gives what each instance needs at its clock, reset
+and test pins.
+
+================= ===========================================================
+Pins              Connection for each instance
+================= ===========================================================
+``clk``           the segment's core clock, 962 ps (1.04 GHz, 6.5 times the
+                  160 MHz sample rate); the two 6 GHz instances may share a
+                  source, and no phase relation is needed between instances
+``rst_n``         active low, asynchronous, at least three ``clk`` cycles;
+                  one instance can be reset alone
+``ring_clk``      10 ns, asynchronous to every ``clk``; common to the
+                  instances that one register ring links
+``ring_rst_n``    active low, asynchronous, at least three ``ring_clk`` cycles
+``ring_in_*``,    the instance's place on the register ring; ``ring_out`` of
+``ring_out_*``    one node may drive ``ring_in`` of the next directly
+``scan_en``,      may be shared by all three instances; both low in function
+``test_mode``
+``scan_in``,      28 chains an instance, each with its own ports
+``scan_out``
+================= ===========================================================
+
+Every instance is placed at R0 (section 2.1). The parent of each instance
+times the checks below at the ports, with one corner's model a session:
+setup at SS and hold at FF, as the block was closed.
+
+======================== ======================================================
+Ports                    Parent's check
+======================== ======================================================
+``clk``, ``ring_clk``    propagated clock to the pin, balanced for the block's
+                         clock tree paths (section 1.2)
+``enc_*``, ``desc_*``,   setup and hold against the model's arcs; the parent's
+``map_*``, ``ring_*``    own part of each path must fit the external budget of
+                         section 4
+``rst_n``,               asynchronous: no hold check and no relation to the
+``ring_rst_n``           clock, low at the pin for at least three cycles
+``scan_in``,             in scan shift, against half the 10 ns period, on the
+``scan_out``             chain's clock (section 5)
+``scan_en``,             not timed by the block; switched while the clocks are
+``test_mode``            stopped, or timed by the parent on the flat netlist
+======================== ======================================================
+
+4 Clocks, resets and port budgets
+=================================
 
 The block has two clock domains and one reset for each. The table gives
 their requirements.
@@ -120,24 +322,18 @@ Port           Requirement
 
 Each reset passes a two-flop synchronizer of its own clock inside the block,
 so it may assert and release at any time. Inside the block an assertion
-reaches its synchronizer within one core period (962 ps). The parent bounds
-the reset path to the pin as an asynchronous path, not as a clocked one.
-
-The constraints take 29 ps of setup and 8 ps of hold uncertainty on both
-clocks, 5% on-chip variation on cells and nets, and 10% on the SRAMs. Every
-crossing between the two domains is synchronized or held stable inside the
-block, so the parent needs no relation between the clocks.
-
-4 Port budgets
-==============
+reaches its synchronizer within one core period (962 ps). The constraints
+take 29 ps of setup and 8 ps of hold uncertainty on both clocks, 5% on-chip
+variation on cells and nets, and 10% on the SRAMs. Every crossing between the
+two domains is synchronized or held stable inside the block, so the parent
+needs no relation between the clocks.
 
 The port delays below are the external share of each path, counted from the
 mean clock arrival at the block's registers. In the delivered SDC files each
-delay refers to the register clock pin nearest that mean (``-reference_pin``),
-so the parent balances its own clock tree to that arrival. Every input is
-driven by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 5 fF. The
-division of each period is derived in the Yarra-TXFA specification,
-section 5.
+delay refers to the register clock pin nearest that mean
+(``-reference_pin``). Every input is driven by ``BUFx2_ASAP7_75t_R`` and
+every output is loaded with 5 fF. The division of each period is derived in
+the Yarra-TXFA specification, section 5.
 
 ================= ======= ========== ============ ============ =============
 Interface         Edge    Clock      Input (max)  Output (max) Minimum
@@ -147,46 +343,58 @@ Interface         Edge    Clock      Input (max)  Output (max) Minimum
 ``map_*``         east    clk        625 ps       625 ps       0
 ``ring_in_*``,    north   ring_clk   5 ns         5 ns         0
 ``ring_out_*``
-``scan_in``,      north   chain's    half the     half the     0
-``scan_out``              clock      period       period
 ================= ======= ========== ============ ============ =============
 
 5 Test
 ======
 
-Every register of the block is a scan flop (``SDFHx1_ASAP7_75t_*``), the
-reset synchronizers included. The chains were stitched by location after
-global placement. The table gives the chain figures of the delivered layout.
+Every register of the block is a scan flop (``SDFHx1`` to ``SDFHx4`` of
+the kit), the reset synchronizers included. The chains are stitched by
+location after global placement and again in clock tree order once the tree
+stands, before hold repair. They hold one clock domain each, keep the two
+stages of every synchronizer consecutive and never end on a synchronizer's
+first stage. The table gives the figures that hold for every layout.
 
 ===================== ===================================================
 Item                  Value
 ===================== ===================================================
 Chains                28 (``scan_in[27:0]``, ``scan_out[27:0]``)
-Chains 0 to 26        ``clk`` domain, 359 or 360 flops each
-Chain 27              ``ring_clk`` domain, 136 flops (the ring node)
-Flops                 9,850
+Chains 0 to 26        ``clk`` domain
+Chain 27              ``ring_clk`` domain (the ring node)
 Limit                 400 flops a chain
 ===================== ===================================================
 
+The length and the first and last flop of each chain are listed in the stitch
+report ``build/pnr/reports/scan_chains.txt`` of the layout that the views
+were written from. In the layout of run 18 chains 0 to 26 held 332 to 387
+flops and chain 27 held 136, 9,850 flops in all. The kit's ``SDFH`` flops
+have only an inverted output, so each chain inverts once for each flop and
+once for each inverter on its path.
+
 Scan shift needs ``scan_en`` and ``test_mode`` high and both clocks at
-10 ns. ``scan_en`` opens every clock gate, and ``test_mode`` holds every SRAM
-disabled so that shifting writes no memory. Because ``SDFHx1`` has only an
-inverted output, each chain inverts once for each flop and once for each
-inverter on its path. Both ports are held low in function.
+10 ns. ``scan_en`` selects the scan input of every flop and opens every clock
+gate through its test enable. ``test_mode`` has one function: each SRAM
+wrapper drives the macro's chip enable with its own enable ANDed with
+``test_mode`` inverted, so every SRAM stays disabled and shifting reads and
+writes no memory. ``test_mode`` is kept high for the whole scan test. Both
+ports are held low in function.
 
-The SRAMs are not scanned and have no built-in self-test.
+In scan shift the scan ports take half the period as external delay, 5 ns in
+and 5 ns out, against the mean clock arrival of the chain's clock, with a
+minimum of 0. The functional constraints give them half the core period
+(481 ps). The SRAMs are not scanned and have no built-in self-test.
 
-6 Status
-========
+6 Sign-off scope
+================
 
-The block is not signed off. The verdict of each sign-off run is recorded
-with the layout runs, and the views above may change until a run passes.
-The following are not judged by sign-off in any case.
+Sign-off of the delivered layout is recorded in the project README. The
+following are not judged by sign-off.
 
-* The timing models against the layout. The models leave out path
-  exceptions that have ``-to`` or ``-through``, so the crossing bounds of
-  the constraints are not in them, and a parent times the block's ports
-  only.
+* The timing models against the layout, which the project's timing model
+  check compares with flat timing instead (section 1.2).
 * Timing that involves an SRAM, which rests on typical-only views and is an
   estimate at every corner.
 * The SRAM layouts, which the GDS lacks.
+* The chip's share of the IR drop and the supply landings on the straps
+  (sections 2.3 and 2.4). Neither the strap join nor the landings have
+  been checked in a parent layout.

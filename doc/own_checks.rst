@@ -158,11 +158,13 @@ For each port the worst setup and hold slack of the paths from an input, and
 the worst late and early slack of the paths to an output, are compared. A
 model passes when no slack lies more than 5 ps above the flat one, or more
 than 20 ps below it. The bounds are unequal on purpose: a pessimistic model
-costs the parent margin, while an optimistic one hides a miss. The models'
-hold arcs at 24 inputs are 5 to 15.8 ps pessimistic at SS, and every other
-difference is within 5 ps. A port path that is timed in one view and not in
-the other fails the check. ``make check-timing-model`` took 8.5 minutes on
-four threads, most of it in the three flat sessions.
+costs the parent margin, while an optimistic one hides a miss. On the
+layout of run 18 the models passed at SS, TT and FF. At SS their hold arcs
+at 27 inputs are 5 to 16.3 ps pessimistic and their setup arcs at 3
+descriptor inputs up to 8.3 ps, and every other difference is within 5 ps.
+A port path that is timed in one view and not in the other fails the check.
+``make check-timing-model`` took 8.4 minutes on four threads, most of it in
+the three flat sessions.
 
 7 Fault tests
 =============
@@ -200,14 +202,16 @@ bench figures  no log of a ``random`` run                       log missing
 bench figures  no ``ppdu`` log, ``ppdu`` not listed             log missing
 bench figures  no bench folder                                  folder missing
 bench figures  no run listed                                    usage
-timing model   FF model written in one session with the FF and  1,600 of 1,860 port paths beyond the bounds,
-               SS views both read, SS last                      early clock to output 88 to 239 ps optimistic
+timing model   FF model written in one session with the FF and  1,800 of 1,860 port paths missing or beyond
+               SS views both read, SS last                      the bounds, early clock to output 114 to 236 ps
+                                                                optimistic
 ============== ================================================ ==================================================
 
 The timing model fault was taken on the hand-off views of the layout of
-run 11. Its test first runs the hand-off FF model, which must pass. With
-both corners defined in one session and the model written for the fast one
-by name, the layout tool wrote the same port arcs as in a session of its
-own. Only the minimum period took the slow value, and one hold table moved
-by 0.5 ps, so that input is no fault for this check. The fault test therefore reads both
-views into one corner, where the slow cells bind.
+run 18. Its test first runs the hand-off FF model, which must pass. On the
+layout of run 11, with both corners defined in one session and the model
+written for the fast one by name, the layout tool wrote the same port arcs
+as in a session of its own. Only the minimum period took the slow value,
+and one hold table moved by 0.5 ps, so that input is no fault for this
+check. The fault test therefore reads both views into one corner, where
+the slow cells bind.

@@ -66,14 +66,14 @@ so that tree and repair buffers go where their loads are.
 The trials below ran on place seeds 1 to 3 of the layout of run 11
 (setup WNS at SS in ps, from each stage's report).
 
-============================================ ================== ====================
-Trial                                        Placement          Clock tree
-============================================ ================== ====================
-no regions                                   +32.7, +51.9, +40.7 +14.2, +1.7, +21.8
-capture regions kept through the tree        +45.6, +32.7       -6.7, -55.8
-capture regions, removed before the tree     +45.6, +32.7, -210.9 +30.0, +3.2, +4.3
-capture, response and lane regions, removed  +24.1, -72.3, -97.0 +21.6, +9.8, +10.0
-============================================ ================== ====================
+============================================ ===================== ====================
+Trial                                        Placement             Clock tree
+============================================ ===================== ====================
+no regions                                   +32.7, +51.9, +40.7   +14.2, +1.7, +21.8
+capture regions kept through the tree        +45.6, +32.7          -6.7, -55.8
+capture regions, removed before the tree     +45.6, +32.7, -210.9  +30.0, +3.2, +4.3
+capture, response and lane regions, removed  +24.1, -72.3, -97.0   +21.6, +9.8, +10.0
+============================================ ===================== ====================
 
 The last trial, with the tree order chains and the rebalanced tree of
 ``runs/scan_tree_order.rst`` and ``runs/port_hold.rst``, the request region

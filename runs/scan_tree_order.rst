@@ -61,24 +61,25 @@ proof of the final netlist follow the new chains and passed on run 15
 Hold buffers are counted on the routed database by following each one
 forward through further hold buffers: a buffer is on a shift path when
 every pin that its chain ends at is a scan input. Run 11 is the signed-off
-layout, run 12 the chains in tree order alone, and run 15 adds the
-rebalanced tree of ``runs/port_hold.rst``. Setup is at SS and hold at FF,
+layout, run 12 the chains in tree order alone, run 15 adds the
+rebalanced tree of ``runs/port_hold.rst`` and run 18 the placement regions
+of ``runs/floorplan_fences.rst``. Setup is at SS and hold at FF,
 read by the router's extraction.
 
-====================================== ========= ========= =========
-Figure                                 Run 11    Run 12    Run 15
-====================================== ========= ========= =========
-hold buffers                           5,285     2,432     2,166
-on shift paths only                    2,972     111       98
-on functional paths                    2,303     2,321     2,068
-behind an input port buffer            1,804     1,848     1,587
-cells without fill and taps            61,067    --        57,989
-cell area (um2)                        36,929    36,683    36,645
-setup WNS, SS (ps)                     +21.8     +29.4     +27.6
-hold WNS, FF (ps)                      +8.9      +10.0     +6.6
-====================================== ========= ========= =========
+====================================== ========= ========= ========= =========
+Figure                                 Run 11    Run 12    Run 15    Run 18
+====================================== ========= ========= ========= =========
+hold buffers                           5,285     2,432     2,166     2,014
+on shift paths only                    2,972     111       98        79
+on functional paths                    2,303     2,321     2,068     1,935
+behind an input port buffer            1,804     1,848     1,587     1,381
+cells without fill and taps            61,067    --        57,989    57,937
+cell area (um2)                        36,929    36,683    36,645    36,635
+setup WNS, SS (ps)                     +21.8     +29.4     +27.6     +28.6
+hold WNS, FF (ps)                      +8.9      +10.0     +6.6      +10.7
+====================================== ========= ========= ========= =========
 
-The count on shift paths fell from 2,972 to 98, under the aim of 1,000.
+The count on shift paths fell from 2,972 to 79, under the aim of 1,000.
 The remaining ones sit at steps between chains' ends and the scan ports,
 and at the few synchronizer pairs whose stages hang on different leaves.
 Power and the worst hold path of each mode at sign-off are given in
