@@ -244,18 +244,18 @@ the sustained workload, with 4 mW for each grid SRAM and 1.5 mW for each
 descriptor SRAM. The sign-off configuration names no supply sources, so
 sign-off feeds each net over its block pins and holds every M7 strap at the
 supply along its whole length. The block's figure thus counts the drop from
-the straps down to the cells. It is the figure of the final sign-off run,
-see the project README. Run 11 gave 1.02% (7.1 mV of 0.70 V). Both are
-estimates, because the SRAM views are typical only.
+the straps down to the cells. Run 19, the sign-off of release 1.0, gave
+0.74% on VDD and 0.88% on VSS (6.1 mV of 0.70 V), against 1.02% in run 11.
+Both are estimates, because the SRAM views are typical only.
 
 The chip's share is what remains. Its drop at the strap landing points,
 together with the drop along the straps between landings, which neither
 figure contains, must stay within 3% less the block's figure, on VDD and on
-VSS. With the figure of run 11 this is 1.98%, or 13.9 mV at 0.70 V. The
-strap drop of section 2.3 alone takes all of that at a pitch of 88 um, so
-the landings must lie closer than 88 um along every strap. Landings every
-53.6 um (four between the ends) take 5.1 mV and leave 8.8 mV, or 1.25%, for
-the chip's drop at the landing points.
+VSS. With the block's 0.88% of run 19 this is 2.12%, or 14.9 mV at
+0.70 V. The strap drop of section 2.3 alone takes all of that at a pitch of
+about 91 um, so the landings must lie closer than that along every strap.
+Landings every 53.6 um (four between the ends) take 5.1 mV and leave
+9.8 mV, or 1.40%, for the chip's drop at the landing points.
 
 3 Instances on the chip
 =======================

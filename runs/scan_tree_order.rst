@@ -82,5 +82,18 @@ hold WNS, FF (ps)                      +8.9      +10.0     +6.6      +10.7
 The count on shift paths fell from 2,972 to 79, under the aim of 1,000.
 The remaining ones sit at steps between chains' ends and the scan ports,
 and at the few synchronizer pairs whose stages hang on different leaves.
-Power and the worst hold path of each mode at sign-off are given in
+At sign-off, run 11 against run 19 (the layout of run 18), power and the
+worst hold path of each mode were as follows.
+
+======================= ============================================ ============================================
+Figure                  Run 11                                       Run 19
+======================= ============================================ ============================================
+power, workload, TT     86.7 mW                                      85.9 mW
+worst hold, func, FF    +8.8 ps, ``g_lane[4].u_lane.u_command``      +11.3 ps, ``g_lane[1].u_lane.u_command``
+                        ``command[8]`` to ``command[10]``            ``command[11]`` to ``command[12]/SI``
+worst hold, shift, FF   +8.8 ps, the same path                       +11.3 ps, the same path
+======================= ============================================ ============================================
+
+Both worst hold paths are scan steps. In run 19 it joins two flops of one
+leaf and has no hold buffer. The full margins are in
 ``runs/signoff_closure.rst``.
