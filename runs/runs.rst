@@ -53,6 +53,8 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 16   f490112 ``finish``       GDS            +29.4    0        +10.3    0        0        --             ``floorplan_fences.rst``
 17   f490112 ``finish``       GDS            +31.1    0        +11.2    0        0        36,657, 52.8%  ``floorplan_fences.rst``
 18   96dc3c8 ``finish``       GDS            +28.6    0        +10.7    0        0        36,635, 52.8%  ``floorplan_fences.rst``
+19   0798368 ``signoff``      GDS, sign-off  +38.6    0        +11.3    0        0        36,635, 52.8%  ``signoff_closure.rst``
+20   bb90b65 ``--release``    sign-off       +38.6    0        +11.3    --       0        --             ``release_1_0.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -74,7 +76,10 @@ alone on the layout of run 15, with their own output folder. Runs 16 to 18
 add the placement regions of ``runs/floorplan_fences.rst``: run 16 for the
 capture, response and lane groups, run 17 with the M7 straps drawn to the
 die edge, and run 18 with the request registers' region as well. Runs 12
-and 14 ran on four threads, the others on eight.
+and 14 ran on four threads, the others on eight. Run 19 is ``make signoff``
+from a clean checkout with the new limits, and run 20 the release bars
+(``signoff run --release``) on the same checkout after its figures were
+committed to ``runs/signoff.csv``.
 
 2 Stage checks on bad input
 ===========================

@@ -1,0 +1,105 @@
+.. ===========================================================================
+.. release_notes.rst : release 1.0 of txfa
+.. ===========================================================================
+
+===============================
+Yarra-TXFA release 1.0
+===============================
+
+Release 1.0 is the first hand-off of ``txfa`` to chip integration: the
+multi-RU OFDMA transmit frame assembler of one 160 MHz segment, hardened
+flat on ASAP7 at 962 ps on the seven-layer stack (M1 to M7). Release 1.0
+is the design of commit ``bb90b65``. Run 19, ``make signoff`` on a clean
+checkout of ``0798368``, gave SIGNOFF PASS with every own check passing
+(runs/signoff_closure.rst), and run 20, ``signoff run --release`` on the
+same checkout at ``bb90b65``, gave SIGNOFF PASS under the release bars
+(runs/release_1_0.rst).
+
+1 Contents
+==========
+
+The release holds the sources, the flow that rebuilds every view from them,
+and the committed views that sign-off proves equal to the build. The table
+lists them.
+
+========================== ====================================================
+Item                       Where
+========================== ====================================================
+RTL, one module a file     ``rtl/``, top ``txfa.sv``, ``LANES`` = 8
+SRAM simulation models     ``sim/``
+reference model, bench     ``model/``, ``tb/``
+constraints by mode        ``constraints/`` (``func``, ``shift``)
+layout flow                ``flow/``, settings in ``flow/config.tcl``
+abstract, timing models    ``views/txfa.lef``, ``views/txfa_{SS,TT,FF}.lib``
+sign-off configuration     ``signoff/txfa.toml`` with the locked limits
+specification, datasheet   ``doc/spec.rst``, ``doc/interface.rst``
+integration notes          ``doc/integration.rst``
+run table and records      ``runs/``, ``runs/signoff.csv``
+========================== ====================================================
+
+GDS, netlist, SPEF and the SDC of both modes are not kept in the
+repository. ``make handoff`` writes them, with the abstract and the models,
+into ``build/handoff/``.
+
+2 Figures
+=========
+
+The main figures of run 19 are given below. Run 20 measured the same
+within the record's bounds. Figures on paths through
+an SRAM, the SRAM power and the IR drop rest on the typical-only SRAM views
+and are estimates.
+
+==================================== ==================================
+Figure                               Run 19
+==================================== ==================================
+period, ``clk``                      962 ps (1.04 GHz)
+setup slack at SS, func and shift    +38.6 ps, +700 ps
+hold slack at FF, func and shift     +11.3 ps
+skew at port registers               35.6 ps, limit 48.1 ps
+static IR drop, VDD and VSS          0.74%, 0.88%, limit 3%
+power on the workload, TT            85.9 mW
+largest legal symbol fill            2,565 cycles, limit 2,600
+read latency                         4 cycles, limit 5
+synthesized cells                    51,997
+placed cells, utilization            57,927, 52.76%
+die                                  267.84 um square, 71,738.3 um2
+scan                                 28 chains of 136 to 387 flops
+router violations, DRC markers, LVS  0, 0, 7 of 7
+coverage, lines and branches         100%, 99.4%
+mutants caught, all and control      100%, 95%
+==================================== ==================================
+
+3 Known limitations
+===================
+
+- The SRAM Liberty is typical only and the kit has no SRAM layout. SRAM
+  paths, SRAM power and the IR drop are estimates, and DRC and LVS see the
+  SRAMs as abstracts.
+- The IR drop is judged with the supply fed along every M7 strap. The chip
+  must land its supply on the straps from the pad level over the block
+  (integration notes, section 2.3); fed at the strap ends alone the drop
+  would be far above the budget.
+- The symbol-fill limit holds for legal tables, whose every entry passes
+  the dispatcher's checks. A table with dropped entries can take longer
+  (2,711 cycles in run ``malformed``, specification section 6.2).
+- One mutant survives the bench: ``FILL_CYCLES`` updated one cycle late,
+  which no port can tell apart (verification plan, section 4, Limits).
+- Port paths keep hold buffers. Against a minimum input delay of 0 at the
+  mean clock arrival, the early and late derates on two clock paths leave
+  a register on the mean about 19 ps short of hold at FF
+  (runs/port_hold.rst).
+- The scan shift simulation is two-state and without delays, so shift hold
+  rests on sign-off timing.
+
+4 Rebuilding
+============
+
+The project needs the ASAP7 kit and flow under ``$FLOW_HOME``, the tools
+listed in tools/README.rst and the machine's sign-off command. From a clean
+checkout, with ``build/`` empty or absent:
+
+- ``make`` builds every stage to the GDS and the hand-off views;
+- ``make signoff`` rebuilds and runs the whole sign-off and then the own
+  checks;
+- ``signoff run signoff/txfa.toml --release`` applies the release bars;
+- ``make ci`` runs the tests that CI runs.
