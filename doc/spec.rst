@@ -336,7 +336,8 @@ deleting M8, M9, V7 and V8, and the flow and sign-off read only that LEF.
 The grid uses M1 and M2 followpins, M5 straps over the cells and over every
 SRAM (joining the macros' M4 supply pins), M6 straps on at most 15% of M6
 tracks and M7 straps on at most 25% of M7 tracks. The M7 straps are the
-block's supply pins. Static IR drop is judged at the typical corner on the
+block's supply pins and run over the whole height of the die, so that a
+parent's M7 straps can abut them at the north and south edges. Static IR drop is judged at the typical corner on the
 sustained workload, with 4 mW for each grid SRAM and 1.5 mW for each
 descriptor SRAM, against 3% per rail.
 
