@@ -53,7 +53,7 @@ estimates.
 | Clock gating | throughout | 16 gates (lanes, fillers, bank channels), open in reset and shift | run 19, own checks |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS 7 of 7 | run 19 |
 | Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass, also on both netlists from random starts; 100% and 99.4%; 100% and 95% | run 19 |
-| Equivalence | netlists equal to the RTL | final equal to synthesized (proof); final to RTL proved but for 834 of 30,338 compare points, which rest on 64 random runs of 20,000 cycles; placed netlist proved in CI, final netlist by `make eqcheck-final` | run 19, equiv and rtl; CI; run 18 |
+| Equivalence | netlists equal to the RTL | final equal to synthesized (proof); final to RTL proved but for 834 of 30,338 compare points, which rest on 64 random runs of 20,000 cycles; placed netlist proved in CI, final netlist proved on run 18 ([tools/README.rst](tools/README.rst)) | run 19, equiv and rtl; CI; run 18 |
 | Hand-off views | abstract and models as built | `views/` equal to the build; models within 5 ps above and 16.3 ps below flat port slack | run 19, rebuilt; own check |
 
 ## Open points and known weaknesses
