@@ -144,7 +144,7 @@ on eight threads for run 19, 57 of them after the rebuild). `signoff run signoff
 --release` then applies the release bars.
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
-checkout, in 17 minutes on four threads for commit `0798368`. It
+checkout, in 14 minutes on four threads for commit `645c64a` (17 for `0798368`). It
 runs four parts and goes on after a failure:
 
 1. the sign-off command's lock, design, bench, coverage and mutant checks;
