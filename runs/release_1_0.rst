@@ -92,8 +92,9 @@ and that the M6 and M7 straps cover 11.5% and 11.6% of their tracks.
 5 Figures
 =========
 
-Run 20's figures equal those that run 19 recorded, within the record's
-bounds (18 of 18). The main ones are listed below.
+Run 20's figures equal those of run 19, all 97 of them but the simulation
+time (22.6 s against 22.9 s), and the record check passed 18 of 18. The
+main ones are listed below.
 
 ===================================== ====================
 Figure                                Run 20

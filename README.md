@@ -26,8 +26,8 @@ on ASAP7 at 1.04 GHz (962 ps) on a seven-layer stack (M1 to M7).
 
 The table gives each target of the specification against the figure
 measured by run 19, the whole sign-off of commit `0798368`
-([runs/signoff_closure.rst](runs/signoff_closure.rst)); run 20 measured the
-same figures within the record's bounds. The SRAM views are
+([runs/signoff_closure.rst](runs/signoff_closure.rst)); run 20 gave the
+same figures, every one of its 97 equal but the simulation time. The SRAM views are
 typical only, so figures on SRAM paths, the SRAM power and the IR drop are
 estimates.
 
