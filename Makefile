@@ -153,3 +153,4 @@ FORCE:
 -include flow/backend.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk

@@ -427,7 +427,8 @@ Addr  Name              Type  Reset        Contents
                                            symbols from starting
 0x03  ``STATUS``        W1C   0            bits 3:0 ``drop`` by stream, 4
                                            ``early``, 5 ``table_long``, 6
-                                           ``symbols_zero``
+                                           ``symbols_zero``, 7 ``fill_late``
+                                           (release 1.1)
 0x04  ``DROP``          RO    0            last drop: bits 6:0 entry index
                                            (0 for table word 1),
                                            9:8 stream, 12:10 check code
@@ -439,3 +440,48 @@ Addr  Name              Type  Reset        Contents
 
 Fill time is counted from the cycle in which the fill buffer is free, with
 an active table, to the cycle in which its last word is written.
+
+A fill ends at the edge at which the block sees every stream's fill
+complete (section 5). At the next edge ``SYMBOLS`` counts the symbol and
+``FILL_CYCLES`` takes the fill time if it is the largest so far.
+
+8.4 Late fill flag
+------------------
+
+``STATUS.fill_late`` (bit 7) tells the PHY sequencer that a symbol missed
+its turnaround budget. It is set when a fill ends whose fill time, as
+``FILL_CYCLES`` counts it, is above 2,600 cycles. The 2,600 is a constant of
+the design and no register holds it. The table below gives its behaviour.
+Release 1.0 has no such bit, and reads bit 7 as 0.
+
+=================================================== ===========================
+Event                                               Outcome
+=================================================== ===========================
+a fill ends with a fill time of 2,601 or more       bit set at the next edge,
+                                                    the edge at which
+                                                    ``SYMBOLS`` counts the
+                                                    symbol
+the same, with the read buffer already released     set at the edge before the
+when the fill ends                                  mapper samples the symbol's
+                                                    ``map_sym_ready`` (edge
+                                                    ``p - 1`` in section 5)
+a fill time of 2,600 or less                        no change
+write of 1 to bit 7                                 bit cleared
+write of 1 to bit 7 at the edge at which the bit    bit set: the set wins
+is set
+write of 0 to bit 7                                 no change
+core reset alone                                    bit cleared, and held clear
+                                                    for as long as the reset
+                                                    lasts
+ring reset alone                                    no change
+=================================================== ===========================
+
+No legal table (section 3.2) sets the bit, since its fill time is at most
+2,562 cycles (specification, section 6.2). A table with dropped entries can
+set it (run ``malformed`` of the testbench, 2,708 cycles).
+
+In a simulation without delays, a register access passes both synchronizer
+stages of the core and is executed at the fourth core edge after the ring
+edge at which the node raises its request. A write takes effect at that
+edge, and a read returns the value that the register holds in the cycle
+before it.
