@@ -86,14 +86,14 @@ views: $(COMMITTED_VIEWS)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the figures
-SIGNOFF_JOBS := 8
-SIGNOFF_ARGS ?=
-SIGNOFF_RUN  := signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/txfa.toml
-SIGNOFF_LOG  := build/signoff/txfa.log
-SIGNOFF_EXIT := build/signoff/txfa.exit
-OWN_EXIT     := build/signoff/own_checks.exit
+# Both releases are signed off: 1.0 (signoff/txfa.toml) and the 1.1 ECO
+# on its routed database (signoff/txfa_eco.toml). SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_JOBS    := 8
+SIGNOFF_ARGS    ?=
+SIGNOFF_CONFIGS := txfa txfa_eco
+OWN_EXIT        := build/signoff/own_checks.exit
+ECO_OWN_EXIT    := build/signoff/own_checks_eco.exit
 
 # The hand-off views are built first, since sign-off compares the committed
 # ones with them. The sign-off command exits 0 with SIGNOFF OPEN when every
@@ -102,17 +102,29 @@ OWN_EXIT     := build/signoff/own_checks.exit
 # The own checks run after it even when it failed, since they read its bench
 # run, and a missing verdict line counts as a failure. Exit codes pass
 # through files because make runs every line that names $(MAKE) even under
-# -n, and the sign-off run must stay on a line of its own.
+# -n, and each sign-off run must stay on a line of its own.
 signoff:
 	$(MAKE) --no-print-directory handoff
-	@mkdir -p $(dir $(SIGNOFF_LOG)) && rm -f $(SIGNOFF_EXIT) $(OWN_EXIT)
-	$(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_LOG); echo $$? > $(SIGNOFF_EXIT)
+	$(MAKE) --no-print-directory eco-handoff
+	@mkdir -p build/signoff && rm -f build/signoff/*.exit
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/txfa.toml 2>&1 | tee build/signoff/txfa.log; \
+	    echo $$? > build/signoff/txfa.exit
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/txfa_eco.toml 2>&1 | tee build/signoff/txfa_eco.log; \
+	    echo $$? > build/signoff/txfa_eco.exit
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(OWN_EXIT)
-	@judged=$$(cat $(SIGNOFF_EXIT) 2> /dev/null || echo none); \
-	checked=$$(cat $(OWN_EXIT) 2> /dev/null || echo none); \
-	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG) | tail -1); \
-	echo "signoff: $${verdict:-no verdict line in $(SIGNOFF_LOG)}; sign-off command exit $$judged," \
-	    "own checks exit $$checked"; \
-	test -n "$$verdict" && test "$$judged" = 0 && test "$$checked" = 0
+	$(MAKE) --no-print-directory eco-own-checks; echo $$? > $(ECO_OWN_EXIT)
+	@passed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    judged=$$(cat build/signoff/$$config.exit 2> /dev/null || echo none); \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' build/signoff/$$config.log | tail -1); \
+	    echo "signoff: $${verdict:-no verdict line in build/signoff/$$config.log}; exit $$judged"; \
+	    test -n "$$verdict" && test "$$judged" = 0 || passed=0; \
+	done; \
+	for result in $(OWN_EXIT) $(ECO_OWN_EXIT); do \
+	    checked=$$(cat $$result 2> /dev/null || echo none); \
+	    echo "signoff: $$(basename $$result .exit) exit $$checked"; \
+	    test "$$checked" = 0 || passed=0; \
+	done; \
+	test $$passed = 1
 
 .PHONY: all handoff clean-handoff views signoff

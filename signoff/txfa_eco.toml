@@ -29,6 +29,16 @@ model = ["sim/fakeram7_2048x39.sv"]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# Hand-off abstract and timing models of release 1.1, kept in
+# views/release_1_1 as make eco-views copies them from the hand-off build
+[[rebuilt]]
+committed = "views/release_1_1/txfa.lef"
+built     = "build/eco/handoff/txfa.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/txfa_*.lib"
+built     = "build/eco/handoff/txfa_*.lib"
+
 # Scan is stitched after placement, and again after the clock tree
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
@@ -98,3 +108,36 @@ reason = "held stable while the request is up; the bridge loads them only after 
 scheme = "qualified"
 from   = ["u_reg_bridge.response_rdata", "u_reg_bridge.response_error"]
 reason = "held stable while the acknowledge is up; the ring node loads them only after its acknowledge synchronizer"
+
+# ----------------------------------------------------------------------------
+# ECO on the routed 1.0 layout
+# ----------------------------------------------------------------------------
+
+[frozen]
+start = "build/pnr/results/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO adds cells in free sites of the 1.0 layout and moves none"
+
+# Own targets of the ECO, derived in runs/eco_fill_late.rst: the cells of
+# the change with a hold buffer for each new register input, no cell moved,
+# the nets whose pins change with room for neighbours that the router moves,
+# and slack at most 5 ps below release 1.0's (+38.6 ps setup, +11.3 ps hold)
+[[goal]]
+figure = "cells_added"
+max    = 12
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0336
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0063
