@@ -4,7 +4,7 @@
 
 set liberty_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 
-# LVT first: it gives the units and the main flavour
+# LVT first: it gives the units. The read order does not set the flavour mix.
 set liberty_files {}
 foreach vt {LVT SLVT RVT} {
     lappend liberty_files \
