@@ -363,11 +363,65 @@ and have no built-in self-test.
 
 Setup is closed at SS (0.63 V, 100 C) and hold at FF, both with 5% OCV on
 cells and nets, 10% on the SRAMs, 29 ps setup and 8 ps hold uncertainty.
-LVT is the main flavour and SLVT is allowed on at most 32% of instances. The
-paths expected to bind are the lane's bit window and gain multiply
+The paths expected to bind are the lane's bit window and gain multiply
 (pipelined), the tone mapper's pilot skip, the grant loop and the mapper
 port paths. The grant loop cannot be pipelined, so the scheduler sits at the
 lanes' east end within 100 um of every lane queue.
 
 Flat timing across a hierarchy does not apply, because the block is one
 level.
+
+10.1 Vt flavours
+----------------
+
+RVT is the main flavour. LVT and SLVT serve the late paths, and LVT most of
+the clock tree. The three flavours of a cell share one footprint, and at SS
+the LVT twin leaks about 7 times and the SLVT twin about 43 times as much as
+the RVT one, so the faster twins are kept to the paths that need them. No
+flavour is barred at any stage, and synthesis, the tree builder and every
+layout repair may choose any of the three. SLVT is allowed on at most 32% of
+instances. The own layout check counts it over logic cells alone, without
+taps, fill and decaps, which is the stricter share, and finds 3.9% in run 19.
+
+Synthesis maps 85% of the logic to RVT and 15% to the faster twins. The scan
+swap after the floorplan puts every register on the LVT scan flop (SDFHx1).
+The repair after global placement then changes the flavour of 14,061 cells,
+10,158 of them from LVT to RVT, and 9,081 of the 9,850 scan flops end on
+RVT. The clock tree is built from buffers of all three flavours and comes
+out mostly LVT. Port buffers are put in as SLVT and resized by the repair
+that follows, most of them to RVT. Hold repair adds RVT buffers only (BUFx2
+and BUFx4), the slowest twin. Of the 2,274 SLVT cells of the final layout,
+1,184 are synthesis cells that kept their flavour, 578 were swapped to SLVT
+in layout (134 scan flops among them) and 512 were added in layout.
+
+The logic cells of each stage are listed below by flavour. The counts are
+taken from the stage results of a clean build of commit ``3979d0b``, whose
+final layout is that of run 19 (release 1.0). Taps, fill, decaps and the
+SRAMs are not counted.
+
+======================================== ======= ======= ======= ==========
+Stage                                    LVT     RVT     SLVT    SLVT share
+======================================== ======= ======= ======= ==========
+synthesis                                4,204   44,330  3,463   6.7%
+floorplan, after the scan swap           13,838  34,919  3,240   6.2%
+global placement and scan stitch         15,231  37,794  1,271   2.3%
+repair and legal placement               7,138   45,775  2,037   3.7%
+clock tree, repair at SS and FF          5,541   49,601  2,274   4.0%
+hold repair at global route, final       5,541   50,112  2,274   3.9%
+======================================== ======= ======= ======= ==========
+
+The final layout of the same build is listed below by cell group.
+
+======================================== ======= ======= ======= ==========
+Cell group                               LVT     RVT     SLVT    Total
+======================================== ======= ======= ======= ==========
+scan flops                               338     9,378   134     9,850
+clock gates (kept as instantiated)       16      0       0       16
+clock tree and SRAM tap buffers          199     125     17      341
+hold buffers                             0       2,014   0       2,014
+port buffers                             157     702     17      876
+scan enable and scan output buffers      39      129     6       174
+buffers of setup and design repair       226     2,039   356     2,621
+other logic                              4,566   35,725  1,744   42,035
+total                                    5,541   50,112  2,274   57,927
+======================================== ======= ======= ======= ==========
