@@ -121,15 +121,49 @@ eco-views: eco-handoff
 # ----------------------------------------------------------------------------
 
 # The same checks as release 1.0's, on the ECO's layout, chains, bench run,
-# patched RTL and views, and the floorplan and scan check on its DEF
-ECO_OWN_INPUTS = OWN_DIR=$(ECO_DIR)/own_checks OWN_LAYOUT=$(ECO_RESULTS)/6_final.odb \
-                 OWN_GDS=$(ECO_RESULTS)/6_final.gds STITCH_REPORT=$(ECO_REPORTS)/scan_chains.txt \
-                 BENCH_DIR=build/signoff/txfa_eco/bench HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-                 RTL_FILES="$(ECO_RTL_FILES)" CHECK_DEF=$(ECO_RESULTS)/6_final.def \
-                 MODEL_VIEWS="$(foreach corner,SS TT FF,$(ECO_HANDOFF_DIR)/txfa_$(corner).lib)" \
-                 OWN_CHECKS="$(OWN_CHECKS) check-floorplan"
+# patched RTL and views, and the floorplan and scan check on its DEF. The
+# checks read copies of the final files in a folder that no rule builds, and
+# no view is a prerequisite, so that a check cannot start a rule of release
+# 1.0 on the ECO's files, or the other way round.
+ECO_CHECKED    := $(ECO_DIR)/checked
+ECO_OWN_CHECKS ?= $(OWN_CHECKS) check-floorplan
+ECO_OWN_INPUTS  = OWN_DIR=$(ECO_DIR)/own_checks OWN_LAYOUT=$(ECO_CHECKED)/6_final.odb \
+                  OWN_GDS=$(ECO_CHECKED)/6_final.gds STITCH_REPORT=$(ECO_CHECKED)/scan_chains.txt \
+                  BENCH_DIR=build/signoff/txfa_eco/bench HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODEL_VIEWS= \
+                  RESET_X_FILES="$(ECO_RTL_FILES)" CHECK_DEF=$(ECO_CHECKED)/6_final.def \
+                  OWN_CHECKS="$(ECO_OWN_CHECKS)"
 
 eco-own-checks: eco-handoff
-	$(MAKE) --no-print-directory own-checks $(ECO_OWN_INPUTS) $(foreach suffix,odb def v spef gds,-o $(ECO_FINAL).$(suffix))
+	rm -rf $(ECO_CHECKED)
+	mkdir -p $(ECO_CHECKED)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
+	    $(ECO_REPORTS)/scan_chains.txt $(ECO_CHECKED)/
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_INPUTS)
 
 .PHONY: eco-handoff eco-views eco-own-checks
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+doc/eco_cells.png: $(ECO_RESULTS)/6_final.def eco/eco_image.tcl
+	LAYOUT_DEF=$(abspath $<) IMAGE=$(abspath $@) IMAGE_WIDTH=520 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit eco/eco_image.tcl > $(ECO_LOGS)/eco_image.log 2>&1
+	@test $$(stat -c %s $@) -lt 307200 || { echo "ECO image over 300 kB"; exit 1; }
+
+eco-image: doc/eco_cells.png
+
+.PHONY: eco-image
+
+# ----------------------------------------------------------------------------
+# Supply landings
+# ----------------------------------------------------------------------------
+
+# The chip's landings on the M7 straps as the IR check's sources, kept in
+# signoff/ and written again from the ECO's DEF by this target
+ECO_LANDINGS := 6
+
+eco-supply: $(ECO_RESULTS)/6_final.def scripts/supply_sources.py
+	$(PYTHON_EXE) scripts/supply_sources.py $< --landings $(ECO_LANDINGS) --out signoff/txfa_eco_supply.toml
+
+.PHONY: eco-supply

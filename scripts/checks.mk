@@ -42,8 +42,11 @@ check-scan-shift:
 	PNR="$(PNR)" bash scripts/check_scan_shift.sh --layout $(OWN_LAYOUT) --report $(STITCH_REPORT) \
 	    --work $(OWN_DIR)/scan
 
+# RTL of the reset check, the patched copy for release 1.1
+RESET_X_FILES ?= $(RTL_FILES)
+
 check-reset-x:
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/check_reset_x.sh --work $(OWN_DIR)/reset $(RTL_FILES)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/check_reset_x.sh --work $(OWN_DIR)/reset $(RESET_X_FILES)
 
 check-layout:
 	@test -n "$(OWN_LAYOUT)" || { echo "FAIL  layout: no layout from placement on"; exit 1; }
