@@ -233,7 +233,12 @@ none                     267.8 um    127 mV, 18.2%
 3                        67.0 um     8.0 mV, 1.14%
 4                        53.6 um     5.1 mV, 0.73%
 5                        44.6 um     3.5 mV, 0.51%
+6                        38.3 um     2.6 mV, 0.37%
 ======================== =========== ==================
+
+The estimate leaves out the cells' own drop below the straps and assumes an
+even current along each strap. Section 2.4 gives the signed-off figures,
+which hold both.
 
 2.4 Static IR drop
 ------------------
@@ -241,21 +246,45 @@ none                     267.8 um    127 mV, 18.2%
 The specification allows 3% static drop on each rail, and the drops of the
 block and of the chip add. The block's share is its signed-off drop at TT on
 the sustained workload, with 4 mW for each grid SRAM and 1.5 mW for each
-descriptor SRAM. The sign-off configuration names no supply sources, so
-sign-off feeds each net over its block pins and holds every M7 strap at the
-supply along its whole length. The block's figure thus counts the drop from
-the straps down to the cells. Run 19, the sign-off of release 1.0, gave
-0.74% on VDD and 0.88% on VSS (6.1 mV of 0.70 V), against 1.02% in run 11.
-Both are estimates, because the SRAM views are typical only.
+descriptor SRAM. From release 1.1 the sign-off configuration feeds each rail
+at the chip's landings alone: every M7 strap at both die edges and at six
+points evenly spaced between them, 38.3 um apart. The block's figure thus
+holds the drop along the straps between landings as well as the drop from
+the straps down to the cells. The chip's share is what remains, and it must
+hold the chip's own drop from its supply to the landing points, on VDD and
+on VSS. Both are estimates, because the SRAM views are typical only.
 
-The chip's share is what remains. Its drop at the strap landing points,
-together with the drop along the straps between landings, which neither
-figure contains, must stay within 3% less the block's figure, on VDD and on
-VSS. With the block's 0.88% of run 19 this is 2.12%, or 14.9 mV at
-0.70 V. The strap drop of section 2.3 alone takes all of that at a pitch of
-about 91 um, so the landings must lie closer than that along every strap.
-Landings every 53.6 um (four between the ends) take 5.1 mV and leave
-9.8 mV, or 1.40%, for the chip's drop at the landing points.
+The table gives the signed-off drop at each landing pitch beside the hand
+estimate of section 2.3, from runs 21 to 23 on the routed layout of release
+1.0, whose grid the ECO of release 1.1 leaves unchanged. The first row is
+the sign-off of release 1.0 (run 19), which held every strap at the supply
+along its whole length. The chip's share is 3% less the VSS figure, the
+larger of the two.
+
+===================== ========= ============ ================ ================ ============
+Feed                  Pitch     Hand         Block, VDD       Block, VSS       Chip's share
+                                estimate
+===================== ========= ============ ================ ================ ============
+every strap (run 19)  --        --           0.74%, 5.2 mV    0.88%, 6.1 mV    2.12%
+4 landings (run 21)   53.6 um   0.73%        1.60%, 11.2 mV   2.12%, 14.8 mV   0.88%
+5 landings (run 22)   44.6 um   0.51%        1.51%, 10.6 mV   1.99%, 13.9 mV   1.01%
+6 landings (run 23)   38.3 um   0.37%        1.43%, 10.0 mV   1.88%, 13.2 mV   1.12%
+===================== ========= ============ ================ ================ ============
+
+The chip must be left at least 1% on each rail. Four landings between the
+ends leave it 0.88%, and five leave 1.01%, which the few cells of the ECO
+could take away. The landings must therefore lie at most 38.3 um apart
+along every strap, counted from the north and south edges. This leaves the
+chip 1.12% on VSS (7.8 mV at 0.70 V) and 1.57% on VDD (11.0 mV).
+
+The signed-off drop is larger than the release 1.0 figure and the hand
+estimate together, and falls more slowly with the pitch, because the worst
+cells lie at the north edge rather than midway between landings. The
+descriptor SRAMs and the descriptor port logic there are fed from the edge
+landing through the top of each strap, above its last via to M6 at
+y = 261.872 um on VSS and y = 265.112 um on VDD. In run 23 one VSS strap
+carried 1.42 mA over its top 5.7 um, which takes about 6 mV. The worst
+cell on both rails is the descriptor SRAM ``u_table_0.u_macro``.
 
 3 Instances on the chip
 =======================
@@ -395,6 +424,6 @@ following are not judged by sign-off.
 * Timing that involves an SRAM, which rests on typical-only views and is an
   estimate at every corner.
 * The SRAM layouts, which the GDS lacks.
-* The chip's share of the IR drop and the supply landings on the straps
-  (sections 2.3 and 2.4). Neither the strap join nor the landings have
-  been checked in a parent layout.
+* The chip's drop from its supply to the strap landings (section 2.4).
+  Neither the strap join nor the landings have been checked in a parent
+  layout.

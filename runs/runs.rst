@@ -55,6 +55,9 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 18   96dc3c8 ``finish``       GDS            +28.6    0        +10.7    0        0        36,635, 52.8%  ``floorplan_fences.rst``
 19   0798368 ``signoff``      GDS, sign-off  +38.6    0        +11.3    0        0        36,635, 52.8%  ``signoff_closure.rst``
 20   bb90b65 ``--release``    sign-off       +38.6    0        +11.3    --       0        --             ``release_1_0.rst``
+21   44278c1 ``--only``       sign-off part  --       --       --       --       --       --             ``ir_landings.rst``
+22   44278c1 ``--only``       sign-off part  --       --       --       --       --       --             ``ir_landings.rst``
+23   44278c1 ``--only``       sign-off part  --       --       --       --       --       --             ``ir_landings.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -80,6 +83,9 @@ and 14 ran on four threads, the others on eight. Run 19 is ``make signoff``
 from a clean checkout with the new limits, and run 20 the release bars
 (``signoff run --release``) on the same checkout after its figures were
 committed to ``runs/signoff.csv``.
+Runs 21 to 23 are sign-off's power and ir checks alone on the layout of
+run 19, with the supply landings of release 1.1 as sources at three
+pitches, each with its own output folder, on four threads.
 
 2 Stage checks on bad input
 ===========================

@@ -2,7 +2,9 @@
 # txfa_eco.toml : sign-off configuration of release 1.1, the fill_late ECO
 # ============================================================================
 
-include = "signoff/txfa.limits.toml"
+# The same limits as release 1.0, and the chip's supply landings on the M7
+# straps as the IR drop check's sources (integration notes, section 2.4)
+include = ["signoff/txfa.limits.toml", "signoff/txfa_eco_supply.toml"]
 design  = "build/eco/design.json"
 
 # The patched RTL resynthesized, and the ECO layout
