@@ -476,12 +476,14 @@ core reset alone                                    bit cleared, and held clear
 ring reset alone                                    no change
 =================================================== ===========================
 
-No legal table (section 3.2) sets the bit, since its fill time is at most
-2,562 cycles (specification, section 6.2). A table with dropped entries can
-set it (run ``malformed`` of the testbench, 2,708 cycles).
+A legal table (section 3.2) whose encoders keep every lane supplied never
+sets the bit, since its fill time is at most 2,562 cycles (specification,
+section 6.2). A stalled encoder lengthens the fill of any table and can set
+it (run ``stalls`` of the testbench, ``FILL_CYCLES`` of 4,095), and so can a
+table with dropped entries (run ``malformed``, 2,708 cycles).
 
 In a simulation without delays, a register access passes both synchronizer
 stages of the core and is executed at the fourth core edge after the ring
-edge at which the node raises its request. A write takes effect at that
-edge, and a read returns the value that the register holds in the cycle
-before it.
+edge at which the node takes the request flit and raises its request. A
+write takes effect at that edge, and a read returns the value that the
+register holds in the cycle before it.

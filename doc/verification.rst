@@ -230,6 +230,69 @@ Review cases R4 (clock gates during reset), R7, R8 and R9 concern the
 implementation and are covered by the four-state reset run, the scan and
 floorplan checks and sign-off timing, not by this testbench.
 
+2.1 Late fill flag
+------------------
+
+Release 1.1 adds ``STATUS.fill_late`` (interface datasheet, section 8.4),
+and its testbench is the release 1.0 testbench with
+``eco/fill_late_bench.patch`` applied (``make eco-src``).
+The reference model holds the 2,600-cycle budget and tells whether a table
+is legal. At every point where the testbench checks ``STATUS`` the block has
+stopped, and bit 7 is judged against ``FILL_CYCLES``. Until the bit is first
+cleared after a core reset it must read 1 exactly when ``FILL_CYCLES`` is
+above 2,600. After a clear it must read 1 when ``FILL_CYCLES`` has passed
+2,600 since, and 0 when only legal tables with running encoders have filled
+since. In any other case it is not judged. The flag is taken from
+``FILL_CYCLES`` and not from the legality of a table, because a legal table
+whose encoder stops fills for longer than 2,600 cycles. Run ``stalls`` reads
+a ``FILL_CYCLES`` of 4,095 and expects the bit set.
+
+The set edge is checked in run ``malformed`` with one-symbol tables of the
+overlapping users, whose fills end long after the mapper has released the
+symbol before. The bit is therefore set at edge ``p - 1`` for a pulse at
+edge ``p``. The first table gives the time from its commit to its pulse,
+2,712 cycles. Each later table is committed at the core edge that puts a
+ring edge inside the core cycle needed to execute an access at the chosen
+offset from the set edge, using the fourth-edge rule of section 8.4. The
+testbench counts the four core edges after the ring edge and fails when the
+access or the pulse misses its planned edge. The set edge is thus checked to
+the exact cycle, but only relative to the pulse and under the datasheet's
+access timing. Reads of ``SYMBOLS``, which counts at the same edge, check
+that timing without relying on the flag. ``FILL_CYCLES`` takes a new fill
+time at the same edge, which is read in the first late fill after a core
+reset, where the fill time is the largest since the reset.
+
+The table lists the checks of each run.
+
+=============== ===============================================================
+Run             Checks of ``fill_late``
+=============== ===============================================================
+every run       Bit 7 at every ``STATUS`` check, against ``FILL_CYCLES`` as
+                above. It reads 0 after every run of legal tables with running
+                encoders (``ppdu``, ``FILL_CYCLES`` of 2,562).
+``stalls``      Set by a legal table with an encoder stopped for 5,000 cycles.
+``malformed``   Set by the overlap's two fills of 2,708 cycles. A write of
+                0x7f leaves it and a write of 0x80 clears it. Reads executed
+                at offsets 0 and +1 from the set edge return the old and the
+                new ``SYMBOLS``, and a bit 7 of 0 and 1. A write of 0x80
+                executed at offsets -1, 0 and +1 leaves the bit at 1, 1 and
+                0, so the set wins at the edge itself. In the first fill after
+                a core reset, reads of ``FILL_CYCLES`` at offsets 0 and +1
+                return 0 and the fill time.
+``core_reset``  Set by a late fill before the short and before the long core
+                reset, and clear after each. The read in the first ring cycle
+                after the long reset may be refused, so the bit is read again
+                five ring cycles later.
+``ring_reset``  Set by a late fill before a ring reset alone, and read
+                unchanged, with every other bit, at the first ring edge out of
+                that reset.
+=============== ===============================================================
+
+Two cases are not run: a late fill that ends while the mapper still holds
+the read buffer, in which the bit is set before the swap, and a core reset
+that first acts at the set edge. ``SYMBOLS`` is
+now also read in mid-traffic, in ``malformed`` only.
+
 3 Figures
 =========
 
@@ -286,10 +349,16 @@ The testbench does not check the following.
   response is accepted, and the register must read its default afterwards.
 * How soon after a core reset the ring node accepts accesses again. The
   datasheet gives no bound, so the testbench waits five ring cycles.
-* ``SYMBOLS`` and ``PPDUS`` in mid-traffic; they are read only when the
-  block has stopped.
-* The core cycle in which ``FILL_CYCLES`` takes a new fill time. The
-  datasheet gives no latency for it, and a ring read cannot be placed in a
-  chosen core cycle from the ports, so a delay of a few cycles passes.
+* ``PPDUS`` in mid-traffic, and ``SYMBOLS`` in mid-traffic outside run
+  ``malformed`` of release 1.1.
+* In release 1.0, the core cycle in which ``FILL_CYCLES`` takes a new fill
+  time, which its datasheet did not give. Release 1.1 gives it (section
+  8.3) and its testbench reads it at that edge in ``malformed``. A copy of
+  the patched RTL with ``FILL_CYCLES`` updated one cycle late fails there
+  (``FILL_CYCLES reads 0 from an access 1 edges after the set edge, then
+  2708``), which answers the surviving mutant of release 1.0.
+* In release 1.1, a late fill that ends while the mapper still holds the
+  read buffer, and a core reset that first acts at the edge at which
+  ``fill_late`` is set.
 * Check code 1 for a lane index of ``LANES`` or more, which the 3-bit lane
   field cannot express at eight lanes.
