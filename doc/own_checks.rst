@@ -45,6 +45,13 @@ check-timing-model   port paths of each corner's model      5 ps above and 20 ps
                      against flat timing                    below flat slack         and SPEF
 ==================== ====================================== ======================== =========================
 
+``make eco-own-checks`` runs the same checks on release 1.1, and the
+floorplan and scan check (``check-floorplan``) as well. It reads copies of
+the ECO's final database, DEF, GDS and stitch report, taken into
+``build/eco/checked/``, the bench runs of ``build/signoff/txfa_eco/bench``,
+the patched RTL and the views of ``build/eco/handoff/``. ``make signoff``
+runs both sets.
+
 2 Scan shift
 ============
 

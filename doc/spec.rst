@@ -283,7 +283,21 @@ discards 351 words for each of them between its own two 996-tone RUs and
 spends 996 + 351 + 351 + 996 = 2,694 cycles on the symbol. Run
 ``malformed`` fills this table, reads 2,708 cycles in ``FILL_CYCLES`` and
 measures 2,711 cycles between pulses (figure ``drop_fill_cycles``), above
-the limit.
+the limit. An encoder that stalls lengthens the fill of any table in the
+same way.
+
+6.3 Late fill flag
+------------------
+
+The PHY sequencer plans its turnaround on the 2,600-cycle limit, and a table
+with drops or a stalled encoder can miss it without any sign at the ports.
+Release 1.1 therefore sets ``STATUS.fill_late`` when a fill ends whose fill
+time, as ``FILL_CYCLES`` counts it, is above 2,600 cycles (interface
+datasheet, section 8.4). The sequencer can read and clear it once a PPDU,
+and it tells which PPDU had a late symbol, which ``FILL_CYCLES``, the
+largest since reset, cannot. The 2,600 is a constant of the register block,
+because the limit is the specification's and not a setting. The bit is a
+functional ECO on the routed layout of release 1.0 (runs/eco_fill_late.rst).
 
 7 Floorplan
 ===========
