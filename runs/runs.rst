@@ -58,6 +58,9 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 21   44278c1 ``--only``       sign-off part  --       --       --       --       --       --             ``ir_landings.rst``
 22   44278c1 ``--only``       sign-off part  --       --       --       --       --       --             ``ir_landings.rst``
 23   44278c1 ``--only``       sign-off part  --       --       --       --       --       --             ``ir_landings.rst``
+24   4f94d26 ``eco-layout``   ECO GDS,       +38.6    0        +11.3    --       0        36,636, 52.8%  ``eco_fill_late.rst``
+                              sign-off part
+25   4f94d26 ``--only``       sign-off part  --       --       --       --       --       --             ``eco_fill_late.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -85,7 +88,11 @@ from a clean checkout with the new limits, and run 20 the release bars
 committed to ``runs/signoff.csv``.
 Runs 21 to 23 are sign-off's power and ir checks alone on the layout of
 run 19, with the supply landings of release 1.1 as sources at three
-pitches, each with its own output folder, on four threads.
+pitches, each with its own output folder, on four threads. Run 24 is the
+first ECO of release 1.1 (``make eco-layout``) on the database of run 19,
+judged by sign-off's logic and slack checks alone, and run 25 the frozen
+check of that layout with the removed fillers named as exceptions, which
+sign-off refuses.
 
 2 Stage checks on bad input
 ===========================
