@@ -61,7 +61,7 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
-all: handoff
+all: handoff eco-synth eco-handoff
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)
@@ -96,7 +96,8 @@ OWN_EXIT        := build/signoff/own_checks.exit
 ECO_OWN_EXIT    := build/signoff/own_checks_eco.exit
 
 # The hand-off views are built first, since sign-off compares the committed
-# ones with them. The sign-off command exits 0 with SIGNOFF OPEN when every
+# ones with them, and the ECO's patched copy and its synthesis, which its
+# configuration names. The sign-off command exits 0 with SIGNOFF OPEN when every
 # failure stands on the pending list, so its exit code decides and its
 # verdict is printed.
 # The own checks run after it even when it failed, since they read its bench
@@ -105,6 +106,7 @@ ECO_OWN_EXIT    := build/signoff/own_checks_eco.exit
 # -n, and each sign-off run must stay on a line of its own.
 signoff:
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-handoff
 	@mkdir -p build/signoff && rm -f build/signoff/*.exit
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/txfa.toml 2>&1 | tee build/signoff/txfa.log; \
