@@ -61,6 +61,9 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 24   4f94d26 ``eco-layout``   ECO GDS,       +38.6    0        +11.3    --       0        36,636, 52.8%  ``eco_fill_late.rst``
                               sign-off part
 25   4f94d26 ``--only``       sign-off part  --       --       --       --       --       --             ``eco_fill_late.rst``
+26   3225c25 ``signoff``      GDS, sign-off  +38.6    0        +11.3    0        0        36,635, 52.8%  ``release_1_1.rst``
+27   2a59ebf ``signoff``      GDS, sign-off  +38.6    0        +11.3    0        0        36,636, 52.8%  ``release_1_1.rst``
+28   49371e8 ``--release``    sign-off       +38.6    0        +11.3    --       0        --             ``release_1_1.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -92,7 +95,12 @@ pitches, each with its own output folder, on four threads. Run 24 is the
 first ECO of release 1.1 (``make eco-layout``) on the database of run 19,
 judged by sign-off's logic and slack checks alone, and run 25 the frozen
 check of that layout with the removed fillers named as exceptions, which
-sign-off refuses.
+sign-off refuses. Runs 26 and 27 are ``make signoff`` with ``--record`` on clean
+checkouts, which rebuild release 1.0 and the ECO and sign off both. Run 26
+signed off 1.0 and stopped at the ECO's configuration, whose design file
+and synthesized netlist ``make signoff`` had not built. The figures of
+runs 26 to 28 are release 1.0's for run 26 and release 1.1's for runs 27
+and 28. Run 28 is the release bars on the ECO's configuration.
 
 2 Stage checks on bad input
 ===========================
