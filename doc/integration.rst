@@ -51,6 +51,14 @@ built. From the layout of run 18 the abstract and the three models were
 written again with four threads and with one thread, and every copy was
 byte-identical to the file in ``views/``.
 
+Release 1.1 has the same set of views. ``make eco-handoff`` writes them
+into ``build/eco/handoff/`` from the ECO's final database, ``make
+eco-views`` copies the abstract and the models to ``views/release_1_1/``,
+and the release 1.1 configuration lists those as its rebuilt views. Its
+abstract is byte-identical to release 1.0's, because the ECO changed no
+pin and no obstruction, and its timing models differ from 1.0's by at most
+a few hundredths of a picosecond in some arcs and in the cell area.
+
 The kit has one set of extraction rules, so one SPEF serves every corner.
 The two SDC files are written by the static timer from the project's
 constraints after reading ``txfa.v`` and ``txfa.spef``. They name the kit's

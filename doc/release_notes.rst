@@ -1,10 +1,101 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.0 of txfa
+.. release_notes.rst : releases 1.1 and 1.0 of txfa
 .. ===========================================================================
 
 ===============================
-Yarra-TXFA release 1.0
+Yarra-TXFA release notes
 ===============================
+
+1 Release 1.1
+=============
+
+Release 1.1 adds ``STATUS.fill_late`` (bit 7), which is set when a fill
+ends with a fill time above 2,600 cycles (interface datasheet, section
+8.4). It is a functional ECO on the routed database of release 1.0: ten
+cells in free sites, no 1.0 cell moved, and the pins, outline and placement
+of 1.0 kept (runs/eco_fill_late.rst). Its IR drop is signed off with the
+chip's supply landings on the M7 straps (runs/ir_landings.rst). Release 1.1
+is the design of commit ``2a59ebf``. Run 27, ``make signoff`` on a clean
+checkout of that commit, gave SIGNOFF PASS for ``txfa`` (release 1.0) and
+for ``txfa_eco`` (release 1.1) with every own check passing on both
+netlists, and run 28, ``signoff run signoff/txfa_eco.toml --release``,
+gave SIGNOFF PASS under the release bars (runs/release_1_1.rst).
+
+1.1 Contents
+------------
+
+Release 1.1 keeps every item of release 1.0 unchanged and adds the items
+below.
+
+========================== ====================================================
+Item                       Where
+========================== ====================================================
+RTL change                 ``eco/fill_late_rtl.patch`` (``txfa_regs``)
+testbench and model change ``eco/fill_late_bench.patch``
+ECO layout stages          ``eco/cells.tcl`` to ``eco/finish.tcl``,
+                           ``eco/eco.mk``
+abstract, timing models    ``views/release_1_1/``
+sign-off configuration     ``signoff/txfa_eco.toml``, with the same limits and
+                           ``signoff/txfa_eco_supply.toml`` (supply landings)
+datasheet, specification   interface datasheet section 8.4, specification
+                           sections 6.3 and 10.1
+========================== ====================================================
+
+``make eco-handoff`` writes the GDS, netlist, SPEF and SDC of release 1.1,
+with its abstract and models, into ``build/eco/handoff/``. The abstract is
+equal to release 1.0's, since the pins and obstructions did not change.
+
+1.2 Figures
+-----------
+
+The main figures of both releases in run 27 are given below. Figures on
+paths through an SRAM, the SRAM power and the IR drop rest on the
+typical-only SRAM views and are estimates.
+
+==================================== ================== ==================
+Figure                               Release 1.1        Release 1.0
+==================================== ================== ==================
+setup slack at SS, func and shift    +38.6 ps, +700 ps  +38.6 ps, +700 ps
+hold slack at FF, func and shift     +11.3 ps           +11.3 ps
+skew at port registers               35.6 ps            35.6 ps
+static IR drop, VDD and VSS          1.43%, 1.88% at    0.74%, 0.88% fed
+                                     the landings       along every strap
+power on the workload, TT            85.9 mW            85.9 mW
+synthesized cells                    52,236 (patched    51,997
+                                     RTL, reference)
+placed cells                         57,937             57,927
+ECO: cells added, moved, nets        10, 0, 33          --
+rerouted
+scan                                 28 chains, 136 to  28 chains, 136 to
+                                     388 flops          387 flops
+router violations, DRC, LVS          0, 0, 7 of 7       0, 0, 7 of 7
+coverage, lines and branches         100%, 99.4%        100%, 99.4%
+mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 19 of 20
+==================================== ================== ==================
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 1.0 (section 2.3) hold, with these changes.
+
+- The IR drop of release 1.1 is judged at the chip's landings, at both die
+  edges and at most 38.3 um apart along every M7 strap, which leaves the
+  chip 1.12% (integration notes, section 2.4). The chip's own drop to the
+  landings is not checked.
+- A late fill, from dropped entries or a stalled encoder, now shows in
+  ``STATUS.fill_late``.
+- The ECO's repair stage found nothing to repair, so its path that adds
+  delay buffers was not exercised.
+
+1.4 Rebuilding
+--------------
+
+From a clean checkout, ``make`` builds release 1.0 and then release 1.1,
+``make signoff`` signs off both, and ``signoff run signoff/txfa_eco.toml
+--release`` applies the release bars to 1.1.
+
+2 Release 1.0
+=============
 
 Release 1.0 is the first hand-off of ``txfa`` to chip integration: the
 multi-RU OFDMA transmit frame assembler of one 160 MHz segment, hardened
@@ -15,8 +106,8 @@ checkout of ``0798368``, gave SIGNOFF PASS with every own check passing
 same checkout at ``bb90b65``, gave SIGNOFF PASS under the release bars
 (runs/release_1_0.rst).
 
-1 Contents
-==========
+2.1 Contents
+------------
 
 The release holds the sources, the flow that rebuilds every view from them,
 and the committed views that sign-off proves equal to the build. The table
@@ -41,8 +132,8 @@ GDS, netlist, SPEF and the SDC of both modes are not kept in the
 repository. ``make handoff`` writes them, with the abstract and the models,
 into ``build/handoff/``.
 
-2 Figures
-=========
+2.2 Figures
+-----------
 
 The main figures of run 19 are given below. Run 20 gave the same, every
 one of its 97 figures equal but the simulation time. Figures on paths through
@@ -69,8 +160,8 @@ coverage, lines and branches         100%, 99.4%
 mutants caught, all and control      100%, 95%
 ==================================== ==================================
 
-3 Known limitations
-===================
+2.3 Known limitations
+---------------------
 
 - The SRAM Liberty is typical only and the kit has no SRAM layout. SRAM
   paths, SRAM power and the IR drop are estimates, and DRC and LVS see the
@@ -91,8 +182,8 @@ mutants caught, all and control      100%, 95%
 - The scan shift simulation is two-state and without delays, so shift hold
   rests on sign-off timing.
 
-4 Rebuilding
-============
+2.4 Rebuilding
+--------------
 
 The project needs the ASAP7 kit and flow under ``$FLOW_HOME``, the tools
 listed in tools/README.rst and the machine's sign-off command. From a clean
