@@ -167,6 +167,10 @@ The final netlist was also proved against the patched RTL by the
 equivalence tool (``make eqcheck-eco``, equivalent in 34 s). The same proof
 against the 1.0 RTL ended without a proof (exit 2), as it must.
 
+The whole sign-off of release 1.1, run 27 on a clean checkout, gave the
+same frozen figures and slack and passed every check
+(runs/release_1_1.rst).
+
 6 Not checked
 =============
 

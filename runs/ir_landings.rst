@@ -99,8 +99,9 @@ x = 143.856 um carried 1.42 mA over those last 5.7 um, about 6 mV.
 5 Not checked
 =============
 
-The ECO layout itself was not run, since it was not built here, and the
-full sign-off of release 1.1 remains to be run on it. The chip's drop
+Runs 21 to 23 read the layout of release 1.0. The whole sign-off of
+release 1.1, run 27, gave the same figures on the ECO's layout with six
+landings: 1.4273% on VDD and 1.883% on VSS (runs/release_1_1.rst). The chip's drop
 from its bumps to the landings, the V9 and pad-level landings themselves
 and the strap join at the die edges are not modelled. Landings placed on
 the last via rows, in place of the die edges, were not tried. Current
