@@ -124,13 +124,8 @@ ci-early:
 ci-equivalence:
 	$(MAKE) -k $(EQUIVALENCE_PLACED)
 
-# Release 1.1: the patched copy's design file and bench
-ci-eco:
-	$(MAKE) eco-src
-	signoff run -j $(NUM_CORES) signoff/txfa_eco.toml --only lock,design,bench --out build/signoff/txfa_eco.function
-
 # Each piece runs even when one before it failed, and the last line counts them
-CI_PIECES := function flow early equivalence eco
+CI_PIECES := function flow early equivalence
 
 ci:
 	@passed=0; failed=0; summary=""; \
@@ -147,7 +142,7 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: stack floorplan global-place place check-floorplan test-floorplan-check ci-flow \
-        layout-image clean-pnr ci ci-function ci-early ci-equivalence ci-eco FORCE
+        layout-image clean-pnr ci ci-function ci-early ci-equivalence FORCE
 
 FORCE:
 
@@ -158,4 +153,3 @@ FORCE:
 -include flow/backend.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
--include eco/eco.mk

@@ -13,6 +13,9 @@ package txfa_model_pkg;
   localparam int SAMPLE_MIN  = -131072;
   localparam int UNITY_NORM  = 32768;
 
+  // Turnaround budget of a fill, above which STATUS.fill_late is set
+  localparam int FILL_LATE_LIMIT = 2600;
+
   // ==========================================================================
   // Descriptor fields
   // ==========================================================================
@@ -266,6 +269,11 @@ package txfa_model_pkg;
       return code[e][s] >= 2;
     endfunction
 
+    // Every entry passes every check on every stream of its mask
+    function bit legal();
+      return !any_drop();
+    endfunction
+
     function bit any_drop();
       for (int e = 0; e < entry_count; e++)
         for (int s = 0; s < STREAMS; s++)
@@ -304,6 +312,11 @@ package txfa_model_pkg;
       return null;
     endfunction
   endclass
+
+  // A fill time above the budget sets STATUS.fill_late at the end of the fill
+  function automatic bit fill_late(int fill_cycles);
+    return fill_cycles > FILL_LATE_LIMIT;
+  endfunction
 
   // ==========================================================================
   // Grid model

@@ -42,7 +42,7 @@ check-scan-shift:
 	PNR="$(PNR)" bash scripts/check_scan_shift.sh --layout $(OWN_LAYOUT) --report $(STITCH_REPORT) \
 	    --work $(OWN_DIR)/scan
 
-# RTL of the reset check, the patched copy for release 1.1
+# RTL of the reset check
 RESET_X_FILES ?= $(RTL_FILES)
 
 check-reset-x:
