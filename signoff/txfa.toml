@@ -2,7 +2,7 @@
 # txfa.toml : sign-off configuration of the txfa level
 # ============================================================================
 
-include = "signoff/txfa.limits.toml"
+include = ["signoff/txfa.limits.toml", "signoff/txfa_supply.toml"]
 design  = "design.json"
 
 [files]

@@ -1,8 +1,8 @@
 # ============================================================================
-# txfa_eco_supply.toml : supply landings for the IR drop check
+# txfa_supply.toml : supply landings for the IR drop check
 # ============================================================================
 
-# Written by scripts/supply_sources.py from build/eco/results/6_final.def. Every M7
+# Written by scripts/supply_sources.py from build/pnr/results/6_final.def. Every M7
 # strap is fed at both die edges and at 6 points between them,
 # 38.263 um apart (Yarra-TXFA integration notes, section 2.4).
 [power]
