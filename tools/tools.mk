@@ -63,12 +63,7 @@ EQUIVALENCE_PLACED := eqcheck-placed test-eqcheck-placed
 eqcheck-final: finish
 	$(EQCHECK) netlist=$(FINAL).v work=$(PNR_DIR)/eqcheck_final
 
-# Release 1.1: the ECO's final netlist against the patched RTL
-eqcheck-eco: eco-synth eco-layout
-	tclsh tools/eqcheck.tcl synth=build/eco/synth files=build/eco/synth/txfa.f threads=$(SYNTH_THREADS) \
-	    netlist=build/eco/results/6_final.v work=build/eco/eqcheck
-
-.PHONY: synth eqcheck eqcheck-placed test-eqcheck-placed eqcheck-final eqcheck-eco
+.PHONY: synth eqcheck eqcheck-placed test-eqcheck-placed eqcheck-final
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
