@@ -134,3 +134,15 @@ test-own-checks:
 .PHONY: check-scan-shift check-reset-x check-layout check-gds-layers check-bench-figures check-timing-model \
         own-checks test-scan-shift-check test-reset-x-check test-layout-check test-bench-figures-check \
         test-timing-model-check test-own-checks
+
+# ----------------------------------------------------------------------------
+# Power by cell group
+# ----------------------------------------------------------------------------
+
+# Sums sign-off's per-instance power report of the workload at TT by group
+POWER_REPORT ?= build/signoff/txfa/power/instances.tsv
+
+power-groups:
+	$(PYTHON_EXE) scripts/power_groups.py $(POWER_REPORT)
+
+.PHONY: power-groups
