@@ -128,7 +128,8 @@ by 10% and every figure that rests on it is an estimate.
 
 ``clk`` reaches every register of the core and all ten SRAMs. ``ring_clk``
 drives only the ring node. Integrated clock gates sit behind the wrapper
-``clk_gate``: one a lane, a filler and a bank channel. Every gate is open while
+``clk_gate``: one a lane, a filler and a bank channel, and one for each
+register group of section 4.1. Every gate is open while
 ``scan_en`` is high and while its domain's synchronized reset is asserted,
 so that a synchronous reset reaches every register after a scan shift.
 ``test_mode`` holds every SRAM disabled, so that shifting writes no memory.
@@ -148,6 +149,86 @@ each reset and collision is given in the interface datasheet, section 8.2.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
 core period, with ``set_false_path -hold``. No clock groups and no blanket
 false path are used.
+
+4.1 Clock gating
+----------------
+
+The gates of release 1.0 stay open through most of the workload run (lanes
+91.0%, fillers 90.8% and bank channels 90.1% of its 31,864 cycles), so a
+busy lane clocks every register it has. Release 1.0's sign-off power report
+(run 27) gives 85.9 mW for the workload at TT, of which the registers take
+12.17 mW and their clock pins 11.5 mW, or about 1.17 uW a flop while its
+clock toggles. Release 2.0 therefore gates the registers that hold while a
+busy lane waits for the grid or for encoder words, and those that load once
+an RU or once a table entry. Its goal is 82.6 mW or less on the same run,
+saved in the registers and the clock tree, because the SRAMs keep their
+clocking.
+
+The groups are listed below. The flops are those of the synthesized netlist,
+a lane row counts one lane, and its saving counts all eight. The open share
+is the fraction of the workload's cycles in which the enable is high,
+measured on the RTL in the simulator and averaged over the lanes. The saving
+is an estimate: flops times the parent's open share less the group's, times
+1.17 uW. A lane group's parent is the lane's gate, and the parent of the
+other groups is the root clock. The gates' own power and the tree below them
+are left out.
+
+================ ============================ ===== ===== ========================== ====== ========
+Unit             Group                        Gates Flops Load condition             Open   Saving
+================ ============================ ===== ===== ========================== ====== ========
+lane             encoder word entries         2     130   push into the entry        10.4%  0.98 mW
+lane             held command, scale product  1     76    command accepted, or the   0.4%   0.64 mW
+                                                          product cycle after it
+lane             active command               1     91    held command taken         0.2%   0.77 mW
+lane             tone counters, bit pointers  1     46    command taken, or tone     38.0%  0.23 mW
+                                                          issued
+lane             bit window slots             2     128   word loaded into the slot  10.4%  0.97 mW
+lane             issue register               1     82    tone issued, no stall      37.8%  0.41 mW
+lane             mapped register              1     64    issue valid, no stall      37.8%  0.32 mW
+lane             partial products             1     117   mapped valid, no stall     37.8%  0.58 mW
+lane             rounded word                 1     51    partial valid, no stall    37.8%  0.25 mW
+lane             output queue entries         4     200   write into the entry       9.5%   1.53 mW
+dispatcher       fetch and check registers    1     63    table read or fetch valid  2.6%   0.07 mW
+dispatcher       command slots and ranges     1     296   check valid                1.9%   0.34 mW
+descriptor store entry stage and headers      1     158   descriptor word accepted   0.2%   0.18 mW
+total                                         123   8,397                                   7.28 mW
+================ ============================ ===== ===== ========================== ====== ========
+
+The 27 control flops of each lane (valid bits, pointers, counts and flags)
+stay on the lane's gate, and the 1,450 flops outside any gate are unchanged
+apart from the dispatcher's and descriptor store's groups. With the table's
+123 gates the core has 139.
+
+Every new gate is a ``clk_gate`` instance whose enable is the core's
+synchronized reset ORed with the group's load condition and whose test
+enable is ``scan_en``, as for the gates of release 1.0. Every register keeps
+its own load condition, so a gate removes only edges at which nothing behind
+it would change, and the ports see the same values at every edge. A lane's
+groups sit below the lane's gate, so an idle lane also stops their gates,
+and a lane register has at most two gates between it and the root.
+
+No enable depends on the write grant. The grant pops a lane queue in the
+cycle in which it is made, and it reaches only the queue's pointers, count
+and flags, which stay on the lane's gate. The queue entries load from the
+lane's own registered write, and the pipeline stalls on the queue's
+registered full flag, so every lane enable is decided by registers of the
+lane at the start of the cycle. The scheduler's write registers and the
+read port's response registers stay ungated. They load in 90% of cycles, so
+a gate would save about 0.02 mW each, and the scheduler's enable would be
+the request side of the grant loop. Two enables come from ports, as the
+lane gate's own does: ``enc_valid`` (433 ps input delay) for the encoder
+entries and ``desc_valid`` (385 ps) for the descriptor store.
+
+Synthesis infers no gates, and the ICG cells stay on its list of cells not
+to use. An inferred gate takes a register's load condition alone as its
+enable. For the registers without a reset (the lanes' command, window and
+pipeline registers) that condition is low throughout reset, so such a gate
+would stay shut while reset is asserted, and the scan shift check of a
+functional reset after shift would fail.
+
+Of the statements of section 4 above, only the list of gates in its first
+paragraph changes. The rules on reset, ``scan_en`` and ``test_mode`` stand
+as they were in release 1.0.
 
 5 Interfaces and budgets
 ========================
