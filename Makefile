@@ -47,7 +47,7 @@ define layout_stage
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	@SECONDS=0; \
 	$(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }; \
-	grep -E '^(checks|floorplan|fences|scan_swap|scan_stitch):' $(LOG_DIR)/$(2).log; \
+	grep -E '^(checks|floorplan|fences|scan_swap|spares|scan_stitch):' $(LOG_DIR)/$(2).log; \
 	echo "$(2): $$SECONDS s, log in $(LOG_DIR)/$(2).log" | tee -a $(LOG_DIR)/$(2).log
 endef
 
@@ -56,7 +56,7 @@ STAMP_DIR := $(PNR_DIR)/stamps
 $(STAMP_DIR)/2_floorplan.sha256: $(SYNTH_DIR)/txfa.v $(STACK_LEF) $(STAGE_SCRIPTS) flow/floorplan.tcl \
         flow/tracks.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 $(STAMP_DIR)/3_1_global_place.sha256: $(FLOORPLAN).odb $(STAGE_SCRIPTS) flow/global_place.tcl \
-        flow/fences.tcl flow/scan_stitch.tcl flow/scan_common.tcl
+        flow/fences.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_common.tcl
 $(STAMP_DIR)/3_place.sha256: $(GLOBAL_PLACE).odb $(STAGE_SCRIPTS) flow/place.tcl
 
 $(FLOORPLAN).odb $(FLOORPLAN).def &: $(STAMP_DIR)/2_floorplan.sha256
@@ -85,6 +85,10 @@ check-floorplan: $(CHECK_DEF) $(STACK_LEF)
 test-floorplan-check: $(CHECK_DEF) $(STACK_LEF)
 	PNR="$(PNR)" tclsh tests/check_floorplan_faults.tcl $(CHECK_DEF)
 
+# The flow's spare check stops on each broken cluster of the placed layout
+test-spare-check: $(PLACE).odb
+	$(PNR) tests/spare_check_faults.tcl 2>&1 | grep -E '^(PASS|FAIL|spare_check_faults)'
+
 # Synthesis through global placement, then the floorplan check on that
 # legalized placement and the check's own fault test
 ci-flow:
@@ -102,6 +106,14 @@ doc/layout_placed.png: $(PLACE).def scripts/layout_image.tcl
 	@test $$(stat -c %s $@) -lt 307200 || { echo "layout image over 300 kB"; exit 1; }
 
 layout-image: doc/layout_placed.png
+
+# Spare clusters marked and numbered on the placed layout
+doc/spare_cells.png: $(PLACE).def scripts/spare_image.tcl flow/config.tcl
+	LAYOUT_DEF=$(abspath $<) IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/spare_image.tcl > $(LOG_DIR)/spare_image.log 2>&1
+	@test $$(stat -c %s $@) -lt 307200 || { echo "spare image over 300 kB"; exit 1; }
+
+spare-image: doc/spare_cells.png
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
@@ -141,8 +153,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: stack floorplan global-place place check-floorplan test-floorplan-check ci-flow \
-        layout-image clean-pnr ci ci-function ci-early ci-equivalence FORCE
+.PHONY: stack floorplan global-place place check-floorplan test-floorplan-check test-spare-check ci-flow \
+        layout-image spare-image clean-pnr ci ci-function ci-early ci-equivalence FORCE
 
 FORCE:
 

@@ -62,7 +62,9 @@ of the same source. The chains are traced from each ``scan_in`` pin through
 buffers and inverters to the ``SI`` pin of each scan flop and on to its
 ``scan_out`` pin (``scripts/scan_chains.py``). The trace fails on a fork, a
 break, a flop reached twice, a scan flop in no chain, or a chain whose length
-differs from the stitch report. It counts the inversions of each chain, which
+differs from the stitch report. Spare flops, known by their ``spare_`` names,
+stand in the chains like any other flop, and one left out of them is
+reported as a spare. It counts the inversions of each chain, which
 are one for each ``SDFHx1`` (the cell has only ``QN``) and one for each
 inverter on the way.
 
@@ -190,6 +192,8 @@ scan shift     ``SE`` of one scan flop tied low                 walking one wron
 scan shift     ``ENA`` of one bank channel's clock gate tied    1 gate closed during reset
                low
 scan shift     stitch report one flop longer on chain 0         chain lengths differ from the stitch report
+scan shift     one spare flop taken out of its chain, on the      1 spare flop in no chain
+               routed layout
 reset          lane clock-gate enable without ``core_reset``    ``enc_ready`` unknown from the first cycle
 reset          reset synchronizers that never assert            ``enc_ready`` unknown from the first cycle
 layout         every RVT cell swapped to its SLVT twin          SLVT 88.2%

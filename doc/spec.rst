@@ -423,6 +423,79 @@ the taps 269 um2, which with the macros fill 52.00% of a core of 263.52 um
 square (976 rows). The die adds 2.16 um on every side, so it is 267.84 um
 square, or 71,738 um2. The derivation is in runs/floorplan.rst.
 
+7.1 Spare cells
+---------------
+
+Spare cells are placed so that a late fix can be made as a metal-only ECO,
+with new wiring and no new base layers. They serve the function through
+its ECOs and are kept in every layout. They are created after global
+placement, before the scan stitch, and are known by their names
+(``spare_NN_family_index``, such as ``spare_03_nand2_1``). A cluster holds
+the cells below, all RVT, which is the flavour that leaks least.
+
+=============== ===== =========================================
+Cell            Count Inputs
+=============== ===== =========================================
+SDFHx1          4     ``D`` low, ``CLK`` on ``clk``, scan enable
+NAND2x1         2     tied
+NOR2x1          2     tied
+AND2x2          2     tied
+OR2x2           2     tied
+XOR2x1          1     tied
+AOI21x1         1     tied
+OAI21x1         1     tied
+AO22x1          1     tied (a multiplexer with a spare inverter)
+INVx1           2     tied
+INVx2           1     tied
+BUFx2           2     tied
+TIELOx1         1     none
+TIEHIx1         1     none
+=============== ===== =========================================
+
+The core is divided into 7 by 8 tiles of 37.65 x 32.94 um. A tile holds a
+cluster where the cluster fits in its cell area, at the tile centre or
+else at the free spot nearest to it. The bounding box of each macro kind
+grown by the 1.08 um halo is kept out, which keeps the bank channels and
+the descriptor channel free of spares. 26 tiles qualify: 21 in the band
+north of the bank row and 5 in the east strip beside it. That gives 598
+spare cells, 1.0% of the 58,900 logic cells of the routed layout, which take
+80.0 um2. A goal on the cell area counts it less these 80.0 um2. Every point of the cell area lies within 37.2 um
+(Manhattan) of a cluster centre, which bounds the extra wire of an ECO. The
+global placement stage prints these figures and lists each cluster centre
+in its report ``spare_clusters.txt``.
+
+The cells are laid out in four rows at the chosen spot and held there
+through incremental global placement, and detailed placement then moves
+them only to nearby free sites. No cluster spans more than 5.6 x 2.2 um
+after global placement, and none more than 13.9 x 6.8 um in the routed
+layout, where repair and hold buffers have pushed them apart. A cluster
+inside a placement region (a lane, the response strip or the request strip)
+joins that region's group, so that legalization keeps it there.
+
+Every gate input is tied to the cluster's ``TIELOx1`` or ``TIEHIx1``, gate
+by gate in turn, so that each tie cell takes about half the load, and every
+gate output is left open. Gates, tie cells and tie nets are set
+dont_touch, so that repair neither removes the gates nor rebuffers the
+ties. The flops are left free of dont_touch, because the tree builder cannot
+connect a kept flop's clock pin. Their clock pins join ``clk`` at its root
+before the tree is built, so that the tree balances them with the other
+sinks and an ECO needs no clock wiring. A check after each stage from global
+placement to global routing stops the flow if a cluster has lost a cell, a
+tie or dont_touch, or if a gate output has gained a load, and
+``make test-spare-check`` shows it stopping on each of these faults.
+
+The spare flops stand in the scan chains. In the chains they are tested by
+the shift test like any other flop, and an ECO that uses one needs no scan
+wiring, only a new ``D`` connection and loads on ``QN``, which also keeps
+driving the next ``SI``. Their 104 flops are spread over the chains by
+location and leave each chain within 400 flops (136 to 364 after the first
+stitch, 136 to 397 in tree order).
+
+.. figure:: spare_cells.png
+
+   Placed layout with the 26 spare clusters highlighted and numbered over
+   the placement density (``make spare-image``).
+
 8 Power grid and stack
 ======================
 
@@ -439,7 +512,8 @@ descriptor SRAM, against 3% per rail.
 9 Test
 ======
 
-Every register, the reset synchronizers included, is a scan flop. Chains
+Every register, the reset synchronizers included, is a scan flop, and so
+is every spare flop of section 7.1. Chains
 hold at most 400 flops and one clock domain each, with the stages of each
 synchronizer consecutive and no chain ending on a synchronizer's first
 stage. They are stitched twice. A first stitch by location after global

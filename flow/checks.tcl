@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.tcl : stops for constraints, macros and supplies
+# checks.tcl : stops for constraints, macros, supplies and spares
 # ============================================================================
 
 proc check_constraints {} {
@@ -67,4 +67,69 @@ proc check_supplies {} {
         }
     }
     puts "checks: every supply pin on the grid"
+}
+
+# Every spare cluster keeps the cells of spare_cluster and its two ties.
+# Gates and ties stay dont_touch, each gate input and flop D sits on a tie
+# of its own cluster, and no gate output has a load.
+proc spare_family {cell} {
+    regsub {x[0-9].*$} $cell "" family
+    return $family
+}
+
+proc check_spares {} {
+    global spare_cluster spare_tie_low spare_tie_high scan_cell_pattern
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set expected [list $spare_tie_low $spare_tie_high]
+    foreach {cell count} $spare_cluster { lappend expected {*}[lrepeat $count $cell] }
+    set expected [lsort [lmap cell $expected { spare_family $cell }]]
+
+    set clusters {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_\d+)_} [$inst getName] -> cluster]} { dict lappend clusters $cluster $inst }
+    }
+    if {![dict size $clusters]} { error "checks: no spare cells" }
+
+    set faults {}
+    set cells 0
+    set area 0.0
+    dict for {cluster insts} $clusters {
+        set families [lsort [lmap inst $insts { spare_family [[$inst getMaster] getName] }]]
+        if {$families ne $expected} { lappend faults "$cluster holds [llength $insts] cells, not those of a cluster" }
+        foreach inst $insts {
+            incr cells
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            set name [$inst getName]
+            set flop [regexp $scan_cell_pattern [$master getName]]
+            set tie  [regexp {^TIE} [$master getName]]
+            if {!$flop && ![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    if {$tie && ($net in {NULL ""} || ![$net isDoNotTouch])} {
+                        lappend faults "$name drives no kept tie net"
+                    } elseif {!$tie && !$flop && $net ni {NULL ""} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        lappend faults "$name/$pin has loads"
+                    }
+                    continue
+                }
+                if {$flop && $pin ne "D"} continue
+                set driver [expr {$net in {NULL ""} ? "" : [$net getFirstOutput]}]
+                if {$driver in {NULL ""} || ![string match ${cluster}_tie* [[$driver getInst] getName]]} {
+                    lappend faults "$name/$pin is not on a tie of $cluster"
+                } elseif {$flop && [[[$driver getInst] getMaster] getName] ne $spare_tie_low} {
+                    lappend faults "$name/D is not tied low"
+                }
+            }
+        }
+    }
+    if {[llength $faults]} {
+        foreach fault [lrange $faults 0 9] { puts "checks: $fault" }
+        error "checks: [llength $faults] faults in the spare clusters"
+    }
+    puts [format "checks: %d spare cells in %d clusters, %.1f um2, gates kept and tied" $cells [dict size $clusters] $area]
 }

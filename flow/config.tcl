@@ -95,6 +95,35 @@ set scan_trunk_buffer  BUFx8_ASAP7_75t_L
 set scan_fanout        24
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One cluster in each tile of a 7 x 8 grid over the core, at the tile's
+# centre or at the free spot nearest to it, laid out in spare_rows rows
+set spare_tiles        {7 8}
+set spare_rows         4
+set spare_clock        clk
+set spare_tie_low      TIELOx1_ASAP7_75t_R
+set spare_tie_high     TIEHIx1_ASAP7_75t_R
+
+# Contents of a cluster, cell and count. The flops are the scan cell's RVT
+# twin, which leaks a seventh as much while the flop waits for its ECO.
+set spare_cluster {
+    SDFHx1_ASAP7_75t_R   4
+    NAND2x1_ASAP7_75t_R  2
+    NOR2x1_ASAP7_75t_R   2
+    AND2x2_ASAP7_75t_R   2
+    OR2x2_ASAP7_75t_R    2
+    XOR2x1_ASAP7_75t_R   1
+    AOI21x1_ASAP7_75t_R  1
+    OAI21x1_ASAP7_75t_R  1
+    AO22x1_ASAP7_75t_R   1
+    INVx1_ASAP7_75t_R    2
+    INVx2_ASAP7_75t_R    1
+    BUFx2_ASAP7_75t_R    2
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

@@ -242,6 +242,7 @@ check_placement -verbose
 check_constraints
 check_macros
 check_supplies
+check_spares
 
 # ----------------------------------------------------------------------------
 # Scan enable tree

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl : global placement, scan stitching and legalization
+# global_place.tcl : global placement, spares, scan stitching, legalization
 # ============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -24,9 +24,15 @@ set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 unset_dont_touch [get_nets scan_en]
 
+source [file join $flow_dir spares.tcl]
 source [file join $flow_dir scan_stitch.tcl]
 
+# Spare clusters hold their sites through the incremental placement, and
+# legalization then moves them only to the nearest free sites
+set spares [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare_*]
+foreach name $spares { [$block findInst $name] setPlacementStatus FIRM }
 global_placement -incremental -density $place_density -random_seed $place_seed
+foreach name $spares { [$block findInst $name] setPlacementStatus PLACED }
 
 # Legal rows let the floorplan check judge keep-outs on this stage
 detailed_placement
@@ -35,6 +41,7 @@ check_placement
 check_constraints
 check_macros
 check_supplies
+check_spares
 
 estimate_parasitics -placement
 report_worst_slack -max  > [file join $::env(REPORTS_DIR) 3_1_global_place_wns.txt]

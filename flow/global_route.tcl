@@ -52,6 +52,7 @@ estimate_parasitics -global_routing
 
 check_placement -verbose
 check_constraints
+check_spares
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -107,4 +107,6 @@ while {[llength $sinks] > $scan_fanout} {
     incr level
 }
 global_connect
-puts "scan_stitch: [llength $chains] chains, [llength $flops] flops, [dict size $partner] synchronizer pairs"
+set spare_flops [llength [lsearch -all -glob [lmap flop $flops { $flop getName }] spare_*]]
+puts "scan_stitch: [llength $chains] chains, [llength $flops] flops ($spare_flops spares),\
+    [dict size $partner] synchronizer pairs"

@@ -413,6 +413,100 @@ judge scan_chains [expr {![llength $faults]}] \
         : "$scan_ports chains for $scan_ports scan ports, $scan_flops flops, longest $longest, one clock each, synchronizers whole"}]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each cluster holds the cells of spare_cluster and two ties, away from the
+# span of each macro kind grown by the halo, which takes in the channels.
+# Spare flops stand in the chains on the core clock with D tied low. Spare
+# gates have every input on a tie of their own cluster and drive nothing.
+proc spare_family {cell} {
+    regsub {x[0-9].*$} $cell "" family
+    return $family
+}
+
+set expected [list $spare_tie_low $spare_tie_high]
+foreach {cell count} $spare_cluster { lappend expected {*}[lrepeat $count $cell] }
+set expected [lsort [lmap cell $expected { spare_family $cell }]]
+
+set spans {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [box_of $inst] lx ly ux uy
+    set kind [[$inst getMaster] getName]
+    if {[dict exists $spans $kind]} {
+        lassign [dict get $spans $kind] sx sy sux suy
+        set lx [expr {min($lx, $sx)}]
+        set ly [expr {min($ly, $sy)}]
+        set ux [expr {max($ux, $sux)}]
+        set uy [expr {max($uy, $suy)}]
+    }
+    dict set spans $kind [list $lx $ly $ux $uy]
+}
+
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_} [$inst getName] -> cluster]} { dict lappend clusters $cluster $inst }
+}
+set faults {}
+set spare_cells 0
+set spare_flops 0
+set spare_area 0.0
+dict for {cluster insts} $clusters {
+    set families [lsort [lmap inst $insts { spare_family [[$inst getMaster] getName] }]]
+    if {$families ne $expected} { lappend faults "$cluster holds [llength $insts] cells, not those of a cluster" }
+    foreach inst $insts {
+        incr spare_cells
+        set name [$inst getName]
+        set cell [[$inst getMaster] getName]
+        lassign [box_of $inst] lx ly ux uy
+        set spare_area [expr {$spare_area + ($ux - $lx) * ($uy - $ly)}]
+        dict for {kind span} $spans {
+            lassign $span sx sy sux suy
+            if {$lx < $sux + $halo_x - 0.0005 && $sx - $halo_x + 0.0005 < $ux
+                && $ly < $suy + $halo_y - 0.0005 && $sy - $halo_y + 0.0005 < $uy} {
+                lappend faults "$name lies within the span of the $kind macros"
+            }
+        }
+        if {[string match TIE* $cell]} continue
+        if {[is_scan $inst]} {
+            incr spare_flops
+            if {![dict exists $chained $inst]} { lappend faults "$name is in no chain" }
+            set clock [clock_port [[$inst findITerm CLK] getNet]]
+            if {$clock ne $spare_clock} { lappend faults "$name is clocked from '$clock'" }
+            set net [[$inst findITerm D] getNet]
+            set driver [expr {$net in {NULL ""} ? "" : [$net getFirstOutput]}]
+            if {$driver in {NULL ""} || [[[$driver getInst] getMaster] getName] ne $spare_tie_low
+                || ![string match ${cluster}_* [[$driver getInst] getName]]} {
+                lappend faults "$name/D is not tied low in $cluster"
+            }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {$net ni {NULL ""} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend faults "$name/$pin drives a load"
+                }
+                continue
+            }
+            set driver [expr {$net in {NULL ""} ? "" : [$net getFirstOutput]}]
+            if {$driver in {NULL ""} || ![string match TIE* [[[$driver getInst] getMaster] getName]]
+                || ![string match ${cluster}_* [[$driver getInst] getName]]} {
+                lappend faults "$name/$pin is not on a tie of $cluster"
+            }
+        }
+    }
+}
+if {![dict size $clusters]} { lappend faults "no spare cells" }
+judge spares [expr {![llength $faults]}] \
+    [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 4] {; }]" \
+        : [format "%d cells in %d clusters, %.1f um2, %d flops chained, gates tied and unloaded" \
+            $spare_cells [dict size $clusters] $spare_area $spare_flops]}]
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

@@ -107,6 +107,15 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+# Spare cells for ECOs go by name. Their flops stand in the chains like
+# any other, with D tied low.
+SPARE_PREFIX = "spare_"
+
+
+def is_spare(name):
+    return plain(name).startswith(SPARE_PREFIX)
+
+
 # ----------------------------------------------------------------------------
 # Cell roles
 # ----------------------------------------------------------------------------
@@ -217,6 +226,9 @@ def trace(netlist, through, scan, chain_count):
         chains.append((members, parity))
 
     stray = [plain(name) for name, (cell, _) in netlist.instances.items() if cell in scan and name not in placed]
+    spare = [name for name in stray if is_spare(name)]
+    if spare:
+        fail(f"{len(spare)} spare flops in no chain, such as {spare[0]}")
     if stray:
         fail(f"{len(stray)} scan flops in no chain, such as {stray[0]}")
     return chains
@@ -330,7 +342,9 @@ def main():
     write_package(options.package, netlist, chains, options.ones)
     write_binds(options.binds, gates, used & set(gates))
     gate_count = sum(1 for cell, _ in netlist.instances.values() if cell in gates)
-    print(f"scan_chains: {chain_count} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} flops, "
+    spares = sum(1 for members, _ in chains for name, _ in members if is_spare(name))
+    print(f"scan_chains: {chain_count} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} flops "
+          f"({spares} spares), "
           f"{sum(p for _, p in chains)} chains inverting, {gate_count} clock gates"
           + (", lengths as in the stitch report" if options.report else ""))
 

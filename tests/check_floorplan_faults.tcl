@@ -52,9 +52,10 @@ expect clean_layout [expr {$status == 0 && [string match "*check_floorplan: * pa
 # ----------------------------------------------------------------------------
 
 set faults {
-    macro_r0  bank_row
-    chain_401 scan_chains
-    pin_side  pin_sides
+    macro_r0   bank_row
+    chain_401  scan_chains
+    pin_side   pin_sides
+    spare_open spares
 }
 foreach {fault item} $faults {
     set bad [file join $work $fault.def]

@@ -22,11 +22,11 @@ file mkdir $work
 # ----------------------------------------------------------------------------
 
 # The first AND2x2 becomes an OR2x2 of the same threshold: same pins,
-# another function
+# another function. Spare gates drive nothing, so none of them is taken.
 set handle [open $good]
 set netlist [read $handle]
 close $handle
-if {![regexp -indices -lineanchor {^\s*(AND2x2)_ASAP7_75t_\w+\s+(\S+)} $netlist -> cell name]} {
+if {![regexp -indices -lineanchor {^\s*(AND2x2)_ASAP7_75t_\w+\s+((?!spare_)\S+)} $netlist -> cell name]} {
     puts "FAIL  and_to_or: no AND2x2 instance in [file tail $good]"
     puts "equivalence_faults: 0 passed, 1 failed"
     exit 1

@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # Run in the layout tool with TECH_LEF, LAYOUT_DEF, FAULT and FAULT_DEF set.
-# FAULT is macro_r0, chain_401 or pin_side.
+# FAULT is macro_r0, chain_401, pin_side or spare_open.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source [file join $root flow config.tcl]
@@ -93,6 +93,16 @@ switch $::env(FAULT) {
                 [expr {$x + $half}] [$die yMax]
         }
         puts "floorplan_faults: map_rsp_data\[0\] moved to the north edge"
+    }
+    spare_open {
+        # A spare NAND2 loses the tie on its input A
+        foreach inst [$block getInsts] {
+            if {[string match spare_*_nand2_* [$inst getName]]} {
+                [$inst findITerm A] disconnect
+                puts "floorplan_faults: [$inst getName]/A left open"
+                break
+            }
+        }
     }
     default {
         error "floorplan_faults: unknown fault $::env(FAULT)"

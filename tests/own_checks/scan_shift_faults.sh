@@ -38,6 +38,8 @@ expect report_long "^FAIL  scan_chains: chain lengths" --netlist "$netlist" --re
 expect se_tied_low "walking_one chain [0-9]* ([0-9]* flops): [0-9]* wrong bits" \
     --netlist "$work/cases/se_tied_low.v" --report "$report"
 expect gate_shut   "clock gates closed during reset" --netlist "$work/cases/gate_shut.v" --report "$report"
+expect spare_unchained "^FAIL  scan_chains: 1 spare flops in no chain" \
+    --netlist "$work/cases/spare_unchained.v" --report "$report"
 
 echo "scan_shift_faults: $passed passed, $failed failed"
 [ $failed -eq 0 ]
