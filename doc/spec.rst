@@ -168,10 +168,10 @@ The groups are listed below. The flops are those of the synthesized netlist,
 a lane row counts one lane, and its saving counts all eight. The open share
 is the fraction of the workload's cycles in which the enable is high,
 measured on the RTL in the simulator and averaged over the lanes. The saving
-is an estimate: flops times the parent's open share less the group's, times
-1.17 uW. A lane group's parent is the lane's gate, and the parent of the
-other groups is the root clock. The gates' own power and the tree below them
-are left out.
+is an estimate: flops times the open share of the clock that reached them
+in release 1.0 less the group's, times 1.17 uW. That clock is the lane's
+gate (open 91.0%) for a lane group and the free core clock for the others.
+The gates' own power and the tree below them are left out.
 
 ================ ============================ ===== ===== ========================== ====== ========
 Unit             Group                        Gates Flops Load condition             Open   Saving
@@ -203,9 +203,10 @@ Every new gate is a ``clk_gate`` instance whose enable is the core's
 synchronized reset ORed with the group's load condition and whose test
 enable is ``scan_en``, as for the gates of release 1.0. Every register keeps
 its own load condition, so a gate removes only edges at which nothing behind
-it would change, and the ports see the same values at every edge. A lane's
-groups sit below the lane's gate, so an idle lane also stops their gates,
-and a lane register has at most two gates between it and the root.
+it would change, and the ports see the same values at every edge. Every
+gate takes the free core clock, so no gate sits below another, and the
+tree has one gate level. A lane group's load condition implies the lane
+gate's enable, so the group is never clocked while its lane is idle.
 
 No enable depends on the write grant. The grant pops a lane queue in the
 cycle in which it is made, and it reaches only the queue's pointers, count

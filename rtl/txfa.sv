@@ -175,6 +175,7 @@ module txfa #(
   txfa_desc_store u_desc_store (
     .clk                (clk),
     .core_reset         (core_reset),
+    .scan_en            (scan_en),
     .desc_valid         (desc_valid),
     .desc_ready         (desc_ready),
     .desc_data          (desc_data),
@@ -225,6 +226,7 @@ module txfa #(
   ) u_desc_dispatch (
     .clk                (clk),
     .core_reset         (core_reset),
+    .scan_en            (scan_en),
     .symbol_start       (symbol_start),
     .stream_done        (stream_done),
     .active_entries     (active_entries),

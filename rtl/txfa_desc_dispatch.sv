@@ -7,6 +7,7 @@ module txfa_desc_dispatch #(
 ) (
   input  logic                            clk,
   input  logic                            core_reset,
+  input  logic                            scan_en,
 
   // Symbol control
   input  logic                            symbol_start,
@@ -139,7 +140,17 @@ module txfa_desc_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Fetch clock gate
+  logic fetch_clk;
+
+  clk_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (core_reset | pick_valid | fetch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (pick_valid) begin
       fetch_stream <= pick;
       fetch_index  <= pointer[pick];
@@ -291,7 +302,17 @@ module txfa_desc_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Slot clock gate, also for the drop record
+  logic slot_clk;
+
+  clk_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (core_reset | check_valid),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (check_valid && in_mask) begin
       slot_lane[check_stream]    <= entry_lane;
       slot_command[check_stream] <= command;
@@ -317,7 +338,7 @@ module txfa_desc_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (check_valid && in_mask && (code != 3'd0)) begin
       drop_stream <= check_stream;
       drop_entry  <= check_index;

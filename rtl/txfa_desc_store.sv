@@ -5,6 +5,7 @@
 module txfa_desc_store (
   input  logic             clk,
   input  logic             core_reset,
+  input  logic             scan_en,
 
   // Descriptor port
   input  logic             desc_valid,
@@ -92,8 +93,18 @@ module txfa_desc_store (
     end
   end
 
+  // Word clock gate, for the header and the entry stage
+  logic word_clk;
+
+  clk_gate u_clk_gate (
+    .clk         (clk),
+    .enable      (core_reset | accept),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   // Header fields
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (core_reset) begin
       header_entries <= '0;
       header_symbols <= '0;
@@ -119,7 +130,7 @@ module txfa_desc_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (entry_word) begin
       stage_table   <= write_index;
       stage_address <= word_count[6:0] - 7'd1;

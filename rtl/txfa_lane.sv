@@ -33,7 +33,9 @@ module txfa_lane
   logic gate_enable;
 
   // Every state change follows a command, an encoder word or work that busy
-  // already shows, and the gate stays open through reset.
+  // already shows, and the gate stays open through reset. The stages' data
+  // registers have gates of their own, fed from the core clock beside this
+  // one and not below it, so that every gate sees the free clock.
   assign gate_enable = core_reset | cmd_valid | enc_valid | busy;
 
   clk_gate u_clk_gate (
@@ -54,7 +56,9 @@ module txfa_lane
 
   txfa_lane_input u_input (
     .clk        (lane_clk),
+    .core_clk   (clk),
     .core_reset (core_reset),
+    .scan_en    (scan_en),
     .enc_valid  (enc_valid),
     .enc_ready  (enc_ready),
     .enc_data   (enc_data),
@@ -91,7 +95,9 @@ module txfa_lane
 
   txfa_lane_command u_command (
     .clk              (lane_clk),
+    .core_clk         (clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
     .cmd              (cmd),
@@ -138,7 +144,9 @@ module txfa_lane
 
   txfa_lane_sequencer u_sequencer (
     .clk              (lane_clk),
+    .core_clk         (clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .stall            (stall),
     .held_ready       (held_ready),
     .held_take        (held_take),
@@ -192,7 +200,9 @@ module txfa_lane
 
   txfa_lane_mapper u_mapper (
     .clk             (lane_clk),
+    .core_clk        (clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .stall           (stall),
     .issue_valid     (issue_valid),
     .issue_pilot     (issue_pilot),
@@ -227,7 +237,9 @@ module txfa_lane
 
   txfa_lane_scale u_scale (
     .clk             (lane_clk),
+    .core_clk        (clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .stall           (stall),
     .mapped_valid    (mapped_valid),
     .mapped_pilot    (mapped_pilot),
@@ -255,7 +267,9 @@ module txfa_lane
 
   txfa_lane_queue u_queue (
     .clk         (lane_clk),
+    .core_clk    (clk),
     .core_reset  (core_reset),
+    .scan_en     (scan_en),
     .write       (scaled_valid & ~queue_full),
     .write_tone  (scaled_tone),
     .write_word  (scaled_word),

@@ -7,7 +7,9 @@ module txfa_lane_command
   import txfa_lane_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    core_clk,
   input  logic                    core_reset,
+  input  logic                    scan_en,
   input  logic                    cmd_valid,
   output logic                    cmd_ready,
   input  lane_cmd_t               cmd,
@@ -69,7 +71,20 @@ module txfa_lane_command
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Command clock gate
+  logic product_step;
+  logic command_clk;
+
+  assign product_step = held_valid & ~held_ready;
+
+  clk_gate u_clk_gate (
+    .clk         (core_clk),
+    .enable      (core_reset | accept | product_step),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (accept) begin
       command     <= cmd;
       held_parity <= symbol_parity;
@@ -78,8 +93,8 @@ module txfa_lane_command
   end
 
   // The scale product and the pilot polarity take the cycle after the accept
-  always_ff @(posedge clk) begin
-    if (held_valid & ~held_ready) begin
+  always_ff @(posedge command_clk) begin
+    if (product_step) begin
       held_scale    <= {11'd0, normalisation(command.modulation)} * {15'd0, command.gain};
       held_polarity <= PILOT_POLARITY[polarity_index];
     end

@@ -4,7 +4,9 @@
 
 module txfa_lane_input (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        scan_en,
   input  logic        enc_valid,
   output logic        enc_ready,
   input  logic [63:0] enc_data,
@@ -58,12 +60,31 @@ module txfa_lane_input (
     end
   end
 
-  // Entries, qualified by count
-  always_ff @(posedge clk) begin
-    if (push) begin
-      data_entry[write_pointer] <= enc_data;
-      last_entry[write_pointer] <= enc_last;
+  // Entries, qualified by count, each behind its own gate
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic        entry_load;
+    logic        entry_clk;
+    logic [63:0] data;
+    logic        last;
+
+    assign entry_load = push & (write_pointer == 1'(e));
+
+    clk_gate u_clk_gate (
+      .clk         (core_clk),
+      .enable      (core_reset | entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_load) begin
+        data <= enc_data;
+        last <= enc_last;
+      end
     end
+
+    assign data_entry[e] = data;
+    assign last_entry[e] = last;
   end
 
 endmodule

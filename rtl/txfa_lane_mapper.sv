@@ -7,7 +7,9 @@ module txfa_lane_mapper
   import txfa_lane_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    core_clk,
   input  logic                    core_reset,
+  input  logic                    scan_en,
   input  logic                    stall,
 
   // Issued tone
@@ -61,8 +63,20 @@ module txfa_lane_mapper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall & issue_valid) begin
+  logic issue_load;
+  logic issue_clk;
+
+  assign issue_load = ~stall & issue_valid;
+
+  clk_gate u_issue_gate (
+    .clk         (core_clk),
+    .enable      (core_reset | issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (issue_load) begin
       pilot     <= issue_pilot;
       bits_i    <= issue_bits_i;
       bits_q    <= issue_bits_q;
@@ -136,8 +150,20 @@ module txfa_lane_mapper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall & valid) begin
+  logic mapped_load;
+  logic mapped_clk;
+
+  assign mapped_load = ~stall & valid;
+
+  clk_gate u_mapped_gate (
+    .clk         (core_clk),
+    .enable      (core_reset | mapped_load),
+    .test_enable (scan_en),
+    .gated_clk   (mapped_clk)
+  );
+
+  always_ff @(posedge mapped_clk) begin
+    if (mapped_load) begin
       mapped_pilot    <= pilot;
       mapped_level_i  <= level_i;
       mapped_level_q  <= level_q;

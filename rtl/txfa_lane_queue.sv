@@ -6,7 +6,9 @@ module txfa_lane_queue
   import txfa_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 core_clk,
   input  logic                 core_reset,
+  input  logic                 scan_en,
   input  logic                 write,
   input  logic [TONE_BITS-1:0] write_tone,
   input  logic [WORD_BITS-1:0] write_word,
@@ -57,11 +59,32 @@ module txfa_lane_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      tone_entry[write_pointer] <= write_tone;
-      word_entry[write_pointer] <= write_word;
+  // Each entry behind its own gate, opened by the write alone and never by
+  // the pop, which comes late from the grant loop
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic                 entry_load;
+    logic                 entry_clk;
+    logic [TONE_BITS-1:0] tone;
+    logic [WORD_BITS-1:0] word;
+
+    assign entry_load = write & (write_pointer == 2'(e));
+
+    clk_gate u_clk_gate (
+      .clk         (core_clk),
+      .enable      (core_reset | entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_load) begin
+        tone <= write_tone;
+        word <= write_word;
+      end
     end
+
+    assign tone_entry[e] = tone;
+    assign word_entry[e] = word;
   end
 
   assign queue_valid = nonempty;

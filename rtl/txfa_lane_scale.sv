@@ -7,7 +7,9 @@ module txfa_lane_scale
   import txfa_lane_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    core_clk,
   input  logic                    core_reset,
+  input  logic                    scan_en,
   input  logic                    stall,
 
   // Mapped tone
@@ -63,8 +65,20 @@ module txfa_lane_scale
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall & mapped_valid) begin
+  logic partial_load;
+  logic partial_clk;
+
+  assign partial_load = ~stall & mapped_valid;
+
+  clk_gate u_partial_gate (
+    .clk         (core_clk),
+    .enable      (core_reset | partial_load),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    if (partial_load) begin
       partial_pilot  <= mapped_pilot;
       partial_low_i  <= low_i;
       partial_low_q  <= low_q;
@@ -103,8 +117,20 @@ module txfa_lane_scale
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall & partial_valid) begin
+  logic rounded_load;
+  logic rounded_clk;
+
+  assign rounded_load = ~stall & partial_valid;
+
+  clk_gate u_rounded_gate (
+    .clk         (core_clk),
+    .enable      (core_reset | rounded_load),
+    .test_enable (scan_en),
+    .gated_clk   (rounded_clk)
+  );
+
+  always_ff @(posedge rounded_clk) begin
+    if (rounded_load) begin
       pilot     <= partial_pilot;
       rounded_i <= sum_i[PRODUCT_BITS-1:10];
       rounded_q <= sum_q[PRODUCT_BITS-1:10];

@@ -7,7 +7,9 @@ module txfa_lane_sequencer
   import txfa_lane_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    core_clk,
   input  logic                    core_reset,
+  input  logic                    scan_en,
   input  logic                    stall,
 
   // Held command
@@ -167,7 +169,25 @@ module txfa_lane_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Command and tone clock gates
+  logic command_clk;
+  logic tone_clk;
+
+  clk_gate u_command_gate (
+    .clk         (core_clk),
+    .enable      (core_reset | held_take),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  clk_gate u_tone_gate (
+    .clk         (core_clk),
+    .enable      (core_reset | held_take | issue_pilot | issue_data),
+    .test_enable (scan_en),
+    .gated_clk   (tone_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (held_take) begin
       start       <= held_start;
       ru          <= held_ru;
@@ -187,7 +207,7 @@ module txfa_lane_sequencer
   end
 
   // Tone mapper t = D * row + column, with the row counted first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tone_clk) begin
     if (held_take) begin
       pilot_index <= 4'd0;
       row         <= 6'd0;
@@ -232,7 +252,7 @@ module txfa_lane_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tone_clk) begin
     if (held_take) begin
       bit_pointer <= 7'd0;
       pointer_i   <= held_offset_i;
@@ -244,10 +264,28 @@ module txfa_lane_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      slot_data[load_slot] <= word_data;
+  // Each slot behind its own gate
+  for (genvar w = 0; w < 2; w++) begin : g_slot
+    logic        slot_load;
+    logic        slot_clk;
+    logic [63:0] data;
+
+    assign slot_load = load & (load_slot == 1'(w));
+
+    clk_gate u_clk_gate (
+      .clk         (core_clk),
+      .enable      (core_reset | slot_load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_load) begin
+        data <= word_data;
+      end
     end
+
+    assign slot_data[w] = data;
   end
 
   // Bits past the end of a chunk read as zero, so masking by slot valid pads the chunk
