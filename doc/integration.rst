@@ -282,17 +282,43 @@ every strap (run 19)  --        --           0.74%, 5.2 mV    0.88%, 6.1 mV    2
 The chip must be left at least 1% on each rail. Four landings between the
 ends leave it 0.88%, and five leave 1.01%, which the few cells of the ECO
 could take away. The landings must therefore lie at most 38.3 um apart
-along every strap, counted from the north and south edges. This leaves the
-chip 1.12% on VSS (7.8 mV at 0.70 V) and 1.57% on VDD (11.0 mV).
+along every strap, counted from the north and south edges.
 
 The signed-off drop is larger than the release 1.0 figure and the hand
 estimate together, and falls more slowly with the pitch, because the worst
 cells lie at the north edge rather than midway between landings. The
 descriptor SRAMs and the descriptor port logic there are fed from the edge
 landing through the top of each strap, above its last via to M6 at
-y = 261.872 um on VSS and y = 265.112 um on VDD. In run 23 one VSS strap
-carried 1.42 mA over its top 5.7 um, which takes about 6 mV. The worst
-cell on both rails is the descriptor SRAM ``u_table_0.u_macro``.
+y = 261.872 um on VSS and y = 265.112 um on VDD. On the layout of commit
+``8e930b4`` (run 29), which has the grid of release 1.0, the
+VSS strap at x = 133.056 um carried 1.95 mA from the north landing (centre
+at y = 267.568 um) down the 5.70 um to that via, a drop of 8.2 mV of the
+13.2 mV at the worst cell. The five straps of each net over the descriptor
+SRAMs took 7.6 mA on VSS and 8.3 mA on VDD from their north landings, about
+half of what the whole north edge supplied (14.1 mA and 15.1 mA).
+
+The grid therefore has a second set of M6 straps over the north band
+(Yarra-TXFA specification, section 8). Its top VSS strap at y = 264.4 um
+takes the last VSS via 2.53 um closer to the landing, and the band doubles
+the M6 straps over the descriptor SRAMs, which spreads the SRAMs' current
+over more vias and shortens its path along their M5 straps. The table
+compares the two grids at six landings. The top segment is that of the VSS
+strap at x = 133.056 um, from its last via to the landing's centre.
+
+============ ============== ========== ========================= ============== ============== ========
+Grid         Run            Last VSS   Top segment, VSS          Block, VDD     Block, VSS     Chip's
+                            via                                                                share
+============ ============== ========== ========================= ============== ============== ========
+release 1.0  run 29         261.872 um 5.70 um, 1.95 mA, 8.2 mV  1.43%, 10.0 mV 1.88%, 13.2 mV 1.12%
+north band   run 30         264.400 um 3.17 um, 1.92 mA, 4.5 mV  1.25%, 8.7 mV  1.29%, 9.0 mV  1.71%
+============ ============== ========== ========================= ============== ============== ========
+
+Run 30 is the layout of run 29 with the north band's grid, on the same
+netlist. Both runs gave 85.9 mW on the workload at TT (85.91 mW and
+85.99 mW). The worst cell is still the descriptor SRAM
+``u_table_0.u_macro`` on both rails, and the worst logic cell drops 8.3 mV on VSS and 8.2 mV on VDD. The north
+band leaves the chip 1.71% on VSS (12.0 mV at 0.70 V) and 1.75% on VDD
+(12.3 mV).
 
 3 Instances on the chip
 =======================

@@ -510,6 +510,24 @@ parent's M7 straps can abut them at the north and south edges. Static IR drop is
 sustained workload, with 4 mW for each grid SRAM and 1.5 mW for each
 descriptor SRAM, against 3% per rail.
 
+The M6 straps are 0.288 um wide at a pitch of 6.48 um for each net, VSS at
+y = 2.672 + 6.48 k um and VDD 3.24 um above. The north band, from
+y = 244.96 um to y = 264.4 um, has a second set at the same pitch 2.528 um
+above the first, so its top VSS strap lies 3.44 um below the die's north
+edge in place of 5.97 um. The descriptor SRAMs and the descriptor port
+logic draw most of their current from the supply landings on that edge
+through the top of each M7 strap, and the band shortens that path and
+doubles the M6 straps over the SRAMs (Yarra-TXFA integration notes, section
+2.4). The table gives the share of tracks that the straps take, by the
+floorplan check on the placed database.
+
+========= ========= ================ ===========
+Layer     Straps    Share of tracks  Limit
+========= ========= ================ ===========
+M6        89        12.8%            15%
+M7        49        11.7%            25%
+========= ========= ================ ===========
+
 9 Test
 ======
 

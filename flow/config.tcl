@@ -63,13 +63,19 @@ set pin_length           0.192
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Straps as width, pitch and offset in um. M6 and M7 leave 12% of their
-# tracks to the grid, under the 15% and 25% allowed.
+# Straps as width, pitch and offset in um. M6 straps take 12.8% of their
+# tracks and M7 straps 11.7%, under the 15% and 25% allowed.
 set rail_width  0.018
 set m5_strap    {0.120 5.40 0.300}
 set m6_strap    {0.288 6.48 0.512}
 set m7_strap    {0.544 10.80 1.296}
 set sram_strap  {0.120 2.70 1.350}
+
+# Second M6 set over the north band, 2.528 um above the first, as width,
+# pitch, offset and pairs. Its top VSS strap at y = 264.4 um puts the last
+# VSS via 3.4 um from the north landings, where the first set leaves 6.0 um.
+# The fourth pair's VDD strap would lie outside the core and is not drawn.
+set m6_north_strap {0.288 6.48 242.80 4}
 
 # V6 cuts at pdngen's pitch break the 45 nm cut spacing
 set m7_cut_pitch 0.08

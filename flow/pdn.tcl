@@ -22,6 +22,8 @@ lassign $m5_strap width pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -pitch $pitch -offset $offset
 lassign $m6_strap width pitch offset
 add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset
+lassign $m6_north_strap width pitch offset count
+add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset -number_of_straps $count
 lassign $m7_strap width pitch offset
 add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset $offset -extend_to_boundary
 
