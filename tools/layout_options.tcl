@@ -16,3 +16,7 @@ set port_buffer_options {-keep_port_buffers 1}
 proc rebalance_clock_tree {max_skew} {
     repair_clock_tree -max_skew $max_skew
 }
+
+# laypnr's hold repair also pads ends that already meet the margin, to keep
+# slack in hand, unless it is told to repair only the ends that miss it.
+set hold_repair_options {-hold_missed_only}
