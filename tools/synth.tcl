@@ -2,7 +2,7 @@
 # synth.tcl : gatesyn synthesis of txfa at the ASAP7 slow corner
 # ============================================================================
 #
-# Usage: gatesyn tools/synth.tcl [out=DIR] [files=LIST] [threads=N] [lanes=N]
+# Usage: gatesyn tools/synth.tcl [out=DIR] [files=LIST] [threads=N] [lanes=N] [words=FILE] [like=NETLIST]
 
 set tools_dir [file dirname [file normalize [info script]]]
 set root      [file dirname $tools_dir]
@@ -13,6 +13,8 @@ set option(stack)   [file join $root build stack asap7_tech_7m.lef]
 set option(sdc)     [file join $root constraints txfa_func.sdc]
 set option(threads) 4
 set option(lanes)   ""
+set option(words)   ""
+set option(like)    ""
 foreach word $argv {
     if {![regexp {^(\w+)=(.*)$} $word -> name value] || ![info exists option($name)]} {
         error "synth.tcl: unknown word '$word'"
@@ -53,7 +55,13 @@ flow_source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
 # twins, so that the netlist pairs register by register with the RTL. Every
 # SRAM stays, also one that nothing reads yet.
 set_design_rules -same_polarity -keep_macros
-set_register_policy keep
+if {$option(like) eq ""} {
+    set_register_policy keep
+} else {
+    # Registers take the names of another netlist, also where the source
+    # moved them into a generate block behind a wire of the old name.
+    set_register_policy keep -like $option(like)
+}
 set_keep_registers
 
 # ----------------------------------------------------------------------------
@@ -83,7 +91,11 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 # Synthesis and reports
 # ----------------------------------------------------------------------------
 
-synthesize -stages [file join $option(out) stages]
+if {$option(words) eq ""} {
+    synthesize -stages [file join $option(out) stages]
+} else {
+    synthesize -stages [file join $option(out) stages] -words $option(words)
+}
 
 report_results                 > [file join $option(out) results.txt]
 report_cell_usage              > [file join $option(out) cells.txt]

@@ -63,7 +63,27 @@ EQUIVALENCE_PLACED := eqcheck-placed test-eqcheck-placed
 eqcheck-final: finish
 	$(EQCHECK) netlist=$(FINAL).v work=$(PNR_DIR)/eqcheck_final
 
-.PHONY: synth eqcheck eqcheck-placed test-eqcheck-placed eqcheck-final
+# ----------------------------------------------------------------------------
+# Clock gates against the base
+# ----------------------------------------------------------------------------
+
+# Release 2.0's RTL register by register against the last RTL without its
+# group gates, which is taken from git
+GATING_BASE := fd2ca2e
+GATING_RTL  ?= rtl
+GATING_DIR  ?= build/gating
+
+EQCHECK_GATING := tclsh tools/eqcheck_gating.tcl base=$(GATING_BASE) stack=$(STACK_LEF) \
+                  threads=$(SYNTH_THREADS)
+
+eqcheck-gating: $(STACK_LEF)
+	$(EQCHECK_GATING) rtl=$(GATING_RTL) work=$(GATING_DIR)
+
+# The same proof on a copy with one term taken off a gate's enable must fail
+test-eqcheck-gating: $(STACK_LEF)
+	PROOF="$(EQCHECK_GATING)" tclsh tools/gating_faults.tcl $(GATING_RTL)
+
+.PHONY: synth eqcheck eqcheck-placed test-eqcheck-placed eqcheck-final eqcheck-gating test-eqcheck-gating
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
