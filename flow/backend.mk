@@ -22,8 +22,9 @@ endef
 # ----------------------------------------------------------------------------
 
 $(STAMP_DIR)/4_cts.sha256: $(PLACE).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/cts.tcl flow/scan_order.tcl flow/scan_common.tcl \
-        tools/layout_options.tcl
-$(STAMP_DIR)/5_1_global_route.sha256: $(CTS).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/global_route.tcl
+        flow/port_delays.tcl tools/layout_options.tcl
+$(STAMP_DIR)/5_1_global_route.sha256: $(CTS).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/global_route.tcl \
+        flow/port_delays.tcl tools/layout_options.tcl
 $(STAMP_DIR)/5_route.sha256: $(GROUTE).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/route.tcl
 $(STAMP_DIR)/6_finish.sha256: $(ROUTE).odb $(STACK_LEF) flow/config.tcl flow/libraries.tcl \
         flow/finish.tcl flow/merge_gds.py

@@ -181,9 +181,19 @@ set clock_fix_buffer   BUFx4_ASAP7_75t_R
 set cts_setup_margin   10
 set hold_margin        10
 
+# Delay cells, barred by the dont-use list above and freed for hold repair
+# alone. The RVT twins give the most delay for their leakage.
+set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_setup_margin 5
+
+# Hold margin of repair at global routing in ps, at FF. Only ends under it
+# are repaired there, and routing took up to 5 ps more from the long scan
+# input nets than the global routes had shown.
+set route_hold_margin  15
+
 set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -229,7 +229,18 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# A port register on the mean arrival needs 20 to 40 ps at FF, which one
+# delay cell gives where two to four buffers did. Each input port that
+# misses hold gets its own cell first, and repair covers what is left. The
+# cells are barred again at once, so that no later repair sizes logic into
+# them.
+unset_dont_use [get_lib_cells $hold_delay_cells]
+source [file join $flow_dir port_delays.tcl]
+set port_delay_parasitics -placement
+insert_port_delays $hold_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # ----------------------------------------------------------------------------
 # Legal placement

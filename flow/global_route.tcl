@@ -8,6 +8,7 @@ source [file join $flow_dir libraries.tcl]
 source [file join $flow_dir checks.tcl]
 
 source [file join $flow_dir corners.tcl]
+source [file join [file dirname $flow_dir] tools layout_options.tcl]
 read_db [file join $::env(RESULTS_DIR) 4_cts.odb]
 
 # The fast views of XNOR2 and XOR2 lack an arc group of the slow ones, which
@@ -45,7 +46,20 @@ repair_design
 if {[worst_slack -max -corner slow] < $route_setup_margin} {
     repair_timing -setup -setup_margin $route_setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+
+# The port delay cells of the clock stage are sized again on these
+# estimates before repair, which would otherwise pad each register that a
+# port reaches on its own.
+unset_dont_use [get_lib_cells $hold_delay_cells]
+source [file join $flow_dir port_delays.tcl]
+set port_delay_parasitics -global_routing
+size_port_delays [port_delay_cells] $route_hold_margin $route_setup_margin
+
+# Only ends under the margin are repaired here, and the margin is the
+# allowance for routing. Padding the ends that met it took a cell or a
+# resize at about 20 ends for each one that missed.
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports 5_1_congestion.rpt]
 estimate_parasitics -global_routing

@@ -80,8 +80,15 @@ check-timing-model: $(MODEL_VIEWS)
 	done; \
 	test $$failed -eq 0
 
+# Hold buffers (hold*) and delay cells (HB*) of the final layout together
+HOLD_CELL_LIMIT := 1000
+HOLD_CELL_DEF   ?= build/pnr/results/6_final.def
+
+check-hold-cells:
+	$(PYTHON_EXE) scripts/check_hold_cells.py --limit $(HOLD_CELL_LIMIT) $(HOLD_CELL_DEF)
+
 OWN_CHECKS := check-scan-shift check-reset-x check-layout check-gds-layers check-bench-figures \
-              check-timing-model
+              check-timing-model check-hold-cells
 
 # Inputs chosen once for every check of a run
 OWN_INPUTS = OWN_LAYOUT="$(OWN_LAYOUT)" OWN_GDS="$(OWN_GDS)" STITCH_REPORT="$(STITCH_REPORT)" \
@@ -120,8 +127,11 @@ test-timing-model-check: $(MODEL_VIEWS)
 	PNR="$(PNR)" STA="$(STA)" bash tests/own_checks/timing_model_faults.sh $(HANDOFF_DIR) $(FINAL).odb \
 	    $(FINAL).spef $(OWN_DIR)/timing_model_faults
 
+test-hold-cells-check:
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/own_checks/hold_cells_faults.sh $(HOLD_CELL_DEF) $(OWN_DIR)/hold_cells_faults
+
 OWN_CHECK_TESTS := test-scan-shift-check test-reset-x-check test-layout-check test-bench-figures-check \
-                   test-timing-model-check
+                   test-timing-model-check test-hold-cells-check
 
 test-own-checks:
 	@failed=0; \
@@ -132,8 +142,8 @@ test-own-checks:
 	test $$failed -eq 0
 
 .PHONY: check-scan-shift check-reset-x check-layout check-gds-layers check-bench-figures check-timing-model \
-        own-checks test-scan-shift-check test-reset-x-check test-layout-check test-bench-figures-check \
-        test-timing-model-check test-own-checks
+        check-hold-cells own-checks test-scan-shift-check test-reset-x-check test-layout-check \
+        test-bench-figures-check test-timing-model-check test-hold-cells-check test-own-checks
 
 # ----------------------------------------------------------------------------
 # Power by cell group
