@@ -6,8 +6,9 @@
 Design review results
 =====================
 
-The plan was reviewed twice against the statement of work, each time by
-working concrete cases through it. The table lists each finding that held,
+The plan was reviewed twice against the statement of work, and its clock
+gating plan of release 2.0 (Yarra-TXFA specification, section 4.1) once
+more before its RTL, each time by working concrete cases through it. The table lists each finding that held,
 with its failing case, severity, the fix now in the specification, and the
 bench run or flow step that covers it. Bench runs are named by their
 ``+test`` argument (doc/verification.rst).
@@ -68,4 +69,44 @@ S5   a register write repeats after a short core   serious  request synchronizer
 S6   an entry inside an accepted RU passes when    serious  checks against the last accepted   bench ``malformed``
      it follows a dropped one; an RU from tone              entry; the last tone must be at
      2,040 wraps onto tone 0                                most 2,047
+==== ============================================= ======== ================================== ========================
+
+3 Review of the clock gating plan
+=================================
+
+The review took the statement of work and the specification with the plan
+of section 4.1 as committed in ``fd2ca2e``. Its severities are high,
+medium and low.
+
+==== ============================================= ======== ================================== ========================
+ID   Failing case                                  Severity Fix                                Cover
+==== ============================================= ======== ================================== ========================
+G1   a discard command consumes a chunk's encoder  high     the counters and pointers change   bench ``malformed``;
+     words and issues no tone; were a counter or            only when a command is taken or a  ``make eqcheck-gating``
+     pointer to move on a discard, a gate opened            tone issued, and a discard moves
+     by "command taken or tone issued" would miss           neither (section 4.1)
+     it and the lane would hang
+G2   nothing shows that each gate's enable covers  medium   every gated register keeps its     ``make eqcheck-gating``
+     every load of its registers                            load condition; the gated RTL is   and its fault test
+                                                            proved against the base register
+                                                            by register, gates as enables
+G3   no budget for the enable paths into the new   medium   enables are setup paths to their   sign-off ``slack`` in
+     gates, the gated branches' skew at the port            gates; no enable from the grant;   both modes, port skew,
+     registers, or one gate driving 296 flops               a tree below each gate             hold at FF
+G4   "one for each register group" does not match  low      section 4: one a group, or one an  none needed (text)
+     groups of two and four gates                           entry where a group has entries
+G5   section 4 says every register resets          low      section 4: only registers with a   four-state reset run;
+     synchronously, but the lanes' command,                 reset; the others are qualified by scan shift run
+     window and pipeline registers have none;               valid bits; the inferred-gate
+     the reason against inferred gates misstates            reason restated
+     when their condition is low
+G6   "decided by registers of the lane" leaves     low      section 4.1 names ``cmd_valid``,   sign-off ``slack``
+     out ``cmd_valid``, ``enc_valid`` and                   ``enc_valid`` and ``desc_valid``;
+     ``desc_valid``                                         none depends on the grant
+G7   1.17 uW a flop is an average over the run,    low      section 4.1 gives both figures and none needed (text)
+     not the figure while the clock toggles; run            that run 27 rebuilt run 19's
+     27's report is of release 1.0's layout                 database
+G8   the plan does not say that the new RTL needs  low      section 4.1: an RTL freeze of its  floorplan check in CI
+     a freeze of its own or what it does to the             own, same outline; utilization
+     utilization                                            judged by the floorplan check
 ==== ============================================= ======== ================================== ========================

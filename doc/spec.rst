@@ -128,15 +128,18 @@ by 10% and every figure that rests on it is an estimate.
 
 ``clk`` reaches every register of the core and all ten SRAMs. ``ring_clk``
 drives only the ring node. Integrated clock gates sit behind the wrapper
-``clk_gate``: one a lane, a filler and a bank channel, and one for each
-register group of section 4.1. Every gate is open while
+``clk_gate``: one a lane, a filler and a bank channel, and those of the
+register groups of section 4.1 (one a group, or one an entry where a group
+has entries). Every gate is open while
 ``scan_en`` is high and while its domain's synchronized reset is asserted,
 so that a synchronous reset reaches every register after a scan shift.
 ``test_mode`` holds every SRAM disabled, so that shifting writes no memory.
 
 Each reset passes a two-flop synchronizer (``reset_sync``) built of scan
 flops, so it asserts and releases on a clock edge and the synchronizer sits
-in a scan chain. Every register resets synchronously. A reset must last at
+in a scan chain. Every register with a reset resets synchronously. The
+lanes' command, window and pipeline registers have none: each is qualified
+by a valid bit or count that does. A reset must last at
 least three cycles of its clock. Ready outputs are the AND of a register and
 the inverted synchronized reset.
 
@@ -157,8 +160,11 @@ The gates of release 1.0 stay open through most of the workload run (lanes
 91.0%, fillers 90.8% and bank channels 90.1% of its 31,864 cycles), so a
 busy lane clocks every register it has. Release 1.0's sign-off power report
 (run 27) gives 85.9 mW for the workload at TT, of which the registers take
-12.17 mW and their clock pins 11.5 mW, or about 1.17 uW a flop while its
-clock toggles. Release 2.0 therefore gates the registers that hold while a
+12.17 mW and their clock pins 11.5 mW, or about 1.17 uW a flop averaged
+over the run (about 1.26 uW in a cycle in which its clock toggles, since
+most flops sit behind gates open about 91% of the time). The report of run
+27 is that of release 1.0's layout, which the release 1.1 run rebuilt from
+run 19's database. Release 2.0 therefore gates the registers that hold while a
 busy lane waits for the grid or for encoder words, and those that load once
 an RU or once a table entry. Its goal is 82.6 mW or less on the same run,
 saved in the registers and the clock tree, because the SRAMs keep their
@@ -207,13 +213,26 @@ it would change, and the ports see the same values at every edge. Every
 gate takes the free core clock, so no gate sits below another, and the
 tree has one gate level. A lane group's load condition implies the lane
 gate's enable, so the group is never clocked while its lane is idle.
+The tone counters and bit pointers change only when a command is taken or a
+tone is issued: a discard command pops the encoder words of its chunk and
+moves neither, so their enable needs no discard term.
+
+Each enable is due at its gate before the clock edge that the gate passes,
+so an enable path is a setup path to the gate and has the period less the
+gate's clock insertion. Gates on the free clock sit one level below the
+root, beside the lane gates, and the largest group (a dispatcher's command
+slots, 296 flops) has a tree of its own below its gate. The port registers
+behind new gates and those beside them must stay within the port skew
+limit. These are timed by sign-off in both modes: setup, hold and port skew.
 
 No enable depends on the write grant. The grant pops a lane queue in the
 cycle in which it is made, and it reaches only the queue's pointers, count
 and flags, which stay on the lane's gate. The queue entries load from the
 lane's own registered write, and the pipeline stalls on the queue's
 registered full flag, so every lane enable is decided by registers of the
-lane at the start of the cycle. The scheduler's write registers and the
+lane and by its inputs ``cmd_valid`` and ``enc_valid``, and the
+dispatcher's and descriptor store's by their own registers and
+``desc_valid``, none of which depends on the grant. The scheduler's write registers and the
 read port's response registers stay ungated. They load in 90% of cycles, so
 a gate would save about 0.02 mW each, and the scheduler's enable would be
 the request side of the grant loop. Two enables come from ports, as the
@@ -222,14 +241,18 @@ entries and ``desc_valid`` (385 ps) for the descriptor store.
 
 Synthesis infers no gates, and the ICG cells stay on its list of cells not
 to use. An inferred gate takes a register's load condition alone as its
-enable. For the registers without a reset (the lanes' command, window and
-pipeline registers) that condition is low throughout reset, so such a gate
-would stay shut while reset is asserted, and the scan shift check of a
-functional reset after shift would fail.
+enable, without the core reset. The registers without a reset (the lanes'
+command, window and pipeline registers) have load conditions that are low
+while reset is asserted, since the lane accepts no command or word then, so
+such a gate would stay shut through reset, against section 4, and the scan
+shift check of a functional reset after shift would fail.
 
 Of the statements of section 4 above, only the list of gates in its first
 paragraph changes. The rules on reset, ``scan_en`` and ``test_mode`` stand
-as they were in release 1.0.
+as they were in release 1.0. The gates change the RTL, so release 2.0 has an
+RTL freeze of its own (README). The outline, pins and macro places are
+release 1.1's, and the floorplan check judges the utilization of section 7
+on the placed database with the new gates and the spare cells.
 
 5 Interfaces and budgets
 ========================
