@@ -81,13 +81,13 @@ medium and low.
 ==== ============================================= ======== ================================== ========================
 ID   Failing case                                  Severity Fix                                Cover
 ==== ============================================= ======== ================================== ========================
-G1   a discard command consumes a chunk's encoder  high     the counters and pointers change   bench ``malformed``;
-     words and issues no tone; were a counter or            only when a command is taken or a  ``make eqcheck-gating``
+G1   a discard command consumes a chunk's encoder  high     the counters and pointers change   bench ``malformed``,
+     words and issues no tone; were a counter or            only when a command is taken or a  gating proof
      pointer to move on a discard, a gate opened            tone issued, and a discard moves
      by "command taken or tone issued" would miss           neither (section 4.1)
      it and the lane would hang
-G2   nothing shows that each gate's enable covers  medium   every gated register keeps its     ``make eqcheck-gating``
-     every load of its registers                            load condition; the gated RTL is   and its fault test
+G2   nothing shows that each gate's enable covers  medium   every gated register keeps its     gating proof and its
+     every load of its registers                            load condition; the gated RTL is   fault test
                                                             proved against the base register
                                                             by register, gates as enables
 G3   no budget for the enable paths into the new   medium   enables are setup paths to their   sign-off ``slack`` in
@@ -110,3 +110,7 @@ G8   the plan does not say that the new RTL needs  low      section 4.1: an RTL 
      a freeze of its own or what it does to the             own, same outline; utilization
      utilization                                            judged by the floorplan check
 ==== ============================================= ======== ================================== ========================
+
+The gating proof is the equivalence step of section 5 of tools/README.rst,
+which proves the gated RTL against the RTL of ``fd2ca2e`` register by
+register, and its fault test takes one term off a gate's enable.
