@@ -107,3 +107,38 @@ reason = "held stable while the request is up; the bridge loads them only after 
 scheme = "qualified"
 from   = ["u_reg_bridge.response_rdata", "u_reg_bridge.response_error"]
 reason = "held stable while the acknowledge is up; the ring node loads them only after its acknowledge synchronizer"
+
+# ----------------------------------------------------------------------------
+# Goals of release 2.0
+# ----------------------------------------------------------------------------
+
+# Timing margins in both modes, setup at SS and hold at FF
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# Workload at TT: release 1.1's 85.9 mW less a fifth of its registers' and
+# clock tree's 16.4 mW
+[[goal]]
+figure = "power_mw"
+max    = 82.6
+
+# Each rail at the chip's six landings, so that the chip keeps 1.5%
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.0481
+
+# Cell area less the 80.0 um2 of the spare cells (598 cells, flow/spares.tcl)
+# at most release 1.1's 8,548.6 um2
+[[goal]]
+figure = "cell_area_less_spares_um2"
+value  = "cell_area_um2 - 80.0"
+max    = 8548.6
