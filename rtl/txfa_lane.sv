@@ -147,6 +147,7 @@ module txfa_lane
     .core_clk         (clk),
     .core_reset       (core_reset),
     .scan_en          (scan_en),
+    .lane_enable      (gate_enable),
     .stall            (stall),
     .held_ready       (held_ready),
     .held_take        (held_take),
