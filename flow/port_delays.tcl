@@ -33,14 +33,31 @@ proc port_buffer_net {port} {
     [$buffer findITerm Y] getNet
 }
 
-# Port, cell and size index of every delay cell in the block
+# Input port ahead of a net, through the port's buffer and any buffer that
+# hold repair put in after the delay cell went in, or empty
+proc net_port {net} {
+    for {set level 0} {$level < 8} {incr level} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver in {NULL ""}} { return "" }
+        set input [[$driver getInst] findITerm A]
+        if {$input in {NULL ""}} { return "" }
+        set net [$input getNet]
+        if {$net in {NULL ""}} { return "" }
+    }
+    return ""
+}
+
+# Port, cell and size index of every delay cell in the block. A cell whose
+# port cannot be traced stops the stage.
 proc port_delay_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match $::port_delay_prefix* [$inst getName]]} continue
         set size [lsearch -exact $::hold_delay_cells [[$inst getMaster] getName]]
-        set buffer [[[$inst findITerm A] getNet] getFirstOutput]
-        set port [[lindex [[[[$buffer getInst] findITerm A] getNet] getBTerms] 0] getName]
+        set port [net_port [[$inst findITerm A] getNet]]
+        if {$port eq ""} { error "port_delays: no input port ahead of [$inst getName]" }
         lappend cells [list $port [$inst getName] $size]
     }
     return $cells
