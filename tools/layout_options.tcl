@@ -20,3 +20,12 @@ proc rebalance_clock_tree {max_skew} {
 # laypnr's hold repair also pads ends that already meet the margin, to keep
 # slack in hand, unless it is told to repair only the ends that miss it.
 set hold_repair_options {-hold_missed_only}
+
+# laypnr's repair of a routed layout: repairs setup and hold on extracted
+# wires, routes the changed nets again and extracts anew, and takes back a
+# round that made things worse. Hold repair keeps nothing in hand at ends
+# that meet the margin, as at global routing.
+proc repair_routed {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -hold_args {-hold_missed_only}
+}
