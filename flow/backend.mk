@@ -5,6 +5,7 @@
 CTS    := $(RESULTS_DIR)/4_cts
 GROUTE := $(RESULTS_DIR)/5_1_global_route
 ROUTE  := $(RESULTS_DIR)/5_route
+REPAIR := $(RESULTS_DIR)/5_2_route_repair
 FINAL  := $(RESULTS_DIR)/6_final
 
 # Runs one stage in the layout tool like layout_stage, and echoes the
@@ -13,7 +14,7 @@ define backend_stage
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	@SECONDS=0; \
 	$(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }; \
-	grep -E '^(checks|cts|scan_order|route|finish):' $(LOG_DIR)/$(2).log; \
+	grep -E '^(checks|cts|scan_order|route|route_repair|finish):' $(LOG_DIR)/$(2).log; \
 	echo "$(2): $$SECONDS s, log in $(LOG_DIR)/$(2).log" | tee -a $(LOG_DIR)/$(2).log
 endef
 
@@ -26,7 +27,9 @@ $(STAMP_DIR)/4_cts.sha256: $(PLACE).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/c
 $(STAMP_DIR)/5_1_global_route.sha256: $(CTS).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/global_route.tcl \
         flow/port_delays.tcl tools/layout_options.tcl
 $(STAMP_DIR)/5_route.sha256: $(GROUTE).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/route.tcl
-$(STAMP_DIR)/6_finish.sha256: $(ROUTE).odb $(STACK_LEF) flow/config.tcl flow/libraries.tcl \
+$(STAMP_DIR)/5_2_route_repair.sha256: $(ROUTE).odb $(STAGE_SCRIPTS) flow/corners.tcl flow/route_repair.tcl \
+        tools/layout_options.tcl
+$(STAMP_DIR)/6_finish.sha256: $(REPAIR).odb $(STACK_LEF) flow/config.tcl flow/libraries.tcl \
         flow/finish.tcl flow/merge_gds.py
 
 $(CTS).odb $(CTS).def &: $(STAMP_DIR)/4_cts.sha256
@@ -38,6 +41,9 @@ $(GROUTE).odb: $(STAMP_DIR)/5_1_global_route.sha256
 $(ROUTE).odb $(ROUTE).def &: $(STAMP_DIR)/5_route.sha256
 	$(call backend_stage,flow/route.tcl,5_route)
 
+$(REPAIR).odb $(REPAIR).def &: $(STAMP_DIR)/5_2_route_repair.sha256
+	$(call backend_stage,flow/route_repair.tcl,5_2_route_repair)
+
 # The GDS is merged by KLayout from the final DEF and the kit's cell layouts
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL).gds &: $(STAMP_DIR)/6_finish.sha256
 	$(call backend_stage,flow/finish.tcl,6_finish)
@@ -45,6 +51,7 @@ $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL).gds &: $(STAMP_DIR)/
 cts: $(CTS).odb
 global-route: $(GROUTE).odb
 route: $(ROUTE).odb
+route-repair: $(REPAIR).odb
 finish: $(FINAL).odb
 gds: $(FINAL).gds
 
@@ -60,4 +67,4 @@ doc/layout.png: $(FINAL).def flow/routed_image.tcl
 
 layout-routed-image: doc/layout.png
 
-.PHONY: cts global-route route finish gds layout-routed-image
+.PHONY: cts global-route route route-repair finish gds layout-routed-image

@@ -177,7 +177,8 @@ set sram_clock_lead    35
 # gets one buffer of this cell
 set clock_fix_buffer   BUFx4_ASAP7_75t_R
 
-# Repair margins in ps: setup at SS, hold at FF
+# Repair margins in ps: setup at SS, and the hold at FF that the port
+# delay cells of the clock stage are sized to
 set cts_setup_margin   10
 set hold_margin        10
 
@@ -191,9 +192,15 @@ set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 
 set route_setup_margin 5
 
-# Hold margin of repair at global routing in ps, at FF. Only ends under it
-# are repaired there, and routing took up to 5 ps more from the long scan
-# input nets than the global routes had shown.
+# Hold margin of repair at global routing in ps, at FF, the first hold
+# repair of ends other than ports. Only ends under it are repaired there.
 set route_hold_margin  15
+
+# Margins of the repair of the routed layout in ps, hold at FF and setup at
+# SS on extracted wires. Hold lies 5 ps above sign-off's goal of +5 ps.
+# Setup equals its goal of +20 ps, which sign-off read 8 to 14 ps better
+# than this extraction on the first layouts of release 2.0.
+set route_repair_hold_margin  10
+set route_repair_setup_margin 20
 
 set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

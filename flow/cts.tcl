@@ -232,14 +232,16 @@ repair_timing -setup -setup_margin $cts_setup_margin
 
 # A port register on the mean arrival needs 20 to 40 ps at FF, which one
 # delay cell gives where two to four buffers did. Each input port that
-# misses hold gets its own cell first, and repair covers what is left. The
-# cells are barred again at once, so that no later repair sizes logic into
-# them.
+# misses hold gets its own cell here. The cells are barred again at once,
+# so that no later repair sizes logic into them.
+#
+# Other ends are left to global routing. Repaired here on placement
+# estimates, they took 419 hold buffers and 136 input buffers resized into
+# delay cells, of which the routed layout showed about 250 as not needed.
 unset_dont_use [get_lib_cells $hold_delay_cells]
 source [file join $flow_dir port_delays.tcl]
 set port_delay_parasitics -placement
 insert_port_delays $hold_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
 
 # ----------------------------------------------------------------------------

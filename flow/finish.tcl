@@ -7,7 +7,7 @@ source [file join $flow_dir config.tcl]
 source [file join $flow_dir libraries.tcl]
 
 foreach file $liberty_files { read_liberty $file }
-read_db [file join $::env(RESULTS_DIR) 5_route.odb]
+read_db [file join $::env(RESULTS_DIR) 5_2_route_repair.odb]
 
 set results $::env(RESULTS_DIR)
 

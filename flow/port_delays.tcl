@@ -135,7 +135,7 @@ proc size_port_delays {cells hold_target setup_margin} {
 
 # Each port that misses hold gets a cell on its buffer's output, ahead of
 # the fanout, so that one cell covers every register that the port reaches.
-# Ports within the margin are left to repair, which mostly resizes there.
+# Ports within the margin are left to hold repair at global routing.
 proc insert_port_delays {hold_target setup_margin} {
     estimate_port_delays
     set index 0
