@@ -10,9 +10,11 @@ The checks below cover the targets of the specification (section 1.2) that
 the sign-off command leaves to the project: the scan chains, the reset from
 unknown clock-gate state, the Vt mix, the strap share of M6 and M7, the
 layers of the GDS and the bench's latency and fill figures. One more holds
-the hand-off timing models to flat timing of the block. Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero when
-it fails or cannot run, for example on a missing file, an unread line or a
-crash.
+the hand-off timing models to flat timing of the block, and one counts the
+hold buffers and delay cells of the final layout against release 2.0's
+bound. Each prints one ``PASS`` or ``FAIL`` line with its figure and exits
+non-zero when it fails or cannot run, for example on a missing file, an
+unread line or a crash.
 
 1 Checks
 ========
@@ -43,14 +45,16 @@ check-bench-figures  largest read latency and symbol fill   5 and 2,600 cycles  
                      over every bench run                                            sign-off bench
 check-timing-model   port paths of each corner's model      5 ps above and 20 ps     hand-off models, netlist
                      against flat timing                    below flat slack         and SPEF
+check-hold-cells     hold buffers (``hold*``) and delay     at most 1,000 together   final DEF
+                     cells (``HB*``) of the final layout
 ==================== ====================================== ======================== =========================
 
-``make eco-own-checks`` runs the same checks on release 1.1, and the
-floorplan and scan check (``check-floorplan``) as well. It reads copies of
-the ECO's final database, DEF, GDS and stitch report, taken into
-``build/eco/checked/``, the bench runs of ``build/signoff/txfa_eco/bench``,
-the patched RTL and the views of ``build/eco/handoff/``. ``make signoff``
-runs both sets.
+The hold cell check reads ``build/pnr/results/6_final.def`` unless
+``HOLD_CELL_DEF`` names another DEF. It counts an instance once when it is
+both a hold buffer by name and a delay cell by type, so that an input
+buffer that repair resized into a delay cell counts too. ``make signoff``
+runs every check after the sign-off run. Release 1.1's set, which also
+judged its ECO netlist, stays with its commit.
 
 2 Scan shift
 ============
@@ -175,7 +179,19 @@ A port path that is timed in one view and not in the other fails the check.
 ``make check-timing-model`` took 8.4 minutes on four threads, most of it in
 the three flat sessions.
 
-7 Fault tests
+7 Hold cells
+============
+
+The check reads the ``COMPONENTS`` section of a DEF and counts every
+instance whose name starts with ``hold`` (the hold buffers of repair) or
+whose cell is a delay cell (``HB*``, also the input buffers that repair
+resized into delay cells and the port delay cells of the flow), each once.
+The bound of 1,000 is release 2.0's goal, against release 1.0's 2,014. It
+fails on a missing or unreadable file, on a section that declares another
+count than it lists, on a component statement that it cannot read and on a
+section without components, so that an empty or cut DEF is no pass.
+
+8 Fault tests
 =============
 
 Each check was run on inputs with one fault and failed as the table shows.
@@ -213,6 +229,13 @@ bench figures  no log of a ``random`` run                       log missing
 bench figures  no ``ppdu`` log, ``ppdu`` not listed             log missing
 bench figures  no bench folder                                  folder missing
 bench figures  no run listed                                    usage
+hold cells     limit of 2 on a DEF of 3 counted cells           3 above the limit of 2
+hold cells     limit of 0 on the final DEF                      count above the limit of 0
+hold cells     missing DEF; a folder; binary bytes; empty file  no DEF; cannot read; cannot read; no section
+hold cells     a component without its dash; a section that     cannot read the component; declares 6 and lists
+               declares 6 of 5; a count that is no number       5; cannot read line 4
+hold cells     no ``END COMPONENTS``; a component without its   no end; component left open; no components
+               semicolon; a section of 0 components
 timing model   FF model written in one session with the FF and  1,800 of 1,860 port paths missing or beyond
                SS views both read, SS last                      the bounds, early clock to output 114 to 236 ps
                                                                 optimistic
