@@ -30,9 +30,16 @@ set rules   [file join $platform_dir rcx_patterns.rules]
 # Repair
 # ----------------------------------------------------------------------------
 
+# Timing is read from a written SPEF, as at the routing stage
+proc routed_slacks {spef} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $spef
+    read_spef $spef
+    join [split [corner_slacks] \n] {; }
+}
+
 remove_fillers
-extract_parasitics -ext_model_file $rules
-puts "route_repair: before  [join [split [corner_slacks] \n] {; }]"
+puts "route_repair: before  [routed_slacks [file join $reports 5_2_route_repair_before.spef]]"
 
 # The delay cells stay barred: with them free, the resizing of this repair
 # took them for the smallest buffers (735 in a trial with area recovery).
@@ -52,8 +59,8 @@ write_def [file join $::env(RESULTS_DIR) 5_2_route_repair.def]
 # Repaired timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rules
+set slacks [routed_slacks [file join $reports 5_2_route_repair.spef]]
 set handle [open [file join $reports 5_2_route_repair_timing.txt] w]
-puts $handle [corner_slacks]
+puts $handle $slacks
 close $handle
-puts "route_repair: after   [join [split [corner_slacks] \n] {; }]"
+puts "route_repair: after   $slacks"
