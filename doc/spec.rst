@@ -209,10 +209,20 @@ Every new gate is a ``clk_gate`` instance whose enable is the core's
 synchronized reset ORed with the group's load condition and whose test
 enable is ``scan_en``, as for the gates of release 1.0. Every register keeps
 its own load condition, so a gate removes only edges at which nothing behind
-it would change, and the ports see the same values at every edge. Every
-gate takes the free core clock, so no gate sits below another, and the
-tree has one gate level. A lane group's load condition implies the lane
-gate's enable, so the group is never clocked while its lane is idle.
+it would change, and the ports see the same values at every edge. Each
+lane group's load condition implies the lane gate's enable in every state
+that reset reaches, so the group is never clocked while its lane is idle.
+Every gate takes the free core clock, beside the lane gates, except the
+lane sequencer's two gates (active command, and tone counters and bit
+pointers), which take the lane's gated clock as their registers did in
+release 1.0. Their load condition, a held command taken, implies the lane
+gate's enable only through the command stage's state: a command ready but
+not valid, which reset never reaches, would take one while the lane gate
+is shut. Below the lane gate they pass no edge that the lane gate did not,
+so the gated RTL equals the base from any state, and their enables take no
+input port. Qualifying the take with the lane gate's enable on the free
+clock instead added about 1,270 cells (95 um2) in synthesis, for the
+enable path from ``enc_valid`` and ``cmd_valid`` into sixteen gates.
 The tone counters and bit pointers change only when a command is taken or a
 tone is issued: a discard command pops the encoder words of its chunk and
 moves neither, so their enable needs no discard term.
@@ -220,7 +230,8 @@ moves neither, so their enable needs no discard term.
 Each enable is due at its gate before the clock edge that the gate passes,
 so an enable path is a setup path to the gate and has the period less the
 gate's clock insertion. Gates on the free clock sit one level below the
-root, beside the lane gates, and the largest group (a dispatcher's command
+root, beside the lane gates, the sequencer's two a level lower, and the
+largest group (a dispatcher's command
 slots, 296 flops) has a tree of its own below its gate. The port registers
 behind new gates and those beside them must stay within the port skew
 limit. These are timed by sign-off in both modes: setup, hold and port skew.

@@ -35,7 +35,7 @@ module txfa_lane
   // Every state change follows a command, an encoder word or work that busy
   // already shows, and the gate stays open through reset. The stages' data
   // registers have gates of their own, fed from the core clock beside this
-  // one and not below it, so that every gate sees the free clock.
+  // one, but for the sequencer's command and tone gates, which sit below it.
   assign gate_enable = core_reset | cmd_valid | enc_valid | busy;
 
   clk_gate u_clk_gate (
@@ -147,7 +147,6 @@ module txfa_lane
     .core_clk         (clk),
     .core_reset       (core_reset),
     .scan_en          (scan_en),
-    .lane_enable      (gate_enable),
     .stall            (stall),
     .held_ready       (held_ready),
     .held_take        (held_take),

@@ -10,7 +10,6 @@ module txfa_lane_sequencer
   input  logic                    core_clk,
   input  logic                    core_reset,
   input  logic                    scan_en,
-  input  logic                    lane_enable,
   input  logic                    stall,
 
   // Held command
@@ -170,28 +169,23 @@ module txfa_lane_sequencer
     end
   end
 
-  // Command and tone clock gates. A command is taken only while the lane's
-  // own gate is open, as it was when these registers sat behind that gate:
-  // the take is qualified by the lane gate's enable, so that the gates need
-  // no invariant of the lane's state to pass every edge that the lane gate
-  // passed. A tone issues only while the lane is active, which that enable
-  // holds already.
+  // Command and tone clock gates. These two take the lane's gated clock, as
+  // their registers did before they had gates: a command is taken only
+  // while the lane gate is open, so they pass no edge that the lane gate
+  // did not, from any state.
   logic command_clk;
   logic tone_clk;
-  logic take_clocked;
-
-  assign take_clocked = held_take & lane_enable;
 
   clk_gate u_command_gate (
-    .clk         (core_clk),
-    .enable      (core_reset | take_clocked),
+    .clk         (clk),
+    .enable      (core_reset | held_take),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
 
   clk_gate u_tone_gate (
-    .clk         (core_clk),
-    .enable      (core_reset | take_clocked | issue_pilot | issue_data),
+    .clk         (clk),
+    .enable      (core_reset | held_take | issue_pilot | issue_data),
     .test_enable (scan_en),
     .gated_clk   (tone_clk)
   );
