@@ -106,7 +106,7 @@ dict for {leaf units} $leaves {
 
 # Leaves are walked by their centres in bands of 20 um, west to east and
 # back, and each domain's walk is cut at leaf edges into chains of about
-# equal length. Within a chain the leaves go from the latest to the
+# equal length, and within the chain limit. Within a chain the leaves go from the latest to the
 # earliest, so no step between leaves captures later than it launches,
 # and within a leaf the flops follow the nearest neighbour.
 proc nearest_walk {units x y} {
@@ -146,6 +146,7 @@ foreach clock $order {
     set pieces [dict get $counts $clock]
     set groups {}
     set current {}
+    set current_size 0
     set done 0
     set index 0
     foreach entry $domain_leaves {
@@ -153,12 +154,17 @@ foreach clock $order {
         set size 0
         foreach unit [dict get $leaves $leaf] { incr size [llength [lindex $unit 2]] }
         set target [expr {($index + 1) * $total / double($pieces)}]
-        if {[llength $current] && $index < $pieces - 1 && $done + $size / 2.0 > $target} {
+        # A chain is also cut before a leaf that would take it over the
+        # limit, since leaves behind the gates of large groups are long
+        if {[llength $current] && $index < $pieces - 1
+            && ($done + $size / 2.0 > $target || $current_size + $size > $scan_chain_limit)} {
             lappend groups $current
             set current {}
+            set current_size 0
             incr index
         }
         lappend current $leaf
+        incr current_size $size
         incr done $size
     }
     lappend groups $current
