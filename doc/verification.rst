@@ -357,6 +357,18 @@ The testbench does not check the following.
   the patched RTL with ``FILL_CYCLES`` updated one cycle late fails there
   (``FILL_CYCLES reads 0 from an access 1 edges after the set edge, then
   2708``), which answers the surviving mutant of release 1.0.
+* In release 2.0, mutant 99 of the control draw survives. It holds the
+  term ``issue_data & crosses`` of the lane sequencer's ``head_next`` at 0,
+  which chooses the window slot that an encoder word loads into. By
+  reasoning, which no run has confirmed, it differs only when a tone's
+  bits end exactly at the end of the head word (widths that divide 64)
+  while the other slot is empty and the next word arrives in that same
+  cycle: the word then lands in the slot just freed and the two words of
+  the window swap. Since the mutant survives, no run meets that case with
+  a checked effect. The bench was locked for release
+  2.0 and gained no run; the case is a known gap in its stimulus (an
+  encoder word held back until the cycle in which the head word is used
+  up).
 * In release 1.1, a late fill that ends while the mapper still holds the
   read buffer, and a core reset that first acts at the edge at which
   ``fill_late`` is set.
