@@ -51,13 +51,11 @@ built. From the layout of run 18 the abstract and the three models were
 written again with four threads and with one thread, and every copy was
 byte-identical to the file in ``views/``.
 
-Release 1.1 has the same set of views. ``make eco-handoff`` writes them
-into ``build/eco/handoff/`` from the ECO's final database, ``make
-eco-views`` copies the abstract and the models to ``views/release_1_1/``,
-and the release 1.1 configuration lists those as its rebuilt views. Its
-abstract is byte-identical to release 1.0's, because the ECO changed no
-pin and no obstruction, and its timing models differ from 1.0's by at most
-a few hundredths of a picosecond in some arcs and in the cell area.
+The views at the head are release 2.0's. Its abstract is byte-identical
+to release 1.1's (``views/release_1_1/txfa.lef`` at commit ``2a59ebf``),
+since release 2.0 keeps the outline, the pins, the pin order and the
+obstructions; its timing models are new. Release 1.1's views stay at its
+commit.
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
 The two SDC files are written by the static timer from the project's
@@ -110,14 +108,16 @@ port path agrees with flat timing within 5 ps.
 The models give the earliest and latest clock arrival at the block's clock
 sinks as clock tree paths from each clock pin. The table gives their
 rising-edge values at an ideal transition on the pin, from the models of
-run 18.
+release 2.0 in ``views/`` (the layout of run 38). Release 1.0's models
+(run 18) gave 270 / 351 ps for ``clk`` at SS: the clock gates of release
+2.0 add a level below the root for most registers.
 
 =========== ========================= =============================
 Corner      ``clk``, earliest/latest  ``ring_clk``, earliest/latest
 =========== ========================= =============================
-SS          270 / 351 ps              103 / 112 ps
-TT          187 / 255 ps              74 / 80 ps
-FF          139 / 202 ps              57 / 61 ps
+SS          290 / 391 ps              76 / 84 ps
+TT          214 / 286 ps              54 / 60 ps
+FF          169 / 229 ps              41 / 46 ps
 =========== ========================= =============================
 
 2 Physical interface

@@ -523,8 +523,8 @@ The spare flops stand in the scan chains. In the chains they are tested by
 the shift test like any other flop, and an ECO that uses one needs no scan
 wiring, only a new ``D`` connection and loads on ``QN``, which also keeps
 driving the next ``SI``. Their 104 flops are spread over the chains by
-location and leave each chain within 400 flops (136 to 364 after the first
-stitch, 136 to 397 in tree order).
+location and leave each chain within 400 flops (136 to 400 in tree order
+on the layout of run 38).
 
 .. figure:: spare_cells.png
 
@@ -573,9 +573,10 @@ stage. They are stitched twice. A first stitch by location after global
 placement gives the placed netlist its chains. Once the clock tree stands,
 and before hold repair, the chains are taken apart and stitched again in
 tree order: flops are grouped by leaf net, the leaves are walked by
-location and cut into chains of about equal length, and within a chain the
-leaves follow from the latest clock arrival to the earliest, so that no
-step between leaves captures later than it launches.
+location and cut into chains of about equal length, and before a leaf that
+would take a chain over 400 flops, and within a chain the leaves follow
+from the latest clock arrival to the earliest, so that no step between
+leaves captures later than it launches.
 ``SCAN_CHAINS`` is computed in the RTL from ``LANES`` as the core's flop
 count over 360, plus one chain for the ring domain. SRAMs are not scanned
 and have no built-in self-test.
@@ -647,3 +648,9 @@ buffers of setup and design repair       226     2,039   356     2,621
 other logic                              4,566   35,725  1,744   42,035
 total                                    5,541   50,112  2,274   57,927
 ======================================== ======= ======= ======= ==========
+
+Release 2.0's final layout (run 38, built again to the same DEF in run 39)
+holds 58,118 logic cells: 5,856 LVT, 50,117 RVT and 2,145 SLVT (3.7%). Its
+hold cells are RVT delay cells (HB1 to HB4) and a few RVT buffers. Its 598
+spare cells were placed as RVT; repair swapped two spare flops, which are
+not kept from it, to SLVT (one of them to SDFHx4).
