@@ -199,7 +199,10 @@ Each check was run on inputs with one fault and failed as the table shows.
 ``tests/own_checks/``. The layout faults are written from the layout under
 test and the scan faults are made in a copy of its netlist. The results in
 the table were taken on the placed layout. On the routed layout the same
-faults failed the same items.
+faults failed the same items. The hold cell faults are written by the
+test itself, but for the limit of 0 on the final DEF, and were taken on
+the final DEF of run 38 (13 of 13 as expected, ``make
+test-hold-cells-check``).
 
 ============== ================================================ ==================================================
 Check          Fault                                            Result

@@ -1,12 +1,100 @@
 .. ===========================================================================
-.. release_notes.rst : releases 1.1 and 1.0 of txfa
+.. release_notes.rst : releases 2.0, 1.1 and 1.0 of txfa
 .. ===========================================================================
 
 ===============================
 Yarra-TXFA release notes
 ===============================
 
-1 Release 1.1
+1 Release 2.0
+=============
+
+Release 2.0 is the next base of ``txfa``: release 1.1's function, with
+``STATUS.fill_late`` in the RTL, built from its own RTL by the whole flow,
+with the outline, pins, pin order and abstract of release 1.1, so that it
+takes 1.1's place in the chip. It is the design of commit ``@@C39``, with
+its RTL frozen at ``374b24f``. Run 39, ``make signoff`` on a clean checkout
+of that commit, gave @@V39 with every goal and own check passing, and run
+40, ``signoff run signoff/txfa.toml --release``, gave @@V40 under the
+release bars with nothing pending (runs/release_2_0.rst).
+
+1.1 Contents
+------------
+
+Release 2.0 keeps release 1.1's function and interfaces and changes the
+items below.
+
+========================== ====================================================
+Item                       Where
+========================== ====================================================
+``fill_late`` in the RTL   ``rtl/txfa_regs.sv``; bench and model as locked
+clock gates on 13 groups   ``rtl/txfa_lane*.sv``, ``rtl/txfa_desc_*.sv``;
+                           specification section 4.1; review in
+                           doc/design_review.rst, section 3
+hold repair at the cause   ``flow/port_delays.tcl``, ``flow/cts.tcl``,
+                           ``flow/global_route.tcl``,
+                           ``flow/route_repair.tcl``
+spare cells                ``flow/spares.tcl``; specification section 7.1
+north band of the grid     ``flow/pdn.tcl``; specification section 8;
+                           integration notes section 2.4
+abstract, timing models    ``views/``; the abstract equals release 1.1's
+goals                      ``signoff/txfa.toml``
+own checks                 ``make check-hold-cells`` (hold cells)
+========================== ====================================================
+
+The fill_late ECO of release 1.1 (its patches, stages, configuration and
+views) is not at the head; it stays at commit ``2a59ebf``.
+
+1.2 Figures
+-----------
+
+Release 2.0 from run 39 against release 1.1 from run 27. Figures on paths
+through an SRAM, the SRAM power and the IR drop rest on the typical-only
+SRAM views and are estimates.
+
+==================================== ================== ==================
+Figure                               Release 2.0        Release 1.1
+==================================== ================== ==================
+setup slack at SS, func and shift    @@                 +38.6 ps, +700 ps
+hold slack at FF, func and shift     @@                 +11.3 ps
+skew at port registers               @@                 35.6 ps
+static IR drop, VDD and VSS, at the  @@                 1.43%, 1.88%
+landings
+power on the workload, TT            @@                 85.9 mW
+cell area, spare cells included      @@                 8,548.6 um2
+hold buffers and delay cells         @@                 2,014
+clock gates                          139                16
+spare cells                          598 (80.0 um2)     --
+synthesized cells                    @@                 52,236
+placed cells                         @@                 57,937
+scan                                 @@                 28 chains, 136 to
+                                                        388 flops
+router violations, DRC, LVS          @@                 0, 0, 7 of 7
+coverage, lines and branches         @@                 100%, 99.4%
+mutants caught, all and control      @@                 30 of 30, 20 of 20
+==================================== ================== ==================
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 1.1 (section 2.3) hold, with these changes.
+
+- The IR drop at the landings leaves the chip @@ (integration notes,
+  section 2.4).
+- Mutant 99 of the control draw survives the locked bench (verification
+  plan, section 4).
+- The spare flops may be resized by repair (80.2 um2 of spare cells after
+  repair against 80.0 as placed).
+
+1.4 Rebuilding
+--------------
+
+From a clean checkout of the head, ``make`` builds release 2.0,
+``make signoff`` signs it off and runs the own checks, and ``signoff run
+signoff/txfa.toml --release`` applies the release bars. Releases 1.1 and
+1.0 are rebuilt as sections 2.4 and 3.4 give.
+
+2 Release 1.1
 =============
 
 Release 1.1 adds ``STATUS.fill_late`` (bit 7), which is set when a fill
@@ -21,7 +109,7 @@ for ``txfa_eco`` (release 1.1) with every own check passing on both
 netlists, and run 28, ``signoff run signoff/txfa_eco.toml --release``,
 gave SIGNOFF PASS under the release bars (runs/release_1_1.rst).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 Release 1.1 keeps every item of release 1.0 unchanged and adds the items
@@ -45,7 +133,7 @@ datasheet, specification   interface datasheet section 8.4, specification
 with its abstract and models, into ``build/eco/handoff/``. The abstract is
 equal to release 1.0's, since the pins and obstructions did not change.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main figures of both releases in run 27 are given below. Figures on
@@ -73,10 +161,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 19 of 20
 ==================================== ================== ==================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 2.3) hold, with these changes.
+The limitations of release 1.0 (section 3.3) hold, with these changes.
 
 - The IR drop of release 1.1 is judged at the chip's landings, at both die
   edges and at most 38.3 um apart along every M7 strap, which leaves the
@@ -87,14 +175,18 @@ The limitations of release 1.0 (section 2.3) hold, with these changes.
 - The ECO's repair stage found nothing to repair, so its path that adds
   delay buffers was not exercised.
 
-1.4 Rebuilding
+2.4 Rebuilding
 --------------
 
-From a clean checkout, ``make`` builds release 1.0 and then release 1.1,
-``make signoff`` signs off both, and ``signoff run signoff/txfa_eco.toml
---release`` applies the release bars to 1.1.
+In a worktree of commit ``2a59ebf`` (``git worktree add ../txfa-1.1
+2a59ebf``), ``make NUM_CORES=8`` builds release 1.0 and then release 1.1
+(the ECO's DEF has MD5 ``0f8636b7`` and 1.0's ``6b5ba5f7``, as in run 27;
+run 39 rebuilt them so), ``make signoff`` signs off both, and ``signoff
+run signoff/txfa_eco.toml --release`` applies the release bars to 1.1.
+Release 1.1's sign-off configuration, patches and ECO stages are at that
+commit and not at the head.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``txfa`` to chip integration: the
@@ -106,7 +198,7 @@ checkout of ``0798368``, gave SIGNOFF PASS with every own check passing
 same checkout at ``bb90b65``, gave SIGNOFF PASS under the release bars
 (runs/release_1_0.rst).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release holds the sources, the flow that rebuilds every view from them,
@@ -132,7 +224,7 @@ GDS, netlist, SPEF and the SDC of both modes are not kept in the
 repository. ``make handoff`` writes them, with the abstract and the models,
 into ``build/handoff/``.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of run 19 are given below. Run 20 gave the same, every
@@ -160,7 +252,7 @@ coverage, lines and branches         100%, 99.4%
 mutants caught, all and control      100%, 95%
 ==================================== ==================================
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 - The SRAM Liberty is typical only and the kit has no SRAM layout. SRAM
@@ -182,12 +274,15 @@ mutants caught, all and control      100%, 95%
 - The scan shift simulation is two-state and without delays, so shift hold
   rests on sign-off timing.
 
-2.4 Rebuilding
+3.4 Rebuilding
 --------------
 
 The project needs the ASAP7 kit and flow under ``$FLOW_HOME``, the tools
-listed in tools/README.rst and the machine's sign-off command. From a clean
-checkout, with ``build/`` empty or absent:
+listed in tools/README.rst and the machine's sign-off command. Release
+1.0's database is rebuilt by ``make NUM_CORES=8`` in a worktree of
+release 1.1's commit (section 2.4), whose scripts build it unchanged. At
+commit ``bb90b65`` itself, from a clean checkout, with ``build/`` empty or
+absent:
 
 - ``make`` builds every stage to the GDS and the hand-off views;
 - ``make signoff`` rebuilds and runs the whole sign-off and then the own

@@ -64,6 +64,23 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 26   3225c25 ``signoff``      GDS, sign-off  +38.6    0        +11.3    0        0        36,635, 52.8%  ``release_1_1.rst``
 27   2a59ebf ``signoff``      GDS, sign-off  +38.6    0        +11.3    0        0        36,636, 52.8%  ``release_1_1.rst``
 28   49371e8 ``--release``    sign-off       +38.6    0        +11.3    --       0        --             ``release_1_1.rst``
+29   8e930b4 ``--only``       sign-off part  --       --       --       --       --       --             ``release_2_0.rst``
+30   8e930b4 ``--only``       sign-off part  --       --       --       --       --       --             ``release_2_0.rst``
+31   819e2e5 ``gds``          GDS, sign-off  +55.3    0        +6.4     0        0        36,703, 52.9%  ``release_2_0.rst``
+                              part
+32   c994a03 ``gds``          GDS, sign-off  +41.6    0        +1.5     0        0        --             ``release_2_0.rst``
+                              part
+33   c994a03 ``gds``          GDS, sign-off  +41.8    0        +3.1     0        0        36,774, 53.0%  ``release_2_0.rst``
+                              part
+34   c994a03 ``gds``          GDS            --       --       --       0        0        36,774, 53.0%  ``release_2_0.rst``
+35   c994a03 ``gds``          GDS, sign-off  +33.0    0        +7.2     0        0        36,728, 52.9%  ``release_2_0.rst``
+                              part
+36   c994a03 ``gds``          GDS            --       --       --       0        0        36,763, 52.9%  ``release_2_0.rst``
+37   c994a03 ``gds``          GDS            --       --       --       0        0        36,774, 53.0%  ``release_2_0.rst``
+38   624ced3 ``all``          views, sign-   +35.9    0        +8.5     0        0        36,663, 52.8%  ``release_2_0.rst``
+                              off part
+39   @@      ``signoff``      GDS, sign-off  @@       0        @@       0        0        @@             ``release_2_0.rst``
+40   @@      ``--release``    sign-off       @@       0        @@       --       0        --             ``release_2_0.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -101,6 +118,16 @@ signed off 1.0 and stopped at the ECO's configuration, whose design file
 and synthesized netlist ``make signoff`` had not built. The figures of
 runs 26 to 28 are release 1.0's for run 26 and release 1.1's for runs 27
 and 28. Run 28 is the release bars on the ECO's configuration.
+
+Runs 29 to 40 are those of release 2.0, whose record gives each run's
+change. Runs 29 and 30 are sign-off's power and ir checks alone on one
+layout with two grids. Runs 31 to 38 are layouts of the gated RTL judged
+by some of sign-off's checks, each in its own output folder; 32 to 37 are
+trials on four threads in worktrees of ``c994a03`` with the change that
+the record names, and their slack is sign-off's where they had one. Run 39
+is ``make signoff`` with ``--record`` on a clean checkout and run 40 the
+release bars on its build. The area column of runs 31 to 38 adds the taps
+(269.2 um2) and macros (27,818 um2) to the cell area of the record.
 
 2 Stage checks on bad input
 ===========================
