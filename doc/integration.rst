@@ -86,24 +86,26 @@ no check derate. The timing model check (Yarra-TXFA own checks, section 6)
 times a parent with one instance from each model, and the same parent flat
 with ``txfa.v`` and ``txfa.spef``, both with the block's derates, the port
 driver and load of the specification and no delay outside the block. On the
-layout of run 18 it passed at every corner with the differences below, as
-model slack less flat slack over every port.
+layout of release 2.0 (run 39) it passed at TT and FF and failed at SS, with
+the differences below, as model slack less flat slack over every port.
 
 ============================ ================== ================== ==================
 Port path                    SS                 TT                 FF
 ============================ ================== ================== ==================
-input setup (686)            -8.3 to +0.4 ps    -6.1 to +0.2 ps    -4.5 to +0.2 ps
-input hold (684)             -16.3 to +3.6 ps   -11.8 to +3.8 ps   -8.3 to +3.9 ps
-clock to output, late (244)  -0.9 to +0.1 ps    -0.7 to +0.1 ps    -0.6 to +0.2 ps
-clock to output, early (244) -0.5 to +0.3 ps    -0.4 to +0.3 ps    -0.3 to +0.3 ps
+input setup (686)            -15.6 to +0.2 ps   -9.6 to +0.2 ps    -6.4 to +0.2 ps
+input hold (684)             -21.2 to +3.7 ps   -14.8 to +4.1 ps   -10.7 to +4.5 ps
+clock to output, late (244)  -0.8 to +0.4 ps    -0.8 to -0.1 ps    -0.5 to +0.0 ps
+clock to output, early (244) -0.9 to +0.3 ps    -0.4 to +0.3 ps    -0.4 to +0.3 ps
 ============================ ================== ================== ==================
 
-The models are pessimistic in hold by more than 5 ps at 27 inputs at SS (18
-bits of ``desc_data``, 7 ``enc_valid`` bits and 2 ring inputs), by up to
-16.3 ps, and at 21 inputs at TT and FF. In setup they are pessimistic by
-more than 5 ps at 3 bits of ``desc_data`` at SS (up to 8.3 ps) and 4 at TT.
-The largest optimism is 3.9 ps, in hold at the scan inputs, and every other
-port path agrees with flat timing within 5 ps.
+At SS the hold arcs of five descriptor inputs (``desc_data`` bits 11, 19,
+30, 31 and 41) are 20.1 to 21.2 ps pessimistic, beyond the check's bound of
+20 ps, so the check fails there. Their registers, the descriptor store's
+entry stage, sit behind a clock gate of release 2.0, and release 1.0's
+models were at most 16.3 ps pessimistic at the same inputs (run 18). The
+models err on the safe side there: a parent that meets hold on them meets
+it on the flat block. The largest optimism is 4.5 ps, in hold at FF, within
+the 5 ps bound.
 
 The models give the earliest and latest clock arrival at the block's clock
 sinks as clock tree paths from each clock pin. The table gives their
@@ -319,6 +321,13 @@ netlist. Both runs gave 85.9 mW on the workload at TT (85.91 mW and
 ``u_table_0.u_macro`` on both rails, and the worst logic cell drops 8.3 mV on VSS and 8.2 mV on VDD. The north
 band leaves the chip 1.71% on VSS (12.0 mV at 0.70 V) and 1.75% on VDD
 (12.3 mV).
+
+Release 2.0 (run 39), with the north band and 76.7 mW on the workload,
+drops 1.22% (8.5 mV) on VDD and 1.31% (9.2 mV) on VSS at the six landings
+of ``signoff/txfa_supply.toml``. Its worst cells are clock buffers near the
+north and south edges, and the descriptor SRAM is no longer the worst. The
+chip keeps 1.69% on VSS (11.8 mV at 0.70 V) and 1.78% on VDD (12.5 mV),
+above the 1.5% that the chip needs.
 
 3 Instances on the chip
 =======================

@@ -90,6 +90,15 @@ clock gate counts its output pulses. A gate must not pulse in the two cycles
 before the synchronized reset arrives, and must pulse on each of the three
 edges at which it is asserted (design review, R4).
 
+Each watcher reports its counts on an edge of its gate's input clock once
+the reset is over. On release 2.0 (run 39) the check fails for that
+reason: the two sequencer gates of each lane take the lane's gated clock,
+which is shut after the reset, so 16 of the 139 watchers never report and
+the bench counts 123 of 139 gates tallied. The counts that were read show
+no gate open before the reset and none short of three pulses during it,
+and both shift patterns passed through all 28 chains. The bench is locked
+for release 2.0 and stays as it is; the failure is listed in the README.
+
 3 Four-state reset
 ==================
 

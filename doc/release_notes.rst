@@ -12,11 +12,12 @@ Yarra-TXFA release notes
 Release 2.0 is the next base of ``txfa``: release 1.1's function, with
 ``STATUS.fill_late`` in the RTL, built from its own RTL by the whole flow,
 with the outline, pins, pin order and abstract of release 1.1, so that it
-takes 1.1's place in the chip. It is the design of commit ``@@C39``, with
+takes 1.1's place in the chip. It is the design of commit ``194ef02``, with
 its RTL frozen at ``374b24f``. Run 39, ``make signoff`` on a clean checkout
-of that commit, gave @@V39 with every goal and own check passing, and run
-40, ``signoff run signoff/txfa.toml --release``, gave @@V40 under the
-release bars with nothing pending (runs/release_2_0.rst).
+of that commit, gave SIGNOFF PASS with every goal passing, and run 40,
+``signoff run signoff/txfa.toml --release``, gave @@V40 under the release
+bars (runs/release_2_0.rst). Two of the seven own checks fail on it
+(section 1.3).
 
 1.1 Contents
 ------------
@@ -55,23 +56,23 @@ SRAM views and are estimates.
 ==================================== ================== ==================
 Figure                               Release 2.0        Release 1.1
 ==================================== ================== ==================
-setup slack at SS, func and shift    @@                 +38.6 ps, +700 ps
-hold slack at FF, func and shift     @@                 +11.3 ps
-skew at port registers               @@                 35.6 ps
-static IR drop, VDD and VSS, at the  @@                 1.43%, 1.88%
+setup slack at SS, func and shift    +35.9 ps, +716 ps  +38.6 ps, +700 ps
+hold slack at FF, func and shift     +8.5 ps            +11.3 ps
+skew at port registers               26.9 ps            35.6 ps
+static IR drop, VDD and VSS, at the  1.22%, 1.31%       1.43%, 1.88%
 landings
-power on the workload, TT            @@                 85.9 mW
-cell area, spare cells included      @@                 8,548.6 um2
-hold buffers and delay cells         @@                 2,014
+power on the workload, TT            76.7 mW            85.9 mW
+cell area, spare cells included      8,575.3 um2        8,548.6 um2
+hold buffers and delay cells         798                2,014
 clock gates                          139                16
 spare cells                          598 (80.0 um2)     --
-synthesized cells                    @@                 52,236
-placed cells                         @@                 57,937
-scan                                 @@                 28 chains, 136 to
-                                                        388 flops
-router violations, DRC, LVS          @@                 0, 0, 7 of 7
-coverage, lines and branches         @@                 100%, 99.4%
-mutants caught, all and control      @@                 30 of 30, 20 of 20
+synthesized cells                    52,687             52,236
+placed cells                         58,118             57,937
+scan                                 28 chains, 136 to  28 chains, 136 to
+                                     400 flops          388 flops
+router violations, DRC, LVS          0, 0, 7 of 7       0, 0, 7 of 7
+coverage, lines and branches         100%, 99.4%        100%, 99.4%
+mutants caught, all and control      30 of 30, 19 of 20 30 of 30, 20 of 20
 ==================================== ================== ==================
 
 1.3 Known limitations
@@ -79,7 +80,15 @@ mutants caught, all and control      @@                 30 of 30, 20 of 20
 
 The limitations of release 1.1 (section 2.3) hold, with these changes.
 
-- The IR drop at the landings leaves the chip @@ (integration notes,
+- The scan shift check fails its tally: the locked bench counts a gate
+  on its input clock after reset, and the 16 sequencer gates below the
+  lane gates see no edge then (123 of 139 tallied). Shift through every
+  chain passes, and no tallied gate was open before reset or short of
+  pulses in it (own checks, section 2).
+- The timing model check fails at SS: five ``desc_data`` hold arcs are
+  20.1 to 21.2 ps pessimistic, beyond its 20 ps bound (integration notes,
+  section 1.2).
+- The IR drop at the landings leaves the chip 1.69% (integration notes,
   section 2.4).
 - Mutant 99 of the control draw survives the locked bench (verification
   plan, section 4).

@@ -79,7 +79,7 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 37   c994a03 ``gds``          GDS            --       --       --       0        0        36,774, 53.0%  ``release_2_0.rst``
 38   624ced3 ``all``          views, sign-   +35.9    0        +8.5     0        0        36,663, 52.8%  ``release_2_0.rst``
                               off part
-39   @@      ``signoff``      GDS, sign-off  @@       0        @@       0        0        @@             ``release_2_0.rst``
+39   194ef02 ``signoff``      GDS, sign-off  +35.9    0        +8.5     0        0        36,663, 52.8%  ``release_2_0.rst``
 40   @@      ``--release``    sign-off       @@       0        @@       --       0        --             ``release_2_0.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 

@@ -1,0 +1,296 @@
+.. ===========================================================================
+.. release_2_0.rst : measurements, trials and sign-off of txfa 2.0
+.. ===========================================================================
+
+=======================================
+Release 2.0
+=======================================
+
+Release 2.0 is the next base of the block: release 1.1's function built
+from its own RTL by the whole flow, with the registers' clock power and
+the hold buffers recovered, spare cells for metal-only ECOs and a supply
+grid that leaves the chip more of the IR budget. Outline, pins, pin order
+and the abstract are release 1.1's. This record gives the figures before
+and after each change, the trials that decided them and the release runs.
+
+1 Runs
+======
+
+Runs 29 and 30 are sign-off's power and ir checks alone on the layout of
+commit ``8e930b4`` (release 1.0's grid) and on the same layout with the
+north band of section 6, each with its own output folder. Runs 31 to 37
+are layouts of the RTL with the register group gates, each judged by
+sign-off's checks named, with its own output folder; the trials 32 to 37
+ran on four threads in worktrees of the commit named with the change
+given, and every other run on eight. Run 38 is ``make`` at eight threads
+on ``624ced3``, the layout whose views are committed, with sign-off's
+size, power, ir, slack, clocks and goals checks. Run 39 is ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean checkout of ``194ef02``,
+with release 1.1 rebuilt beside it, and run 40 the release bars on that
+build, with the checkout brought to the commit that records run 39's
+figures and this record (section 9).
+
+==== ======= ======================================== ============ ============ =========== ============
+Run  Commit  Change                                   Setup, SS    Hold, FF     Hold cells  Cell area
+                                                                                            (um2)
+==== ======= ======================================== ============ ============ =========== ============
+29   8e930b4 release 1.0's grid, power and ir only    --           --           --          --
+30   8e930b4 with the north band's grid               --           --           --          --
+31   819e2e5 gates in the RTL, hold repair at the     +55.3 ps     +6.4 ps      1,165       8,615.9
+             clock stage and at global routing
+32   c994a03 no hold repair at the clock stage, a     +41.6 ps     +1.5 ps      795         --
+             delay cell for each port under target
+33   c994a03 no hold repair at the clock stage        +41.8 ps     +3.1 ps      793         8,686.4
+34   c994a03 33, with power recovery after the        --           --           793         8,686.4
+             clock stage's setup repair
+35   c994a03 33, with a repair stage on the routed    +33.0 ps     +7.2 ps      1,529       8,640.7
+             layout, recovery on, delay cells free
+36   c994a03 35 with delay cells barred, and slack    --           --           764         8,675.8
+             spent for area from placement on
+37   c994a03 35 with delay cells barred               --           --           796         8,686.6
+38   624ced3 sequencer gates below the lane gates,    +35.9 ps     +8.5 ps      798         8,575.3
+             chains cut at 400 flops
+39   194ef02 ``make signoff``, clean checkout         +35.9 ps     +8.5 ps      798         8,575.3
+40   @@C40   ``--release``                            +35.9 ps     +8.5 ps      --          8,575.3
+==== ======= ======================================== ============ ============ =========== ============
+
+Setup and hold are sign-off's, in the functional mode, the worst of both
+modes. Hold cells are the hold buffers and delay cells of the final DEF as
+``make check-hold-cells`` counts them, and cell area is that of every cell
+but taps and fillers, spare cells included (80.0 um2), which equals
+sign-off's ``cell_area_um2``. A dash is a figure not taken. The trials 32
+to 37 used commit ``c994a03``, whose sequencer gates took the lane gate's
+enable into their own on the free clock; its synthesis had 1,268 cells
+(95 um2) more than that of ``374b24f``, which run 38 used.
+
+2 Power by group
+================
+
+``make power-groups`` sums sign-off's per-instance report of the workload
+at TT. Before is release 1.0's layout in run 27, which is release 1.1's
+but for the ten cells of its ECO; after is run 39.
+
+========================== ============ ============ =====================
+Group                      Before, mW   After, mW    Cells, after
+========================== ============ ============ =====================
+SRAM ``power.macro_mw``    35.00        35.00
+SRAMs, Liberty             29.27        29.27        10
+registers                  12.17        5.05         9,955
+clock tree and gates       4.43         2.50         675
+hold buffers               0.24         0.08         798
+other buffers              0.58         0.53         1,775
+other logic                4.20         4.25         44,915
+total                      85.89        76.68
+========================== ============ ============ =====================
+
+The registers' internal power, which is their clock pins, fell from 11.52
+mW to 4.40 mW, and the whole from 85.89 mW to 76.68 mW, 9.21 mW or 10.7%,
+against the goal of 82.6 mW. The specification's estimate of the saving,
+7.28 mW (section 4.1), counted the registers alone; the tree below the
+gates clocks less as well. Registers count the 104 spare flops, and the
+leakage, 1.33 mW, is almost all the SRAMs' (LVT 0.0068, RVT 0.0061, SLVT
+0.0201 mW).
+
+3 Clock gating
+==============
+
+The plan (Yarra-TXFA specification, section 4.1) gates 8,397 registers in
+13 groups behind 123 new ``clk_gate`` instances, each with the core reset
+ORed into its enable and ``scan_en`` as its test enable. It was reviewed
+before the RTL, and the eight findings and their cover are section 3 of
+doc/design_review.rst. The locked bench passed unchanged on the RTL of
+``374b24f`` (16 of 16), coverage and mutants passed at their bars, and the
+gated RTL proved equal to the RTL without the new gates, register by
+register, both ways (tools/README.rst, section 5).
+
+The first RTL with the gates (``52f06ee``) put every new gate on the free
+clock. The proof failed on it: the two gates of each lane sequencer open on
+a held command taken, which implies the lane gate's enable only in states
+that reset reaches. ``c994a03`` qualified their enable with the lane gate's
+and passed, but its synthesis grew by 1,268 cells, with the late input
+``enc_valid`` now feeding sixteen gate enables. ``374b24f`` puts these two
+gates below the lane gate, where their registers were in release 1.0, and
+passed with 1,110 cells fewer than ``c994a03``.
+
+4 Hold buffers
+==============
+
+Release 1.0 holds 2,014 hold buffers, 1,381 of them behind port inputs
+(runs/port_hold.rst). A port register on the mean clock arrival needs 20
+to 40 ps at FF, from the derates on two clock paths that share no credit.
+
+Release 2.0 puts one delay cell (HB1 to HB4, RVT) on the buffer of each
+input port that misses hold at the clock stage, sized to 10 ps there and
+again to 15 ps on the global routes, so that one cell covers every
+register that the port reaches. Run 31 did that and kept the hold repair of
+the clock stage on placement estimates: 599 delay cells, 419 hold buffers
+and 136 input buffers that repair had resized into delay cells. On the
+routed layout of run 31, removing one of 246 of those hold buffers alone
+would still have left more than 10 ps of hold at FF, with the flow's own
+extraction: the clock stage's repair had sized for wires and arrivals that
+routing did not keep. Runs 32 and 33 leave every other end to the repair at
+global routing and came to 795 and 793 cells. They missed the hold goal at
+scan inputs: the global routes' estimates put 14.5 ps more delay on the
+long net from ``scan_in[4]`` than extraction found (20.5 ps of slack there
+against 3.2 ps). Run 35 added a repair stage on the extracted wires of the
+routed layout, which gave +7.2 ps, but with the delay cells free its
+resizing took 735 of them for buffers; runs 37 and 38 bar them there.
+
+================================ ============== ==============
+Cells                            Release 1.0    Release 2.0
+================================ ============== ==============
+port delay cells                 --             599
+hold buffers, global routing     --             188
+hold buffers, routed repair      --             6
+other delay cells                --             5
+hold buffers in all              2,014          --
+total                            2,014          798
+================================ ============== ==============
+
+5 Area
+======
+
+The goal is sign-off's ``cell_area_um2`` less the spare cells' 80.0 um2 at
+most release 1.1's 8,548.6 um2. By cell kind against release 1.0 (run 19's
+database rebuilt):
+
+============ ============== ============== ===========
+Kind         Release 1.0    Run 38         Change
+============ ============== ============== ===========
+logic        4,560.3        4,574.5        +14.2
+flip-flops   3,596.4        3,598.2        +1.8
+clock gates  4.2            36.5           +32.3
+clock tree   54.3           73.3           +19.0
+buffers      151.9          151.6          -0.3
+hold cells   180.3          61.1           -119.2
+spare cells  --             80.2           +80.2
+total        8,547.3        8,575.3        +28.0
+============ ============== ============== ===========
+
+Three trials that did not reach the goal before run 38 are kept for the
+record: power recovery after the clock stage's setup repair (run 34; the
+layout tool took its changes back as giving nothing), slack spent for area
+from placement on (run 36; 10.6 um2 less, and 11 ps less setup at the
+flow's final extraction) and recovery on the routed layout (run 35; the
+area it gave came from delay cells put in for buffers, which the hold cell
+count bars, and none with them barred in run 37). Run 38's layout, which
+run 39 built again, holds 8,495.3 um2 without the spare cells (sign-off's
+``cell_area_less_spares_um2``) and meets the goal by 53.3 um2. The trials
+had used ``c994a03``, whose synthesis was 87 um2 larger than that of
+``374b24f``.
+
+6 North-edge supply
+===================
+
+Runs 23 and 27 found the worst IR drop at the north edge: the descriptor
+SRAMs are fed from the end landing through the top 5.7 um of each M7
+strap, above its last via to M6 (runs/ir_landings.rst, section 4). Release
+2.0 adds a second set of M6 straps over the north 19.4 um, 2.528 um above
+the first (Yarra-TXFA specification, section 8), which moves the last VSS
+via 2.53 um nearer the landings and doubles the M6 straps over the
+descriptor SRAMs. M6 takes 12.5% of its tracks (limit 15%); the M7 straps,
+the abstract's supply pins, are release 1.1's.
+
+========================== ================ ================ ===========
+Run                        VDD              VSS              Power
+========================== ================ ================ ===========
+29, release 1.0's grid     1.43%, 10.0 mV   1.88%, 13.2 mV   85.91 mW
+30, north band             1.25%, 8.7 mV    1.29%, 9.0 mV    85.99 mW
+35, north band and gates   1.20%, 8.4 mV    1.24%, 8.7 mV    --
+39, release 2.0            1.22%, 8.5 mV    1.31%, 9.2 mV    76.68 mW
+========================== ================ ================ ===========
+
+Each rail is fed at the six landings of signoff/txfa_supply.toml and at
+both edges. The worst cells of run 39 are clock buffers, no longer the
+descriptor SRAM at the north edge: ``clkbuf_leaf_57_clk`` at (150.1,
+256.2) on VDD and ``clkbuf_2_2_0_clk`` at (146.8, 49.1) on VSS. The chip
+keeps 1.69% of the 3% on VSS and 1.78% on VDD (integration notes, section
+2.4).
+
+7 Spare cells
+=============
+
+598 spare cells (80.0 um2) stand in 26 clusters of 23 cells at a pitch of
+37.65 um by 32.94 um, placed after global placement, so that every
+standard cell lies within 37.2 um of a cluster (Yarra-TXFA specification,
+section 7.1). Each cluster holds four spare scan flops, clocked from the
+root of ``clk`` before the tree and stitched into the chains, and gates of
+both senses with tied inputs. doc/spare_cells.png marks them on the placed
+layout of run 38. The chains of run 38 hold 136 to 400 flops, spare flops
+included.
+
+8 What stays
+============
+
+The abstract of run 38 is byte-identical to release 1.1's
+(``views/release_1_1/txfa.lef`` at ``2a59ebf``): pins, pin order, outline
+and obstructions are unchanged. Release 1.1's ECO (its patches, stages and
+configuration) stays at commit ``2a59ebf``. Run 39 rebuilt release 1.1 in
+a worktree of that commit with ``make NUM_CORES=8`` in 692 s: the ECO's
+DEF has MD5 ``0f8636b74831d3d409f2086bc15db2c5``, run 27's, and release
+1.0's ``6b5ba5f7758a578f78534d90de16a9fb``, run 19's. Run 39's own
+build gave the same final DEF as run 38 (MD5 ``6f05fd8d``) and views equal
+to those committed.
+
+9 Verdicts
+==========
+
+Run 39 took 81 minutes on eight threads (4,861 s): 8 for the layout and
+views, 59 for the sign-off run and 14 for the own checks, with release
+1.1's rebuild (692 s) beside the first part. Its sign-off ended with::
+
+    PASS  mutants      2 of 2 items passed, 2982 s
+    PASS  drc          3 of 3 items passed, 3014 s
+    PASS  clocks       16 of 16 items passed, 3025 s
+    PASS  sdc          21 of 21 items passed, 3027 s
+    PASS  ir           2 of 2 items passed, 3116 s
+    PASS  routing      6 of 6 items passed, 3532 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS txfa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The goal items were::
+
+    bench_max_fill_cycles      2565 (at most 2600)
+    bench_max_read_latency     4 (at most 5)
+    die_area_um2/min           71738 (at least 71738)
+    die_area_um2/max           71738 (at most 71739)
+    setup_slack_ns             0.035863 (at least 0.02)
+    hold_slack_ns              0.008474 (at least 0.005)
+    power_mw                   76.681 (at most 82.6)
+    ir_drop_pct                1.3097 (at most 1.5)
+    port_skew_ns               0.026947 (at most 0.0481)
+    cell_area_less_spares_um2  8495.3 (at most 8548.6)
+
+The own checks ended with ``own-checks: 5 passed, 2 failed``::
+
+    FAIL  scan_shift: SCAN SHIFT FAIL: 1 faults
+    PASS  reset_x: 200 core and 20 ring cycles read after reset, 0 unknown control outputs
+    PASS  slvt_share: 3.7 % of 58118 logic cells are SLVT (LVT 5856, RVT 50117, SLVT 2145), limit 32 %
+    PASS  m6_straps, m7_straps, utilization (12.5 %, 11.6 %, 52.80 %)
+    PASS  gds_layers: no shapes above M7 in 6_final.gds of top txfa: M8 0, M9 0, V7 0, V8 0
+    PASS  read_latency: 4 cycles, limit 5, largest over 12 runs, in run test=workload
+    PASS  fill_cycles: 2565 cycles, limit 2600, largest over 12 runs, in run test=ppdu
+    FAIL  timing_model: txfa_SS.lib at SS, 5 of 1860 port paths missing or beyond 5 ps above and 20 ps below flat slack
+    PASS  timing_model: txfa_TT.lib at TT, 1860 port paths within 5 ps above and 20 ps below flat slack
+    PASS  timing_model: txfa_FF.lib at FF, 1860 port paths within 5 ps above and 20 ps below flat slack
+    PASS  hold_cells: 798 hold buffers and delay cells in 6_final.def (194 named hold*, 792 delay cells), limit 1000
+
+The scan shift failure is the line ``scan_shift: 123 of 139 clock gates
+tallied``: the locked bench tallies each gate on an edge of its input clock
+after the reset, and the 16 sequencer gates below the lane gates see none
+(own checks, section 2). Its other lines were::
+
+    scan_shift: walking_one through 28 chains, 440 shifts
+    scan_shift: alternating through 28 chains, 440 shifts
+    scan_shift: reset after shift, 10 flops preloaded with 1, 139 clock gates, 0 open before reset,
+                0 short of 3 pulses in reset (fewest 3)
+
+The timing model failure is five hold arcs of ``desc_data`` at SS, 20.1 to
+21.2 ps pessimistic (integration notes, section 1.2). ``make signoff``
+therefore ended with ``signoff: own_checks exit 2`` after the sign-off's
+pass.
+
+@@R40
