@@ -15,7 +15,7 @@ with the outline, pins, pin order and abstract of release 1.1, so that it
 takes 1.1's place in the chip. It is the design of commit ``194ef02``, with
 its RTL frozen at ``374b24f``. Run 39, ``make signoff`` on a clean checkout
 of that commit, gave SIGNOFF PASS with every goal passing, and run 40,
-``signoff run signoff/txfa.toml --release``, gave @@V40 under the release
+``signoff run signoff/txfa.toml --release``, gave SIGNOFF PASS (30 passed) under the release
 bars (runs/release_2_0.rst). Two of the seven own checks fail on it
 (section 1.3).
 

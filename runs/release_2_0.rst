@@ -51,7 +51,7 @@ Run  Commit  Change                                   Setup, SS    Hold, FF     
 38   624ced3 sequencer gates below the lane gates,    +35.9 ps     +8.5 ps      798         8,575.3
              chains cut at 400 flops
 39   194ef02 ``make signoff``, clean checkout         +35.9 ps     +8.5 ps      798         8,575.3
-40   @@C40   ``--release``                            +35.9 ps     +8.5 ps      --          8,575.3
+40   3d341d7 ``--release``                            +35.9 ps     +8.5 ps      --          8,575.3
 ==== ======= ======================================== ============ ============ =========== ============
 
 Setup and hold are sign-off's, in the functional mode, the worst of both
@@ -111,6 +111,16 @@ and passed, but its synthesis grew by 1,268 cells, with the late input
 ``enc_valid`` now feeding sixteen gate enables. ``374b24f`` puts these two
 gates below the lane gate, where their registers were in release 1.0, and
 passed with 1,110 cells fewer than ``c994a03``.
+
+The locked scan shift bench tallies each gate on an edge of its input
+clock after the reset, so the 16 gates below the lane gates go untallied
+and the scan shift check fails on ``374b24f`` (section 9). A proof of the
+flat form of ``52f06ee`` from reset instead of from any state (mode
+``reset``, registers free, reset held three cycles) was tried on four
+threads: its forward way ended INCONCLUSIVE (exit 2) after 1,246 s, with
+no relation between the registers found, and the reverse way was stopped.
+The flat form therefore has no proof, and the form of ``c994a03`` costs
+the area goal (section 5).
 
 4 Hold buffers
 ==============
@@ -293,4 +303,20 @@ The timing model failure is five hold arcs of ``desc_data`` at SS, 20.1 to
 therefore ended with ``signoff: own_checks exit 2`` after the sign-off's
 pass.
 
-@@R40
+Run 40 is ``signoff run -j 8 signoff/txfa.toml --release --out
+build/signoff_release`` on the checkout of run 39, brought to commit
+``3d341d7``, which adds only run 39's figures and the documents. It read
+the build of run 39, took 64 minutes (3,811 s) and ended with::
+
+    PASS  mutants      2 of 2 items passed, 3223 s
+    PASS  ir           2 of 2 items passed, 3270 s
+    PASS  sdc          21 of 21 items passed, 3327 s
+    PASS  routing      6 of 6 items passed, 3792 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS txfa: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``report.json`` gives ``"release": true`` and no check not run, and no
+pending list exists. Every recorded figure of run 39 was met again.

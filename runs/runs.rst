@@ -80,7 +80,7 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 38   624ced3 ``all``          views, sign-   +35.9    0        +8.5     0        0        36,663, 52.8%  ``release_2_0.rst``
                               off part
 39   194ef02 ``signoff``      GDS, sign-off  +35.9    0        +8.5     0        0        36,663, 52.8%  ``release_2_0.rst``
-40   @@      ``--release``    sign-off       @@       0        @@       --       0        --             ``release_2_0.rst``
+40   3d341d7 ``--release``    sign-off       +35.9    0        +8.5     --       0        --             ``release_2_0.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
