@@ -73,7 +73,7 @@ estimates.
 | Power straps | M6 at most 15%, M7 at most 25% of tracks | M6 12.5%, M7 11.6% | M6 11.5%, M7 11.6% | own check |
 | Vt mix | SLVT at most 32% of instances | 3.7% | 3.9% | own check |
 | Scan | full scan, chains of at most 400 flops | 28 chains of 136 to 400 flops, every flop and the 104 spare flops; shift through every chain passes; the reset after shift fails its tally (see below) | 28 chains of 136 to 388 flops | own checks |
-| Clock gating | throughout | 139 gates (16 of 1.0, 123 on register groups), open in reset and shift; gated RTL proved equal to the ungated | 16 gates | own checks; [tools/README.rst](tools/README.rst) |
+| Clock gating | throughout | 139 gates (16 of 1.0, 123 on register groups); 123 tallied by the scan check, each open in reset and shut before it (see below); four-state reset check passes; gated RTL proved equal to the ungated | 16 gates | own checks; [tools/README.rst](tools/README.rst) |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS 7 of 7 | 0 router violations, 0 DRC markers, LVS 7 of 7 | routing, drc, lvs |
 | Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | locked bench: 12 runs pass, also on both netlists from random starts; 100% and 99.4%; 30 of 30 and 19 of 20 | 12 runs pass; 100% and 99.4%; 30 of 30 and 20 of 20 | bench, gatesim, coverage, mutants |
 | Equivalence | netlists equal to the RTL | final netlist equal to the synthesized one (proof); synthesized equal to the RTL (proof but for 828 of 30,358 points, which rest on random runs); gated RTL equal to the RTL without the group gates (proof) | equal | equiv, rtl; [tools/README.rst](tools/README.rst) |
@@ -81,9 +81,10 @@ estimates.
 
 ## Open points and known weaknesses
 
-Nothing stands on sign-off's pending list. The points below are known and
-written down where they belong. The first two are own checks that fail on
-release 2.0.
+No sign-off item stands on the pending list. The points below are known
+and written down where they belong. The first two are own checks that fail
+on release 2.0; `signoff/pending` names them under `own-checks`, a key of
+the project's own that sign-off does not judge.
 
 - The scan shift check (`make check-scan-shift`) fails: its locked bench
   counts a gate in its tally on an edge of the gate's input clock after
@@ -199,7 +200,7 @@ Releases 1.1 and 1.0 are rebuilt in a worktree of 1.1's commit, as the
 table of releases gives.
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
-checkout, in 19 minutes on four threads for commit `1acf78c` (1,110 s). It runs four
+checkout, in 16 minutes on four threads for commit `8b81851` (949 s). It runs four
 parts and goes on after a failure:
 
 1. the sign-off command's lock, design, bench, coverage and mutant checks;
