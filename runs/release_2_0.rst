@@ -28,7 +28,8 @@ size, power, ir, slack, clocks and goals checks. Run 39 is ``make signoff
 NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean checkout of ``194ef02``,
 with release 1.1 rebuilt beside it, and run 40 the release bars on that
 build, with the checkout brought to the commit that records run 39's
-figures and this record (section 9).
+figures and this record, and run 41 the same with the project's pending
+rows of two own checks (section 9).
 
 ==== ======= ======================================== ============ ============ =========== ============
 Run  Commit  Change                                   Setup, SS    Hold, FF     Hold cells  Cell area
@@ -52,6 +53,7 @@ Run  Commit  Change                                   Setup, SS    Hold, FF     
              chains cut at 400 flops
 39   194ef02 ``make signoff``, clean checkout         +35.9 ps     +8.5 ps      798         8,575.3
 40   3d341d7 ``--release``                            +35.9 ps     +8.5 ps      --          8,575.3
+41   6164ff4 ``--release``, own pending rows          +35.9 ps     +8.5 ps      --          8,575.3
 ==== ======= ======================================== ============ ============ =========== ============
 
 Setup and hold are sign-off's, in the functional mode, the worst of both
@@ -320,3 +322,12 @@ the build of run 39, took 64 minutes (3,811 s) and ended with::
 
 ``report.json`` gives ``"release": true`` and no check not run, and no
 pending list exists. Every recorded figure of run 39 was met again.
+
+Commit ``6164ff4`` then adds ``signoff/pending`` with two rows under the
+project's own key ``own-checks``, one for each failing own check, with its
+reason. Sign-off does not judge such rows; a row under ``txfa`` for an own
+check is refused, since it must name a sign-off check. Run 41 is the
+release bars again on the same build at that commit, to see that the rows
+stand beside the release: it took 51 minutes (3,063 s) and ended with
+``SIGNOFF PASS txfa: 30 passed; not applicable: frozen, antenna, levels,
+faults``, ``"release": true`` and no check not run.

@@ -81,6 +81,7 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
                               off part
 39   194ef02 ``signoff``      GDS, sign-off  +35.9    0        +8.5     0        0        36,663, 52.8%  ``release_2_0.rst``
 40   3d341d7 ``--release``    sign-off       +35.9    0        +8.5     --       0        --             ``release_2_0.rst``
+41   6164ff4 ``--release``    sign-off       +35.9    0        +8.5     --       0        --             ``release_2_0.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -119,14 +120,14 @@ and synthesized netlist ``make signoff`` had not built. The figures of
 runs 26 to 28 are release 1.0's for run 26 and release 1.1's for runs 27
 and 28. Run 28 is the release bars on the ECO's configuration.
 
-Runs 29 to 40 are those of release 2.0, whose record gives each run's
+Runs 29 to 41 are those of release 2.0, whose record gives each run's
 change. Runs 29 and 30 are sign-off's power and ir checks alone on one
 layout with two grids. Runs 31 to 38 are layouts of the gated RTL judged
 by some of sign-off's checks, each in its own output folder; 32 to 37 are
 trials on four threads in worktrees of ``c994a03`` with the change that
 the record names, and their slack is sign-off's where they had one. Run 39
-is ``make signoff`` with ``--record`` on a clean checkout and run 40 the
-release bars on its build. The area column of runs 31 to 38 adds the taps
+is ``make signoff`` with ``--record`` on a clean checkout, and runs 40 and
+41 the release bars on its build, 41 with the project's pending rows. The area column of runs 31 to 38 adds the taps
 (269.2 um2) and macros (27,818 um2) to the cell area of the record.
 
 2 Stage checks on bad input

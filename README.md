@@ -10,7 +10,8 @@ abstract are release 1.1's, so it drops into the chip in 1.1's place. Run
 of `194ef02`) gave `SIGNOFF PASS txfa` (29 passed) with every goal
 passing, and run 40 (`signoff run signoff/txfa.toml --release`) gave
 `SIGNOFF PASS txfa` (30 passed) under the release bars, with nothing
-pending and no check left out ([runs/release_2_0.rst](runs/release_2_0.rst)).
+pending and no check left out, as did run 41 with the project's pending
+rows of the two own checks below ([runs/release_2_0.rst](runs/release_2_0.rst)).
 Two of the seven own checks fail on it, as listed below: the locked scan
 shift bench does not tally the 16 clock gates that sit below lane gates,
 and five hold arcs of the SS timing model are up to 1.2 ps more
@@ -34,7 +35,7 @@ on ASAP7 at 1.04 GHz (962 ps) on a seven-layer stack (M1 to M7).
 
 | Release | Commit | Runs | Rebuild |
 |---|---|---|---|
-| 2.0 | `194ef02` (RTL freeze `374b24f`) | 39, 40 ([runs/release_2_0.rst](runs/release_2_0.rst)) | `make` at the head; `make signoff` signs it off |
+| 2.0 | `194ef02` (RTL freeze `374b24f`) | 39 to 41 ([runs/release_2_0.rst](runs/release_2_0.rst)) | `make` at the head; `make signoff` signs it off |
 | 1.1 | `2a59ebf` | 27, 28 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `git worktree add ../txfa-1.1 2a59ebf && cd ../txfa-1.1 && make NUM_CORES=8`: the ECO's DEF `build/eco/results/6_final.def`, MD5 `0f8636b74831d3d409f2086bc15db2c5` (run 27, rebuilt in run 39) |
 | 1.0 | `bb90b65` | 19, 20 ([runs/release_1_0.rst](runs/release_1_0.rst)) | the same `make` in 1.1's worktree builds 1.0's database first: `build/pnr/results/6_final.def`, MD5 `6b5ba5f7758a578f78534d90de16a9fb` (run 19, rebuilt in run 39) |
 
