@@ -35,7 +35,7 @@ endef
 # ----------------------------------------------------------------------------
 
 $(HANDOFF_DIR)/stamps/inputs.sha256: $(FINAL).odb $(FINAL).v $(FINAL).spef flow/config.tcl flow/libraries.tcl \
-        flow/handoff.tcl constraints/txfa_func.sdc constraints/txfa_shift.sdc constraints/txfa_common.sdc
+        flow/handoff.tcl tools/timing_options.tcl constraints/txfa_func.sdc constraints/txfa_shift.sdc constraints/txfa_common.sdc
 
 $(HANDOFF_DIR)/txfa.gds: $(FINAL).gds
 $(HANDOFF_DIR)/txfa.v: $(FINAL).v

@@ -5,6 +5,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir config.tcl]
 source [file join $flow_dir libraries.tcl]
+source [file join [file dirname $flow_dir] tools timing_options.tcl]
 
 set view        $::env(HANDOFF_VIEW)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -102,7 +103,10 @@ if {$view eq "abstract"} {
 # clock-to-output. The model is written from the functional constraints less
 # the input driving cell, which a timer may count into every input arc, the
 # clock's included, on top of the parent's own driver. This layout tool's
-# models came out the same with and without it.
+# models came out the same with and without it. The gate inputs that carry
+# one signal are timed one by one, as the sign-off timer does: timed as
+# switching together they made the hold arcs of the descriptor inputs up to
+# 21 ps longer than flat timing at SS (tools/timing_options.tcl).
 if {$view eq "liberty"} {
     set corner $::env(HANDOFF_CORNER)
     foreach file [corner_liberty $corner] { read_liberty $file }
@@ -127,6 +131,7 @@ if {$view eq "liberty"} {
 
     set ::clock_tree_built 1
     read_constraints [file join $work txfa_func.sdc]
+    model_timing_readings
 
     set model [file join $handoff_dir ${design}_$corner.lib]
     write_timing_model -library_name ${design}_$corner -cell_name $design $model
