@@ -185,9 +185,6 @@ Unit             Group                        Gates Flops Load condition        
 lane             encoder word entries         2     130   push into the entry        10.4%  0.98 mW
 lane             held command, scale product  1     76    command accepted, or the   0.4%   0.64 mW
                                                           product cycle after it
-lane             active command               1     91    held command taken         0.2%   0.77 mW
-lane             tone counters, bit pointers  1     46    command taken, or tone     38.0%  0.23 mW
-                                                          issued
 lane             bit window slots             2     128   word loaded into the slot  10.4%  0.97 mW
 lane             issue register               1     82    tone issued, no stall      37.8%  0.41 mW
 lane             mapped register              1     64    issue valid, no stall      37.8%  0.32 mW
@@ -197,13 +194,14 @@ lane             output queue entries         4     200   write into the entry  
 dispatcher       fetch and check registers    1     63    table read or fetch valid  2.6%   0.07 mW
 dispatcher       command slots and ranges     1     296   check valid                1.9%   0.34 mW
 descriptor store entry stage and headers      1     158   descriptor word accepted   0.2%   0.18 mW
-total                                         123   8,397                                   7.28 mW
+total                                         107   7,301                                   6.28 mW
 ================ ============================ ===== ===== ========================== ====== ========
 
 The 27 control flops of each lane (valid bits, pointers, counts and flags)
-stay on the lane's gate, and the 1,450 flops outside any gate are unchanged
-apart from the dispatcher's and descriptor store's groups. With the table's
-123 gates the core has 139.
+and the lane sequencer's 137 (active command, tone counters and bit
+pointers) stay on the lane's gate, and the 1,450 flops outside any gate are
+unchanged apart from the dispatcher's and descriptor store's groups. With
+the table's 107 gates the core has 123.
 
 Every new gate is a ``clk_gate`` instance whose enable is the core's
 synchronized reset ORed with the group's load condition and whose test
@@ -212,27 +210,33 @@ its own load condition, so a gate removes only edges at which nothing behind
 it would change, and the ports see the same values at every edge. Each
 lane group's load condition implies the lane gate's enable in every state
 that reset reaches, so the group is never clocked while its lane is idle.
-Every gate takes the free core clock, beside the lane gates, except the
-lane sequencer's two gates (active command, and tone counters and bit
-pointers), which take the lane's gated clock as their registers did in
-release 1.0. Their load condition, a held command taken, implies the lane
-gate's enable only through the command stage's state: a command ready but
-not valid, which reset never reaches, would take one while the lane gate
-is shut. Below the lane gate they pass no edge that the lane gate did not,
-so the gated RTL equals the base from any state, and their enables take no
-input port. Qualifying the take with the lane gate's enable on the free
-clock instead added about 1,270 cells (95 um2) in synthesis, for the
-enable path from ``enc_valid`` and ``cmd_valid`` into sixteen gates.
-The tone counters and bit pointers change only when a command is taken or a
-tone is issued: a discard command pops the encoder words of its chunk and
-moves neither, so their enable needs no discard term.
+Every gate takes the free core clock, beside the lane gates: no gate sits
+below another.
+
+The lane sequencer's active command (91 flops, loaded when a held command
+is taken, open 0.2%) and its tone counters and bit pointers (46 flops,
+loaded when a command is taken or a tone issued, open 38.0%) have no gate of
+their own and stay on the lane's gate, as in release 1.0. Their load
+condition, a held command taken, implies the lane gate's enable only through
+the command stage's state: a command ready but not valid, which reset never
+reaches, would take one while the lane gate is shut. A gate of their own on
+the free clock therefore needs the lane gate's enable in its enable, or it
+would clock them where the lane gate did not; that enable brings
+``enc_valid`` and ``cmd_valid`` into sixteen gates, and synthesis grew by
+1,110 cells (87.1 um2) with it. A gate fed from the lane's gated clock
+instead is a second level of gating: its input clock stops once the reset
+is released, before the scan shift run (section 9) tallies the gates, so
+that run can't count it, and the tree builder balances such branches
+against the free ones. Left on the lane's gate, the two groups give up the 1.0 mW
+that the estimate above gives them (0.77 and 0.23 mW). The tone counters and
+bit pointers change only when a command is taken or a tone is issued: a
+discard command pops the encoder words of its chunk and moves neither.
 
 Each enable is due at its gate before the clock edge that the gate passes,
 so an enable path is a setup path to the gate and has the period less the
-gate's clock insertion. Gates on the free clock sit one level below the
-root, beside the lane gates, the sequencer's two a level lower, and the
-largest group (a dispatcher's command
-slots, 296 flops) has a tree of its own below its gate. The port registers
+gate's clock insertion. Gates sit one level below the root, beside the lane
+gates, and the largest group (a dispatcher's command slots, 296 flops) has
+a tree of its own below its gate. The port registers
 behind new gates and those beside them must stay within the port skew
 limit. These are timed by sign-off in both modes: setup, hold and port skew.
 

@@ -169,28 +169,11 @@ module txfa_lane_sequencer
     end
   end
 
-  // Command and tone clock gates. These two take the lane's gated clock, as
-  // their registers did before they had gates: a command is taken only
-  // while the lane gate is open, so they pass no edge that the lane gate
-  // did not, from any state.
-  logic command_clk;
-  logic tone_clk;
-
-  clk_gate u_command_gate (
-    .clk         (clk),
-    .enable      (core_reset | held_take),
-    .test_enable (scan_en),
-    .gated_clk   (command_clk)
-  );
-
-  clk_gate u_tone_gate (
-    .clk         (clk),
-    .enable      (core_reset | held_take | issue_pilot | issue_data),
-    .test_enable (scan_en),
-    .gated_clk   (tone_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
+  // Active command. It and the tone counters and bit pointers below stay on
+  // the lane's gated clock with no gate of their own: a gate on the free
+  // clock would need the lane gate's enable to clock them only where that
+  // gate does, from any state (specification, section 4.1).
+  always_ff @(posedge clk) begin
     if (held_take) begin
       start       <= held_start;
       ru          <= held_ru;
@@ -210,7 +193,7 @@ module txfa_lane_sequencer
   end
 
   // Tone mapper t = D * row + column, with the row counted first
-  always_ff @(posedge tone_clk) begin
+  always_ff @(posedge clk) begin
     if (held_take) begin
       pilot_index <= 4'd0;
       row         <= 6'd0;
@@ -255,7 +238,7 @@ module txfa_lane_sequencer
     end
   end
 
-  always_ff @(posedge tone_clk) begin
+  always_ff @(posedge clk) begin
     if (held_take) begin
       bit_pointer <= 7'd0;
       pointer_i   <= held_offset_i;
