@@ -114,3 +114,9 @@ G8   the plan does not say that the new RTL needs  low      section 4.1: an RTL 
 The gating proof is the equivalence step of section 5 of tools/README.rst,
 which proves the gated RTL against the RTL of ``fd2ca2e`` register by
 register, and its fault test takes one term off a gate's enable.
+
+Since commit ``13336c4`` the tone counters and bit pointers of G1 have no
+gate of their own and stay on the lane's gate, with the sequencer's active
+command (specification, section 4.1), so G1's case no longer bears on a
+gate enable. The fix of G1 stands as a property of the RTL, and its cover
+(bench ``malformed``, gating proof) still runs.
