@@ -229,6 +229,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+repair_enable_trees
 
 # A port register on the mean arrival needs 20 to 40 ps at FF, which one
 # delay cell gives where two to four buffers did. Each input port that

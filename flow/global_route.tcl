@@ -60,6 +60,7 @@ size_port_delays [port_delay_cells] $route_hold_margin $route_setup_margin
 # resize at about 20 ends for each one that missed.
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]
+repair_enable_trees
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports 5_1_congestion.rpt]
 estimate_parasitics -global_routing

@@ -64,3 +64,4 @@ set handle [open [file join $reports 5_2_route_repair_timing.txt] w]
 puts $handle $slacks
 close $handle
 puts "route_repair: after   $slacks"
+puts "route_repair: [lifted_limit_violations] pins over a slew or load limit with the enables' case analysis lifted"

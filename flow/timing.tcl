@@ -35,3 +35,31 @@ close $handle
 # ----------------------------------------------------------------------------
 
 set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Enable trees
+# ----------------------------------------------------------------------------
+
+# The scan and test enables sit under case analysis in the constraints, and
+# the layout tool then reads no slew or load on their nets: its sizing for
+# area took a driver inside the scan_en tree down to INVx1 before eight
+# INVx4 (0.33 ns against the 0.32 ns limit in sign-off, which reads every
+# net). The case analysis is lifted for one design repair, then set again.
+set enable_ports {scan_en test_mode}
+
+proc repair_enable_trees {} {
+    set ports [get_ports $::enable_ports]
+    unset_case_analysis $ports
+    repair_design
+    set_case_analysis 0 $ports
+}
+
+# Pins over a slew or load limit with the case analysis lifted, the enable
+# trees' included
+proc lifted_limit_violations {} {
+    set ports [get_ports $::enable_ports]
+    unset_case_analysis $ports
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 $ports
+    return $count
+}
