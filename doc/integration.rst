@@ -85,41 +85,43 @@ its own 5% cell delay derate to the ``txfa`` cell as to any other cell, and
 no check derate. The timing model check (Yarra-TXFA own checks, section 6)
 times a parent with one instance from each model, and the same parent flat
 with ``txfa.v`` and ``txfa.spef``, both with the block's derates, the port
-driver and load of the specification and no delay outside the block. On the
-layout of release 2.0 (run 39) it passed at TT and FF and failed at SS, with
-the differences below, as model slack less flat slack over every port.
+driver and load of the specification and no delay outside the block. The
+models are written with the inputs of a gate that carry one signal timed one
+by one, as the static timer and sign-off time them (tools/README.rst,
+section 6). On the layout of release 2.0 (run 44) the check passed at every
+corner, with the differences below, as model slack less flat slack over
+every port.
 
 ============================ ================== ================== ==================
 Port path                    SS                 TT                 FF
 ============================ ================== ================== ==================
-input setup (686)            -15.6 to +0.2 ps   -9.6 to +0.2 ps    -6.4 to +0.2 ps
-input hold (684)             -21.2 to +3.7 ps   -14.8 to +4.1 ps   -10.7 to +4.5 ps
-clock to output, late (244)  -0.8 to +0.4 ps    -0.8 to -0.1 ps    -0.5 to +0.0 ps
-clock to output, early (244) -0.9 to +0.3 ps    -0.4 to +0.3 ps    -0.4 to +0.3 ps
+input setup (686)            -3.4 to +0.2 ps    -3.4 to +0.4 ps    -4.1 to +0.3 ps
+input hold (684)             -0.3 to +3.0 ps    -0.4 to +3.3 ps    -0.4 to +3.5 ps
+clock to output, late (244)  -1.0 to +0.5 ps    -0.7 to +0.5 ps    -0.7 to +0.3 ps
+clock to output, early (244) -0.7 to +0.3 ps    -0.6 to +0.3 ps    -0.3 to +0.3 ps
 ============================ ================== ================== ==================
 
-At SS the hold arcs of five descriptor inputs (``desc_data`` bits 11, 19,
-30, 31 and 41) are 20.1 to 21.2 ps pessimistic, beyond the check's bound of
-20 ps, so the check fails there. Their registers, the descriptor store's
-entry stage, sit behind a clock gate of release 2.0, and release 1.0's
-models were at most 16.3 ps pessimistic at the same inputs (run 18). The
-models err on the safe side there: a parent that meets hold on them meets
-it on the flat block. The largest optimism is 4.5 ps, in hold at FF, within
-the 5 ps bound.
+The largest optimism is 3.5 ps, in hold at FF, within the check's 5 ps
+bound. Written with those inputs timed as switching together, the layout
+tool's default, the SS model of run 39 was up to 21.2 ps pessimistic in
+hold at five descriptor inputs (``desc_data`` bits 11, 19, 30, 31 and 41),
+beyond the check's bound of 20 ps, and release 1.0's models up to 16.3 ps
+(run 18).
 
 The models give the earliest and latest clock arrival at the block's clock
 sinks as clock tree paths from each clock pin. The table gives their
 rising-edge values at an ideal transition on the pin, from the models of
-release 2.0 in ``views/`` (the layout of run 38). Release 1.0's models
-(run 18) gave 270 / 351 ps for ``clk`` at SS: the clock gates of release
-2.0 add a level below the root for most registers.
+release 2.0 in ``views/`` (the layout of run 43, which run 44 built
+again). Release 1.0's models (run 18) gave 270 / 351 ps for ``clk`` at SS:
+the clock gates of release 2.0 add a level below the root for most
+registers.
 
 =========== ========================= =============================
 Corner      ``clk``, earliest/latest  ``ring_clk``, earliest/latest
 =========== ========================= =============================
-SS          290 / 391 ps              76 / 84 ps
-TT          214 / 286 ps              54 / 60 ps
-FF          169 / 229 ps              41 / 46 ps
+SS          319 / 405 ps              79 / 86 ps
+TT          219 / 282 ps              56 / 61 ps
+FF          164 / 214 ps              43 / 47 ps
 =========== ========================= =============================
 
 2 Physical interface
@@ -322,12 +324,14 @@ netlist. Both runs gave 85.9 mW on the workload at TT (85.91 mW and
 band leaves the chip 1.71% on VSS (12.0 mV at 0.70 V) and 1.75% on VDD
 (12.3 mV).
 
-Release 2.0 (run 39), with the north band and 76.7 mW on the workload,
-drops 1.22% (8.5 mV) on VDD and 1.31% (9.2 mV) on VSS at the six landings
-of ``signoff/txfa_supply.toml``. Its worst cells are clock buffers near the
-north and south edges, and the descriptor SRAM is no longer the worst. The
-chip keeps 1.69% on VSS (11.8 mV at 0.70 V) and 1.78% on VDD (12.5 mV),
-above the 1.5% that the chip needs.
+Release 2.0 (run 44), with the north band and 78.0 mW on the workload,
+drops 1.19% (8.3 mV) on VDD and 1.24% (8.7 mV) on VSS at the six landings
+of ``signoff/txfa_supply.toml``. Its worst cell on both rails is again the
+descriptor SRAM ``u_table_0.u_macro`` at the north edge. The chip keeps
+1.76% on VSS (12.3 mV at 0.70 V) and 1.81% on VDD (12.7 mV), above the
+1.5% that the chip needs. The earlier candidate of run 39 (76.7 mW)
+dropped 1.22% on VDD and 1.31% on VSS, with clock buffers as its worst
+cells.
 
 3 Instances on the chip
 =======================

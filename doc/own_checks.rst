@@ -91,13 +91,15 @@ before the synchronized reset arrives, and must pulse on each of the three
 edges at which it is asserted (design review, R4).
 
 Each watcher reports its counts on an edge of its gate's input clock once
-the reset is over. On release 2.0 (run 39) the check fails for that
-reason: the two sequencer gates of each lane take the lane's gated clock,
-which is shut after the reset, so 16 of the 139 watchers never report and
-the bench counts 123 of 139 gates tallied. The counts that were read show
-no gate open before the reset and none short of three pulses during it,
-and both shift patterns passed through all 28 chains. The bench is locked
-for release 2.0 and stays as it is; the failure is listed in the README.
+the reset is over, so a gate whose input clock stops after the reset is
+never tallied and the check fails. On the RTL of ``374b24f`` (run 39) the
+two sequencer gates of each lane took the lane's gated clock, which is shut
+after the reset, so 16 of the 139 watchers never reported and the bench
+counted 123 of 139 gates tallied. Since commit ``13336c4`` no gate sits
+below another (Yarra-TXFA specification, section 4.1), and on the layout of
+the release run the bench tallies all 123 gates, none open before the
+reset and none short of three pulses during it. The bench is locked for
+release 2.0 and was not changed.
 
 3 Four-state reset
 ==================
@@ -184,6 +186,15 @@ costs the parent margin, while an optimistic one hides a miss. On the
 layout of run 18 the models passed at SS, TT and FF. At SS their hold arcs
 at 27 inputs are 5 to 16.3 ps pessimistic and their setup arcs at 3
 descriptor inputs up to 8.3 ps, and every other difference is within 5 ps.
+On release 2.0's layout of run 39 the SS model failed: the hold arcs of
+five descriptor inputs were 20.1 to 21.2 ps pessimistic. The layout tool
+had timed the two inputs of an AO32 cell that carry one port's signal as
+switching together, which hastens the early edge (41.1 ps through the cell
+against 59.8 ps in the static timer), while the static timer and sign-off
+take them one by one. The models have since been written with such inputs
+timed one by one (tools/README.rst, section 6), and on the layout of the
+release run they lie within -4.1 to +3.5 ps of flat timing at every
+corner.
 A port path that is timed in one view and not in the other fails the check.
 ``make check-timing-model`` took 8.4 minutes on four threads, most of it in
 the three flat sessions.

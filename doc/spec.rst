@@ -527,8 +527,8 @@ The spare flops stand in the scan chains. In the chains they are tested by
 the shift test like any other flop, and an ECO that uses one needs no scan
 wiring, only a new ``D`` connection and loads on ``QN``, which also keeps
 driving the next ``SI``. Their 104 flops are spread over the chains by
-location and leave each chain within 400 flops (136 to 400 in tree order
-on the layout of run 38).
+location and leave each chain within 400 flops (136 to 383 in tree order
+on the layout of run 44, 136 to 400 on that of run 38).
 
 .. figure:: spare_cells.png
 
@@ -653,8 +653,10 @@ other logic                              4,566   35,725  1,744   42,035
 total                                    5,541   50,112  2,274   57,927
 ======================================== ======= ======= ======= ==========
 
-Release 2.0's final layout (run 38, built again to the same DEF in run 39)
-holds 58,118 logic cells: 5,856 LVT, 50,117 RVT and 2,145 SLVT (3.7%). Its
+Release 2.0's final layout (run 43, built again to the same DEF in run 44)
+holds 58,560 logic cells: 6,501 LVT, 49,738 RVT and 2,321 SLVT (4.0%). Its
 hold cells are RVT delay cells (HB1 to HB4) and a few RVT buffers. Its 598
-spare cells were placed as RVT; repair swapped two spare flops, which are
-not kept from it, to SLVT (one of them to SDFHx4).
+spare cells were placed as RVT, and repair may resize the spare flops,
+which are not kept from it (80.1 um2 of spare cells after the clock stage
+of run 44 against 80.0 um2 as placed). The candidate of run 39 held 58,118
+logic cells, 3.7% of them SLVT.
