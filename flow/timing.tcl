@@ -41,10 +41,11 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 
 # The scan and test enables sit under case analysis in the constraints, and
-# the layout tool then reads no slew or load on their nets: its sizing for
-# area took a driver inside the scan_en tree down to INVx1 before eight
-# INVx4 (0.33 ns against the 0.32 ns limit in sign-off, which reads every
-# net). The case analysis is lifted for one design repair, then set again.
+# the layout tool then reads no slew or load on their nets: an INVx1 inside
+# the scan_en tree drove seven INVx4 and an INVx2 at 0.33 ns in sign-off,
+# which reads every net, against the 0.32 ns limit, where the layout tool
+# read 19 ps. The case analysis is lifted for one design repair, then set
+# again.
 set enable_ports {scan_en test_mode}
 
 proc repair_enable_trees {} {
