@@ -12,12 +12,13 @@ Yarra-TXFA release notes
 Release 2.0 is the next base of ``txfa``: release 1.1's function, with
 ``STATUS.fill_late`` in the RTL, built from its own RTL by the whole flow,
 with the outline, pins, pin order and abstract of release 1.1, so that it
-takes 1.1's place in the chip. It is the design of commit ``194ef02``, with
-its RTL frozen at ``374b24f``. Run 39, ``make signoff`` on a clean checkout
-of that commit, gave SIGNOFF PASS with every goal passing, and run 40,
-``signoff run signoff/txfa.toml --release``, gave SIGNOFF PASS (30 passed) under the release
-bars (runs/release_2_0.rst). Two of the seven own checks fail on it
-(section 1.3).
+takes 1.1's place in the chip. It is the design of commit ``525ff9d``, with
+its RTL frozen at ``13336c4``. Run 44, ``make signoff`` on a clean checkout
+of that commit, gave SIGNOFF PASS with every goal and every own check
+passing, and run 45, ``signoff run signoff/txfa.toml --release``, gave
+SIGNOFF PASS under the release bars (runs/release_2_0.rst). An earlier
+candidate, the design of ``194ef02`` (runs 39 to 41), signed off too but
+failed two own checks; the changes since are in section 1.3.
 
 1.1 Contents
 ------------
@@ -29,7 +30,7 @@ items below.
 Item                       Where
 ========================== ====================================================
 ``fill_late`` in the RTL   ``rtl/txfa_regs.sv``; bench and model as locked
-clock gates on 13 groups   ``rtl/txfa_lane*.sv``, ``rtl/txfa_desc_*.sv``;
+clock gates on 11 groups   ``rtl/txfa_lane*.sv``, ``rtl/txfa_desc_*.sv``;
                            specification section 4.1; review in
                            doc/design_review.rst, section 3
 hold repair at the cause   ``flow/port_delays.tcl``, ``flow/cts.tcl``,
@@ -38,7 +39,11 @@ hold repair at the cause   ``flow/port_delays.tcl``, ``flow/cts.tcl``,
 spare cells                ``flow/spares.tcl``; specification section 7.1
 north band of the grid     ``flow/pdn.tcl``; specification section 8;
                            integration notes section 2.4
-abstract, timing models    ``views/``; the abstract equals release 1.1's
+abstract, timing models    ``views/``; the abstract equals release 1.1's;
+                           models with gate inputs timed one by one
+                           (integration notes, section 1.2)
+enable tree repair         ``flow/timing.tcl``, ``flow/cts.tcl``,
+                           ``flow/global_route.tcl``
 goals                      ``signoff/txfa.toml``
 own checks                 ``make check-hold-cells`` (hold cells)
 ========================== ====================================================
@@ -49,27 +54,27 @@ views) is not at the head; it stays at commit ``2a59ebf``.
 1.2 Figures
 -----------
 
-Release 2.0 from run 39 against release 1.1 from run 27. Figures on paths
+Release 2.0 from run 44 against release 1.1 from run 27. Figures on paths
 through an SRAM, the SRAM power and the IR drop rest on the typical-only
 SRAM views and are estimates.
 
 ==================================== ================== ==================
 Figure                               Release 2.0        Release 1.1
 ==================================== ================== ==================
-setup slack at SS, func and shift    +35.9 ps, +716 ps  +38.6 ps, +700 ps
-hold slack at FF, func and shift     +8.5 ps            +11.3 ps
-skew at port registers               26.9 ps            35.6 ps
-static IR drop, VDD and VSS, at the  1.22%, 1.31%       1.43%, 1.88%
+setup slack at SS, func and shift    +38.9 ps, +703 ps  +38.6 ps, +700 ps
+hold slack at FF, func and shift     +7.2 ps            +11.3 ps
+skew at port registers               23.0 ps            35.6 ps
+static IR drop, VDD and VSS, at the  1.19%, 1.24%       1.43%, 1.88%
 landings
-power on the workload, TT            76.7 mW            85.9 mW
-cell area, spare cells included      8,575.3 um2        8,548.6 um2
-hold buffers and delay cells         798                2,014
-clock gates                          139                16
+power on the workload, TT            78.0 mW            85.9 mW
+cell area, spare cells included      8,603.9 um2        8,548.6 um2
+hold buffers and delay cells         876                2,014
+clock gates                          123                16
 spare cells                          598 (80.0 um2)     --
-synthesized cells                    52,687             52,236
-placed cells                         58,118             57,937
+synthesized cells                    52,787             52,236
+placed cells                         58,560             57,937
 scan                                 28 chains, 136 to  28 chains, 136 to
-                                     400 flops          388 flops
+                                     383 flops          388 flops
 router violations, DRC, LVS          0, 0, 7 of 7       0, 0, 7 of 7
 coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 19 of 20 30 of 30, 20 of 20
@@ -80,19 +85,27 @@ mutants caught, all and control      30 of 30, 19 of 20 30 of 30, 20 of 20
 
 The limitations of release 1.1 (section 2.3) hold, with these changes.
 
-- The scan shift check fails its tally: the locked bench counts a gate
-  on its input clock after reset, and the 16 sequencer gates below the
-  lane gates see no edge then (123 of 139 tallied). Shift through every
-  chain passes, and no tallied gate was open before reset or short of
-  pulses in it (own checks, section 2).
-- The timing model check fails at SS: five ``desc_data`` hold arcs are
-  20.1 to 21.2 ps pessimistic, beyond its 20 ps bound (integration notes,
-  section 1.2).
-- The IR drop at the landings leaves the chip 1.69% (integration notes,
+- The lane sequencer's active command and its tone counters and bit
+  pointers stay on the lane gate with no gate of their own, so that no
+  gate sits below another (specification, section 4.1). The design of
+  ``194ef02`` had them behind two gates fed from the lane's gated clock,
+  which the locked scan shift bench could not tally after reset (123 of
+  139 gates); release 2.0 gives up about 1.0 mW of the estimated saving
+  for that (78.0 mW against 76.7 mW on the workload).
+- The timing models are written with the inputs of a gate that carry one
+  signal timed one by one, as sign-off times them. Written with the layout
+  tool's default, the SS model of ``194ef02`` was up to 21.2 ps pessimistic
+  in hold at five descriptor inputs, beyond the model check's bound
+  (integration notes, section 1.2).
+- The layout tool reads no slew on nets under case analysis; the flow
+  repairs the scan and test enable trees with it lifted, after a layout
+  with an INVx1 driving seven INVx4 and an INVx2 in the ``scan_en`` tree failed
+  sign-off's slew limit (0.33 ns against 0.32 ns).
+- The IR drop at the landings leaves the chip 1.76% (integration notes,
   section 2.4).
 - Mutant 99 of the control draw survives the locked bench (verification
   plan, section 4).
-- The spare flops may be resized by repair (80.2 um2 of spare cells after
+- The spare flops may be resized by repair (80.1 um2 of spare cells after
   repair against 80.0 as placed).
 
 1.4 Rebuilding
@@ -190,7 +203,7 @@ The limitations of release 1.0 (section 3.3) hold, with these changes.
 In a worktree of commit ``2a59ebf`` (``git worktree add ../txfa-1.1
 2a59ebf``), ``make NUM_CORES=8`` builds release 1.0 and then release 1.1
 (the ECO's DEF has MD5 ``0f8636b7`` and 1.0's ``6b5ba5f7``, as in run 27;
-run 39 rebuilt them so), ``make signoff`` signs off both, and ``signoff
+runs 39 and 44 rebuilt them so), ``make signoff`` signs off both, and ``signoff
 run signoff/txfa_eco.toml --release`` applies the release bars to 1.1.
 Release 1.1's sign-off configuration, patches and ECO stages are at that
 commit and not at the head.

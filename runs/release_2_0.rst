@@ -29,7 +29,13 @@ NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean checkout of ``194ef02``,
 with release 1.1 rebuilt beside it, and run 40 the release bars on that
 build, with the checkout brought to the commit that records run 39's
 figures and this record, and run 41 the same with the project's pending
-rows of two own checks (section 9).
+rows of two own checks (section 9). Runs 42 to 45 are those of the design
+that is released, with the sequencer registers back on the lane gate and
+the enable trees repaired (section 10): 42 and 43 are layouts at eight
+threads in a worktree, judged by sign-off's slack, electrical and power
+checks, run 44 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a
+clean checkout of ``525ff9d``, with release 1.1 rebuilt beside it, and run
+45 the release bars on that build.
 
 ==== ======= ======================================== ============ ============ =========== ============
 Run  Commit  Change                                   Setup, SS    Hold, FF     Hold cells  Cell area
@@ -54,6 +60,10 @@ Run  Commit  Change                                   Setup, SS    Hold, FF     
 39   194ef02 ``make signoff``, clean checkout         +35.9 ps     +8.5 ps      798         8,575.3
 40   3d341d7 ``--release``                            +35.9 ps     +8.5 ps      --          8,575.3
 41   6164ff4 ``--release``, own pending rows          +35.9 ps     +8.5 ps      --          8,575.3
+42   9ed58c1 sequencer registers on the lane gate     +39.2 ps     +5.2 ps      --          --
+43   0171e3c 42, with the enable trees repaired       +38.9 ps     +7.2 ps      876         8,603.9
+44   525ff9d ``make signoff``, clean checkout         +38.9 ps     +7.2 ps      876         8,603.9
+45   d0eb733 ``--release``                            +38.9 ps     +7.2 ps      --          8,603.9
 ==== ======= ======================================== ============ ============ =========== ============
 
 Setup and hold are sign-off's, in the functional mode, the worst of both
@@ -70,38 +80,44 @@ enable into their own on the free clock; its synthesis had 1,268 cells
 
 ``make power-groups`` sums sign-off's per-instance report of the workload
 at TT. Before is release 1.0's layout in run 27, which is release 1.1's
-but for the ten cells of its ECO; after is run 39.
+but for the ten cells of its ECO; the candidate is run 39 and the release
+run 44.
 
-========================== ============ ============ =====================
-Group                      Before, mW   After, mW    Cells, after
-========================== ============ ============ =====================
-SRAM ``power.macro_mw``    35.00        35.00
-SRAMs, Liberty             29.27        29.27        10
-registers                  12.17        5.05         9,955
-clock tree and gates       4.43         2.50         675
-hold buffers               0.24         0.08         798
-other buffers              0.58         0.53         1,775
-other logic                4.20         4.25         44,915
-total                      85.89        76.68
-========================== ============ ============ =====================
+========================== ============ ============ ============ =============
+Group                      Before, mW   Run 39, mW   Run 44, mW   Cells, run 44
+========================== ============ ============ ============ =============
+SRAM ``power.macro_mw``    35.00        35.00        35.00
+SRAMs, Liberty             29.27        29.27        29.27        10
+registers                  12.17        5.05         6.04         9,955
+clock tree and gates       4.43         2.50         2.79         849
+hold buffers               0.24         0.08         0.07         876
+other buffers              0.58         0.53         0.62         1,986
+other logic                4.20         4.25         4.20         44,894
+total                      85.89        76.68        77.98
+========================== ============ ============ ============ =============
 
 The registers' internal power, which is their clock pins, fell from 11.52
-mW to 4.40 mW, and the whole from 85.89 mW to 76.68 mW, 9.21 mW or 10.7%,
-against the goal of 82.6 mW. The specification's estimate of the saving,
-7.28 mW (section 4.1), counted the registers alone; the tree below the
-gates clocks less as well. Registers count the 104 spare flops, and the
-leakage, 1.33 mW, is almost all the SRAMs' (LVT 0.0068, RVT 0.0061, SLVT
-0.0201 mW).
+mW to 5.41 mW in run 44 (4.40 mW in run 39), and the whole from 85.89 mW
+to 77.98 mW, 7.91 mW or 9.2%, against the goal of 82.6 mW. The
+specification's estimate of the saving, 6.28 mW for the released groups
+(7.28 mW with the sequencer's two, section 4.1), counted the registers
+alone; the tree below the gates clocks less as well. Run 44 gives 1.30 mW
+more than run 39, most of it the 1,096 sequencer registers back on the
+lane gates (0.99 mW in registers) and the larger trees below those gates
+(0.29 mW). Registers count the 104 spare flops, and the leakage, 1.33 mW,
+is almost all the SRAMs' (LVT 0.0073, RVT 0.0060, SLVT 0.0231 mW in run
+44).
 
 3 Clock gating
 ==============
 
-The plan (Yarra-TXFA specification, section 4.1) gates 8,397 registers in
-13 groups behind 123 new ``clk_gate`` instances, each with the core reset
-ORed into its enable and ``scan_en`` as its test enable. It was reviewed
-before the RTL, and the eight findings and their cover are section 3 of
+The plan (Yarra-TXFA specification, section 4.1) gates 7,301 registers in
+11 groups behind 107 new ``clk_gate`` instances, each with the core reset
+ORed into its enable and ``scan_en`` as its test enable; the first plan
+had 8,397 registers in 13 groups behind 123. It was reviewed before the
+RTL, and the eight findings and their cover are section 3 of
 doc/design_review.rst. The locked bench passed unchanged on the RTL of
-``374b24f`` (16 of 16), coverage and mutants passed at their bars, and the
+``13336c4`` (16 of 16), coverage and mutants passed at their bars, and the
 gated RTL proved equal to the RTL without the new gates, register by
 register, both ways (tools/README.rst, section 5).
 
@@ -122,7 +138,8 @@ flat form of ``52f06ee`` from reset instead of from any state (mode
 threads: its forward way ended INCONCLUSIVE (exit 2) after 1,246 s, with
 no relation between the registers found, and the reverse way was stopped.
 The flat form therefore has no proof, and the form of ``c994a03`` costs
-the area goal (section 5).
+the area goal (section 5). Release 2.0 therefore leaves the two groups on
+the lane gate with no gate of their own (commit ``13336c4``, section 10).
 
 4 Hold buffers
 ==============
@@ -148,16 +165,20 @@ against 3.2 ps). Run 35 added a repair stage on the extracted wires of the
 routed layout, which gave +7.2 ps, but with the delay cells free its
 resizing took 735 of them for buffers; runs 37 and 38 bar them there.
 
-================================ ============== ==============
-Cells                            Release 1.0    Release 2.0
-================================ ============== ==============
-port delay cells                 --             599
-hold buffers, global routing     --             188
-hold buffers, routed repair      --             6
-other delay cells                --             5
-hold buffers in all              2,014          --
-total                            2,014          798
-================================ ============== ==============
+================================ ============== ============== ==============
+Cells                            Release 1.0    Run 39         Run 44
+================================ ============== ============== ==============
+port delay cells                 --             599            554
+hold buffers, global routing     --             188            306
+hold buffers, routed repair      --             6              3
+other delay cells                --             5              12
+hold buffers in all              2,014          194            310
+total                            2,014          798            876
+================================ ============== ============== ==============
+
+Of run 44's 310 hold buffers, one came from the clock stage, beside the
+306 of global routing and the 3 of the routed repair. Where the 116 more
+than in run 39 stand was not traced.
 
 5 Area
 ======
@@ -191,6 +212,14 @@ run 39 built again, holds 8,495.3 um2 without the spare cells (sign-off's
 had used ``c994a03``, whose synthesis was 87 um2 larger than that of
 ``374b24f``.
 
+Release 2.0's layout (run 43, built again in run 44) holds 8,603.9 um2,
+8,523.9 um2 without the spare cells, and meets the goal by 24.7 um2. Its
+synthesis is 5.1 um2 larger than that of ``374b24f`` (34,879.9 against
+34,874.8 um2 with the macros). Against run 39 its layout has 78 more hold
+cells (876), 174 more clock tree cells and gates (849, with 16 gates
+fewer) and 211 more other buffers (1,986), by the cell groups of section
+2; their areas were not summed by group.
+
 6 North-edge supply
 ===================
 
@@ -209,15 +238,17 @@ Run                        VDD              VSS              Power
 29, release 1.0's grid     1.43%, 10.0 mV   1.88%, 13.2 mV   85.91 mW
 30, north band             1.25%, 8.7 mV    1.29%, 9.0 mV    85.99 mW
 35, north band and gates   1.20%, 8.4 mV    1.24%, 8.7 mV    --
-39, release 2.0            1.22%, 8.5 mV    1.31%, 9.2 mV    76.68 mW
+39, candidate              1.22%, 8.5 mV    1.31%, 9.2 mV    76.68 mW
+44, release 2.0            1.19%, 8.3 mV    1.24%, 8.7 mV    77.98 mW
 ========================== ================ ================ ===========
 
 Each rail is fed at the six landings of signoff/txfa_supply.toml and at
-both edges. The worst cells of run 39 are clock buffers, no longer the
-descriptor SRAM at the north edge: ``clkbuf_leaf_57_clk`` at (150.1,
-256.2) on VDD and ``clkbuf_2_2_0_clk`` at (146.8, 49.1) on VSS. The chip
-keeps 1.69% of the 3% on VSS and 1.78% on VDD (integration notes, section
-2.4).
+both edges. The worst cells of run 39 were clock buffers:
+``clkbuf_leaf_57_clk`` at (150.1, 256.2) on VDD and ``clkbuf_2_2_0_clk``
+at (146.8, 49.1) on VSS. In run 44 the descriptor SRAM ``u_table_0.u_macro``
+at the north edge is the worst on both rails again, at 1.24% on VSS. The
+chip keeps 1.76% of the 3% on VSS and 1.81% on VDD (integration notes,
+section 2.4).
 
 7 Spare cells
 =============
@@ -228,8 +259,8 @@ standard cell lies within 37.2 um of a cluster (Yarra-TXFA specification,
 section 7.1). Each cluster holds four spare scan flops, clocked from the
 root of ``clk`` before the tree and stitched into the chains, and gates of
 both senses with tied inputs. doc/spare_cells.png marks them on the placed
-layout of run 38. The chains of run 38 hold 136 to 400 flops, spare flops
-included.
+layout of run 44. The chains of run 38 held 136 to 400 flops and those of
+run 44 hold 136 to 383, spare flops included.
 
 8 What stays
 ============
@@ -242,7 +273,11 @@ a worktree of that commit with ``make NUM_CORES=8`` in 692 s: the ECO's
 DEF has MD5 ``0f8636b74831d3d409f2086bc15db2c5``, run 27's, and release
 1.0's ``6b5ba5f7758a578f78534d90de16a9fb``, run 19's. Run 39's own
 build gave the same final DEF as run 38 (MD5 ``6f05fd8d``) and views equal
-to those committed.
+to those committed. Run 44 rebuilt release 1.1 again beside it, in a new
+worktree of ``2a59ebf`` with ``make NUM_CORES=8`` (590 s), to the same two
+MD5s, and its own build gave the final DEF of run 43 (MD5 ``ae0aac9c``) and
+views equal to those committed. The abstract of run 43 is again
+byte-identical to release 1.1's.
 
 9 Verdicts
 ==========
@@ -331,3 +366,121 @@ release bars again on the same build at that commit, to see that the rows
 stand beside the release: it took 51 minutes (3,063 s) and ended with
 ``SIGNOFF PASS txfa: 30 passed; not applicable: frozen, antenna, levels,
 faults``, ``"release": true`` and no check not run.
+
+10 The released design (runs 42 to 45)
+======================================
+
+The candidate of runs 39 to 41 failed two own checks, and each had a cause
+that the design or the flow could take away.
+
+The scan shift check failed because the 16 lane sequencer gates took the
+lane's gated clock (section 3). Three forms had been tried: both gates on
+the free clock with a held command taken as their enable (``52f06ee``),
+which the gating proof refused from states that reset never reaches; the
+same qualified by the lane gate's enable (``c994a03``), which grew
+synthesis by 1,110 cells (87.1 um2, measured again on the head) and missed
+the area goal in runs 33 to 37; and the gates below the lane gate
+(``374b24f``), which the locked bench could not tally. Commit ``13336c4``
+takes the two gates out and leaves their registers (137 a lane) on the lane
+gate with their own load conditions, as in release 1.0. Synthesis gave
+52,797 cells and 34,879.9 um2 with the macros, 5.1 um2 more than
+``374b24f``. The gating proof passed both ways on it in strict mode (123
+gates, 7,301 registers behind the 107 new ones), and its fault test now
+takes the product term off the lane command stage's gate, since the tone
+gate whose term it took is gone (tools/README.rst, section 5).
+
+The timing model check failed at SS because the layout tool times the
+inputs of a gate that carry one signal as switching together. At
+``desc_data[30]`` the port's delay cell drives two inputs of an AO32 cell,
+and the layout tool gave that cell 41.1 ps where the static timer gave
+59.8 ps, so the model's hold arc was 21.2 ps longer than flat timing.
+Commit ``9ed58c1`` writes the models with such inputs timed one by one
+(tools/README.rst, section 6); on run 39's layout the models then lay
+within -4.4 to +4.5 ps of flat timing at every corner, and on run 44's
+within -4.1 to +3.5 ps.
+
+Run 42 is the layout of ``9ed58c1`` with the RTL of ``13336c4`` in the
+worktree, built with ``make NUM_CORES=8`` in about 5 minutes and judged by
+sign-off's slack, electrical, power and ir checks (``--only``, its own
+output folder). Slack passed (+39.2 ps setup, +5.2 ps hold at FF), power
+was 77.98 mW and ir passed, but electrical failed: nine pins of the
+``scan_en`` tree stood at 0.33 ns against the 0.32 ns slew limit, at the
+eight loads (seven INVx4, one INVx2) of an INVx1 (``rebuffer6705``),
+which stood there in the clock stage's database and every later one. The layout tool computes no slew on nets under
+case analysis and reported 19 ps at those pins; with the case analysis of
+``scan_en`` and ``test_mode`` lifted it reported 337 ps. Commit
+``0171e3c`` lifts it for one design repair at the clock stage and at
+global routing, and the repair stage reports the pins then over a limit.
+Run 43 is that layout (0 pins over at the repair stage): electrical,
+slack and power passed, with +38.9 ps setup, +7.2 ps hold at FF and
+77.98 mW, the scan shift check passed with all 123 gates tallied, and the
+timing model check passed at every corner. Its views are the ones
+committed in ``e682cd2``.
+
+Run 44 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean
+checkout of ``525ff9d``. It took 72 minutes (4,341 s) with the own checks
+and gave the final DEF of run 43 (MD5 ``ae0aac9c``). Its sign-off ended
+with::
+
+    PASS  exceptions   3 of 3 items passed, 2615 s
+    PASS  constrained  19 of 19 items passed, 2615 s
+    PASS  clocks       16 of 16 items passed, 2615 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS txfa: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The goal items were::
+
+    bench_max_fill_cycles      2565 (at most 2600)
+    bench_max_read_latency     4 (at most 5)
+    die_area_um2/min           71738 (at least 71738)
+    die_area_um2/max           71738 (at most 71739)
+    setup_slack_ns             0.038927 (at least 0.02)
+    hold_slack_ns              0.007233 (at least 0.005)
+    power_mw                   77.981 (at most 82.6)
+    ir_drop_pct                1.2391 (at most 1.5)
+    port_skew_ns               0.023001 (at most 0.0481)
+    cell_area_less_spares_um2  8523.9 (at most 8548.6)
+
+The own checks ended with ``own-checks: 7 passed, 0 failed``::
+
+    PASS  scan_shift: 28 chains of 136 to 383 flops, 9955 flops (104 spares), 17 chains inverting,
+          123 clock gates, lengths as in the stitch report; walking one and alternating shifted
+          through every chain; every clock gate shut until reset and open on each of its edges
+    PASS  reset_x: 200 core and 20 ring cycles read after reset, 0 unknown control outputs
+    PASS  slvt_share: 4.0 % of 58560 logic cells are SLVT (LVT 6501, RVT 49738, SLVT 2321), limit 32 %
+    PASS  m6_straps: 12.5 % of M6 tracks covered (523 of 4185, 89 strap shapes), limit 15 %
+    PASS  m7_straps: 11.6 % of M7 tracks covered (484 of 4185, 49 strap shapes), limit 25 %
+    PASS  utilization: 52.84 % (cells and taps 8873 um2, macros 27818 um2, core 69443 um2)
+    PASS  gds_layers: no shapes above M7 in 6_final.gds of top txfa: M8 0, M9 0, V7 0, V8 0
+    PASS  read_latency: 4 cycles, limit 5, largest over 12 runs, in run test=workload
+    PASS  fill_cycles: 2565 cycles, limit 2600, largest over 12 runs, in run test=ppdu
+    PASS  timing_model: txfa_SS.lib at SS, 1860 port paths within 5 ps above and 20 ps below flat slack
+    PASS  timing_model: txfa_TT.lib at TT, 1860 port paths within 5 ps above and 20 ps below flat slack
+    PASS  timing_model: txfa_FF.lib at FF, 1860 port paths within 5 ps above and 20 ps below flat slack
+    PASS  hold_cells: 876 hold buffers and delay cells in 6_final.def (310 named hold*, 872 delay cells), limit 1000
+
+and ``make signoff`` ended with ``signoff: own_checks exit 0``. The bench,
+gate-level runs, coverage (100% and 99.4%) and mutants (30 of 30, 19 of
+20, survivor 99 as before) passed as in run 39.
+
+Run 45 is ``signoff run -j 8 signoff/txfa.toml --release --out
+build/signoff_release`` on the checkout of run 44, brought to commit
+``d0eb733``, which adds only run 44's figures to ``runs/signoff.csv``. It
+read the build of run 44, took 53 minutes (3,150 s) and ended with::
+
+    PASS  sdc          21 of 21 items passed, 2680 s
+    PASS  drc          3 of 3 items passed, 2777 s
+    PASS  mutants      2 of 2 items passed, 2812 s
+    PASS  routing      6 of 6 items passed, 3135 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS txfa: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``report.json`` gives ``"release": true`` and no check not run, and no
+pending list exists: the project's pending rows of the candidate were
+removed in ``525ff9d``, since both own checks pass. Every recorded figure of
+run 44 was met again.

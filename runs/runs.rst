@@ -82,6 +82,12 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 39   194ef02 ``signoff``      GDS, sign-off  +35.9    0        +8.5     0        0        36,663, 52.8%  ``release_2_0.rst``
 40   3d341d7 ``--release``    sign-off       +35.9    0        +8.5     --       0        --             ``release_2_0.rst``
 41   6164ff4 ``--release``    sign-off       +35.9    0        +8.5     --       0        --             ``release_2_0.rst``
+42   9ed58c1 ``all``          GDS, sign-off  +39.2    0        +5.2     0        0        --             ``release_2_0.rst``
+                              part
+43   0171e3c ``all``          views, sign-   +38.9    0        +7.2     0        0        36,691, 52.8%  ``release_2_0.rst``
+                              off part
+44   525ff9d ``signoff``      GDS, sign-off  +38.9    0        +7.2     0        0        36,691, 52.8%  ``release_2_0.rst``
+45   d0eb733 ``--release``    sign-off       +38.9    0        +7.2     --       0        --             ``release_2_0.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -120,14 +126,21 @@ and synthesized netlist ``make signoff`` had not built. The figures of
 runs 26 to 28 are release 1.0's for run 26 and release 1.1's for runs 27
 and 28. Run 28 is the release bars on the ECO's configuration.
 
-Runs 29 to 41 are those of release 2.0, whose record gives each run's
+Runs 29 to 45 are those of release 2.0, whose record gives each run's
 change. Runs 29 and 30 are sign-off's power and ir checks alone on one
 layout with two grids. Runs 31 to 38 are layouts of the gated RTL judged
 by some of sign-off's checks, each in its own output folder; 32 to 37 are
 trials on four threads in worktrees of ``c994a03`` with the change that
 the record names, and their slack is sign-off's where they had one. Run 39
 is ``make signoff`` with ``--record`` on a clean checkout, and runs 40 and
-41 the release bars on its build, 41 with the project's pending rows. The area column of runs 31 to 38 adds the taps
+41 the release bars on its build, 41 with the project's pending rows. Runs
+42 and 43 are layouts of the RTL whose sequencer registers went back to the
+lane gate, in a worktree of the commit named with the changes that the
+next commits hold, judged by sign-off's slack, electrical and power checks
+(run 42 also ir); run 43 adds the repair of the enable trees and is the
+layout whose views are committed. Run 44 is ``make signoff`` with
+``--record`` on a clean checkout of ``525ff9d`` and run 45 the release bars
+on its build. The area column of runs 31 to 38 and 43 adds the taps
 (269.2 um2) and macros (27,818 um2) to the cell area of the record.
 
 2 Stage checks on bad input

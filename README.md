@@ -1,23 +1,21 @@
 # Yarra-TXFA
 
-**Release 2.0** is the design of commit `194ef02`, the next base of the
-block: release 1.1's function (`STATUS.fill_late`) in the RTL, 123 clock
+**Release 2.0** is the design of commit `525ff9d`, the next base of the
+block: release 1.1's function (`STATUS.fill_late`) in the RTL, 107 clock
 gates on register groups that hold while a busy lane waits or load once an
 RU, hold buffers cut at their cause, 598 spare cells for metal-only ECOs,
 and a north band in the supply grid. Outline, pins, pin order and the
 abstract are release 1.1's, so it drops into the chip in 1.1's place. Run
-39 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout
-of `194ef02`) gave `SIGNOFF PASS txfa` (29 passed) with every goal
-passing, and run 40 (`signoff run signoff/txfa.toml --release`) gave
-`SIGNOFF PASS txfa` (30 passed) under the release bars, with nothing
-pending and no check left out, as did run 41 with the project's pending
-rows of the two own checks below ([runs/release_2_0.rst](runs/release_2_0.rst)).
-Two of the seven own checks fail on it, as listed below: the locked scan
-shift bench does not tally the 16 clock gates that sit below lane gates,
-and five hold arcs of the SS timing model are up to 1.2 ps more
-pessimistic than the check's bound.
-Its RTL was frozen at commit `374b24f`. The release notes are in
-[doc/release_notes.rst](doc/release_notes.rst).
+44 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout
+of `525ff9d`) gave `SIGNOFF PASS txfa` (29 passed) with every goal
+passing and all seven own checks passing (`make signoff` exit 0), and run
+45 (`signoff run signoff/txfa.toml --release`) gave `SIGNOFF PASS txfa`
+under the release bars, with nothing pending and no check left out
+([runs/release_2_0.rst](runs/release_2_0.rst)). Its RTL was frozen at
+commit `13336c4`. The release notes are in
+[doc/release_notes.rst](doc/release_notes.rst). Runs 39 to 41 signed off
+an earlier candidate, the design of `194ef02`, on which two own checks
+failed; the record keeps them.
 
 Yarra-TXFA is the multi-RU OFDMA transmit frame assembler of a Wi-Fi 7
 access-point baseband, for one 160 MHz segment. Eight user lanes map
@@ -35,9 +33,9 @@ on ASAP7 at 1.04 GHz (962 ps) on a seven-layer stack (M1 to M7).
 
 | Release | Commit | Runs | Rebuild |
 |---|---|---|---|
-| 2.0 | `194ef02` (RTL freeze `374b24f`) | 39 to 41 ([runs/release_2_0.rst](runs/release_2_0.rst)) | `make` at the head; `make signoff` signs it off |
-| 1.1 | `2a59ebf` | 27, 28 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `git worktree add ../txfa-1.1 2a59ebf && cd ../txfa-1.1 && make NUM_CORES=8`: the ECO's DEF `build/eco/results/6_final.def`, MD5 `0f8636b74831d3d409f2086bc15db2c5` (run 27, rebuilt in run 39) |
-| 1.0 | `bb90b65` | 19, 20 ([runs/release_1_0.rst](runs/release_1_0.rst)) | the same `make` in 1.1's worktree builds 1.0's database first: `build/pnr/results/6_final.def`, MD5 `6b5ba5f7758a578f78534d90de16a9fb` (run 19, rebuilt in run 39) |
+| 2.0 | `525ff9d` (RTL freeze `13336c4`) | 44, 45 ([runs/release_2_0.rst](runs/release_2_0.rst)) | `make` at the head; `make signoff` signs it off |
+| 1.1 | `2a59ebf` | 27, 28 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `git worktree add ../txfa-1.1 2a59ebf && cd ../txfa-1.1 && make NUM_CORES=8`: the ECO's DEF `build/eco/results/6_final.def`, MD5 `0f8636b74831d3d409f2086bc15db2c5` (run 27, rebuilt in runs 39 and 44) |
+| 1.0 | `bb90b65` | 19, 20 ([runs/release_1_0.rst](runs/release_1_0.rst)) | the same `make` in 1.1's worktree builds 1.0's database first: `build/pnr/results/6_final.def`, MD5 `6b5ba5f7758a578f78534d90de16a9fb` (run 19, rebuilt in runs 39 and 44) |
 
 Release 1.1 is a functional ECO on the routed 1.0 database, whose patches,
 stages and configuration stay at its commit; release 2.0 carries its
@@ -47,60 +45,43 @@ give the same DEF.
 ## Targets and measured results
 
 The table gives each target of the specification and each goal of release
-2.0 against the figures of run 39, the whole sign-off of commit `194ef02`,
+2.0 against the figures of run 44, the whole sign-off of commit `525ff9d`,
 with release 1.1's from run 27 beside them. The SRAM views are typical
 only, so figures on SRAM paths, the SRAM power and the IR drop are
 estimates.
 
-| Target | Specification or goal | Release 2.0, run 39 | Release 1.1, run 27 | Source |
+| Target | Specification or goal | Release 2.0, run 44 | Release 1.1, run 27 | Source |
 |---|---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 962 ps, slack at least 0; goal +20 ps | +35.9 ps (func), +716 ps (shift) | +38.6 ps (func), +700 ps (shift) | slack, goals |
-| Hold at FF | slack at least 0; goal +5 ps | +8.5 ps (func and shift) | +11.3 ps | slack, goals |
+| Core clock `clk`, setup at SS with OCV | 962 ps, slack at least 0; goal +20 ps | +38.9 ps (func), +703 ps (shift) | +38.6 ps (func), +700 ps (shift) | slack, goals |
+| Hold at FF | slack at least 0; goal +5 ps | +7.2 ps (func and shift) | +11.3 ps | slack, goals |
 | Register ring `ring_clk` | 10 ns, asynchronous | timed at 10 ns; crossings bounded by 962 ps, 8 of 8 listed | timed at 10 ns; crossings bounded by 962 ps, 8 of 8 listed | slack, crossings |
 | Modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | corners |
 | Uncertainty | 29 ps setup, 8 ps hold | as specified in every mode (sdc 21 of 21) | as specified in every mode | sdc |
 | Port budgets | enc 433 ps, desc 385 ps, ring 5 ns, map 625 ps | as specified, from the mean clock arrival | as specified | sdc |
-| Skew at port registers | at most 48.1 ps (5% of the period) | 26.9 ps (FF), 25.0 ps (SS) | 35.6 ps | clocks, goals |
+| Skew at port registers | at most 48.1 ps (5% of the period) | 23.0 ps (SS), 18.5 ps (FF) | 35.6 ps | clocks, goals |
 | Read latency | at most 5 cycles | 4 cycles in every bench run | 4 cycles in every bench run | goals |
 | Symbol fill | at most 2,600 cycles for a legal table | 2,565 cycles (run `ppdu`); 2,101 on the workload | 2,565 cycles (run `ppdu`); 2,101 on the workload | goals |
 | Late fill flag | `STATUS.fill_late` set above 2,600 cycles | locked bench passes (run `malformed`) | set in run `malformed` | bench |
-| Outline | die 71,738 to 71,739 um2, 52% after the scan swap | 71,738.3 um2 (263.52 um core), release 1.1's; 52.07% after the scan swap, 52.80% final | 71,738.3 um2; 52.76% final | goals, own check |
-| Cells | planned 50,000 | 52,687 synthesized; 58,118 placed | 52,236 synthesized; 57,937 placed | size, placement |
-| Cell area less spares | goal: at most 1.1's 8,548.6 um2 | 8,495.3 um2 (8,575.3 with the 80.0 um2 of spare cells) | 8,548.6 um2 | goals |
-| Power | reported; goal at most 82.6 mW | 76.7 mW on the workload at TT | 85.9 mW on the workload at TT | power, goals |
-| Static IR drop | 3% per rail; goal 1.5% at the chip's landings | VDD 1.22%, VSS 1.31% (9.2 mV); the chip keeps 1.69% | VDD 1.43%, VSS 1.88% | ir, goals |
-| Hold cells | goal: at most 1,000 | 798 (599 port delay cells, 194 hold buffers, 5 other delay cells) | 2,014 | own check |
+| Outline | die 71,738 to 71,739 um2, 52% after the scan swap | 71,738.3 um2 (263.52 um core), release 1.1's; 52.08% after the scan swap, 52.84% final | 71,738.3 um2; 52.76% final | goals, own check |
+| Cells | planned 50,000 | 52,787 synthesized; 58,560 placed | 52,236 synthesized; 57,937 placed | size, placement |
+| Cell area less spares | goal: at most 1.1's 8,548.6 um2 | 8,523.9 um2 (8,603.9 with the 80.0 um2 of spare cells) | 8,548.6 um2 | goals |
+| Power | reported; goal at most 82.6 mW | 78.0 mW on the workload at TT | 85.9 mW on the workload at TT | power, goals |
+| Static IR drop | 3% per rail; goal 1.5% at the chip's landings | VDD 1.19%, VSS 1.24% (8.7 mV); the chip keeps 1.76% | VDD 1.43%, VSS 1.88% | ir, goals |
+| Hold cells | goal: at most 1,000 | 876 (554 port delay cells, 310 hold buffers, 12 other delay cells) | 2,014 | own check |
 | Layers | M1 to M7 only | no signal above M7; no M8, M9, V7, V8 shapes in the GDS | no signal above M7; no M8, M9, V7, V8 shapes | routing; own check |
 | Power straps | M6 at most 15%, M7 at most 25% of tracks | M6 12.5%, M7 11.6% | M6 11.5%, M7 11.6% | own check |
-| Vt mix | SLVT at most 32% of instances | 3.7% | 3.9% | own check |
-| Scan | full scan, chains of at most 400 flops | 28 chains of 136 to 400 flops, every flop and the 104 spare flops; shift through every chain passes; the reset after shift fails its tally (see below) | 28 chains of 136 to 388 flops | own checks |
-| Clock gating | throughout | 139 gates (16 of 1.0, 123 on register groups); 123 tallied by the scan check, each open in reset and shut before it (see below); four-state reset check passes; gated RTL proved equal to the ungated | 16 gates | own checks; [tools/README.rst](tools/README.rst) |
+| Vt mix | SLVT at most 32% of instances | 4.0% | 3.9% | own check |
+| Scan | full scan, chains of at most 400 flops | 28 chains of 136 to 383 flops, every flop and the 104 spare flops; shift through every chain and the reset after shift pass | 28 chains of 136 to 388 flops | own checks |
+| Clock gating | throughout | 123 gates (16 of 1.0, 107 on register groups), none below another; all 123 tallied by the scan check, each open in reset and shut before it; four-state reset check passes; gated RTL proved equal to the ungated | 16 gates | own checks; [tools/README.rst](tools/README.rst) |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS 7 of 7 | 0 router violations, 0 DRC markers, LVS 7 of 7 | routing, drc, lvs |
 | Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | locked bench: 12 runs pass, also on both netlists from random starts; 100% and 99.4%; 30 of 30 and 19 of 20 | 12 runs pass; 100% and 99.4%; 30 of 30 and 20 of 20 | bench, gatesim, coverage, mutants |
-| Equivalence | netlists equal to the RTL | final netlist equal to the synthesized one (proof); synthesized equal to the RTL (proof but for 828 of 30,358 points, which rest on random runs); gated RTL equal to the RTL without the group gates (proof) | equal | equiv, rtl; [tools/README.rst](tools/README.rst) |
-| Hand-off views | abstract and models as built | `views/` equal to the build; abstract byte-identical to 1.1's; models within the model check's bounds at TT and FF, not at SS (see below) | `views/release_1_1/` equal to the build | rebuilt; own check |
+| Equivalence | netlists equal to the RTL | final netlist equal to the synthesized one (proof); synthesized equal to the RTL (proof but for 808 of 30,364 points, which rest on random runs); gated RTL equal to the RTL without the group gates (proof) | equal | equiv, rtl; [tools/README.rst](tools/README.rst) |
+| Hand-off views | abstract and models as built | `views/` equal to the build; abstract byte-identical to 1.1's; models within -4.1 to +3.5 ps of flat timing at SS, TT and FF | `views/release_1_1/` equal to the build | rebuilt; own check |
 
 ## Open points and known weaknesses
 
-No sign-off item stands on the pending list. The points below are known
-and written down where they belong. The first two are own checks that fail
-on release 2.0; `signoff/pending` names them under `own-checks`, a key of
-the project's own that sign-off does not judge.
-
-- The scan shift check (`make check-scan-shift`) fails: its locked bench
-  counts a gate in its tally on an edge of the gate's input clock after
-  reset, and the two sequencer gates of each lane take the lane's gated
-  clock, which is shut then, so 123 of 139 gates are tallied. Every gate
-  was shut before the reset and passed at least 3 edges during it, and
-  shift through every chain passes. The bench is locked for release 2.0
-  and was not changed; the two gates sit below the lane gate so that the
-  gated RTL proves equal to the base from any state without the 1,270
-  cells that the other form took ([doc/own_checks.rst](doc/own_checks.rst),
-  section 2; [runs/release_2_0.rst](runs/release_2_0.rst), section 3).
-- The timing model check (`make check-timing-model`) fails at SS: the hold
-  arcs of `desc_data` bits 11, 19, 30, 31 and 41 are 20.1 to 21.2 ps
-  pessimistic against flat timing, beyond its bound of 20 ps; TT and FF
-  pass ([doc/integration.rst](doc/integration.rst), section 1.2).
+No sign-off item stands on the pending list, and every own check passes.
+The points below are known and written down where they belong.
 
 - The SRAM Liberty is typical only and the kit has no SRAM layout, so SRAM
   paths, SRAM power and the IR drop are estimates, and DRC and LVS see the
@@ -133,18 +114,30 @@ the project's own that sign-off does not judge.
   report again ([doc/own_checks.rst](doc/own_checks.rst), section 1).
 - The routed repair stage and the hold margins rest on the difference seen
   between the flow's extraction and sign-off on the layouts of release 2.0
-  (runs 31 to 38); hold at FF is +8.5 ps against the goal of +5 ps.
-- The timing models are pessimistic in hold at some inputs against flat
-  timing ([doc/integration.rst](doc/integration.rst), section 1.2).
+  (runs 31 to 43); hold at FF is +7.2 ps against the goal of +5 ps, at
+  `scan_in[1]`, where the flow's own reading after its repair stage was
+  +10.9 ps for the worst end.
+- The layout tool reads no slew or load on nets under case analysis, so
+  the flow lifts the case analysis of `scan_en` and `test_mode` for one
+  design repair at the clock and global-route stages
+  ([runs/release_2_0.rst](runs/release_2_0.rst), section 10).
+- The timing models are written with the inputs of a gate that carry one
+  signal timed one by one, as sign-off times them; the layout tool's
+  default times them as switching together, which made the models of
+  run 39 up to 21.2 ps pessimistic in hold
+  ([doc/integration.rst](doc/integration.rst), section 1.2).
+- The lane sequencer's active command and tone counters (137 flops a lane)
+  stay on the lane gate with no gate of their own, which gives up about
+  1.0 mW of the estimated saving (Yarra-TXFA specification, section 4.1).
 - The scan shift simulation is two-state and without delays; shift hold is
   left to sign-off timing.
 
 ## RTL freeze
 
-The RTL of release 2.0 was frozen at commit `374b24f`, the last commit
+The RTL of release 2.0 was frozen at commit `13336c4`, the last commit
 that changes `rtl/`, with `LANES` = 8. The outline is release 1.0's: a
 core of 263.52 um square, in a die of 267.84 um square (71,738 um2), which
-the gates and the spare cells fill to 52.07% after the scan swap. The
+the gates and the spare cells fill to 52.08% after the scan swap. The
 derivation is in [runs/floorplan.rst](runs/floorplan.rst) and
 [doc/spec.rst](doc/spec.rst), section 7. Release 1.0's RTL was frozen at
 commit `f262436`.
@@ -201,7 +194,7 @@ Releases 1.1 and 1.0 are rebuilt in a worktree of 1.1's commit, as the
 table of releases gives.
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
-checkout, in 16 minutes on four threads for commit `8b81851` (949 s). It runs four
+checkout, in 16 minutes on four threads for commit `525ff9d` (988 s). It runs four
 parts and goes on after a failure:
 
 1. the sign-off command's lock, design, bench, coverage and mutant checks;
