@@ -484,3 +484,10 @@ read the build of run 44, took 53 minutes (3,150 s) and ended with::
 pending list exists: the project's pending rows of the candidate were
 removed in ``525ff9d``, since both own checks pass. Every recorded figure of
 run 44 was met again.
+
+Commit ``79a0bbd`` then changes a comment of ``flow/timing.tcl`` and nothing
+else in the flow. ``make NUM_CORES=8`` at ``c46d607``, which holds it,
+redid every stage and gave the final DEF of runs 43 and 44 (MD5
+``ae0aac9c``) and views equal to those committed. ``HOME=$(mktemp -d) bash
+.ci/run`` on clean clones gave ``4 passed, 0 failed`` for ``525ff9d`` (988
+s) and for ``c46d607`` (998 s).

@@ -194,7 +194,8 @@ Releases 1.1 and 1.0 are rebuilt in a worktree of 1.1's commit, as the
 table of releases gives.
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
-checkout, in 16 minutes on four threads for commit `525ff9d` (988 s). It runs four
+checkout, in 17 minutes on four threads for commit `c46d607` (998 s; 988 s
+for `525ff9d`). It runs four
 parts and goes on after a failure:
 
 1. the sign-off command's lock, design, bench, coverage and mutant checks;
