@@ -136,8 +136,13 @@ ci-early:
 ci-equivalence:
 	$(MAKE) -k $(EQUIVALENCE_PLACED)
 
+# Release 2.1's patched copy of the RTL, bench and model
+ci-eco:
+	$(MAKE) --no-print-directory eco-src
+	signoff run -j $(NUM_CORES) signoff/txfa_eco.toml --only lock,design,bench --out build/signoff/txfa_eco.function
+
 # Each piece runs even when one before it failed, and the last line counts them
-CI_PIECES := function flow early equivalence
+CI_PIECES := function flow early equivalence eco
 
 ci:
 	@passed=0; failed=0; summary=""; \
@@ -154,7 +159,7 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: stack floorplan global-place place check-floorplan test-floorplan-check test-spare-check ci-flow \
-        layout-image spare-image clean-pnr ci ci-function ci-early ci-equivalence FORCE
+        layout-image spare-image clean-pnr ci ci-function ci-early ci-equivalence ci-eco FORCE
 
 FORCE:
 
@@ -165,3 +170,4 @@ FORCE:
 -include flow/backend.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk

@@ -29,9 +29,10 @@ STITCH_REPORT ?= $(firstword $(wildcard $(dir $(OWN_LAYOUT))../reports/scan_chai
 
 # Sign-off bench folder, and its runs as the logs name them (+test=random
 # +seed=1 writes run.test=random,seed=1.log)
-BENCH_DIR  ?= build/signoff/txfa/bench
-BENCH_RUNS ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(",".join(word.lstrip("+") \
-                  for word in run.split()) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_DIR    ?= build/signoff/txfa/bench
+BENCH_DESIGN ?= design.json
+BENCH_RUNS   ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(",".join(word.lstrip("+") \
+                    for word in run.split()) for run in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 
 # ----------------------------------------------------------------------------
 # Checks

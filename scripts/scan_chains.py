@@ -108,12 +108,18 @@ def plain(name):
 
 
 # Spare cells for ECOs go by name. Their flops stand in the chains like
-# any other, with D tied low.
+# any other, with D tied low. A spare flop that an ECO has wired keeps its
+# name and chain place, and counts as a register once its D leaves the tie.
 SPARE_PREFIX = "spare_"
 
 
 def is_spare(name):
     return plain(name).startswith(SPARE_PREFIX)
+
+
+def is_free_spare(netlist, name):
+    pins = netlist.instances[name][1]
+    return is_spare(name) and any(plain(net).endswith("_tielo") for net in pins.get("D", []))
 
 
 # ----------------------------------------------------------------------------
@@ -342,9 +348,10 @@ def main():
     write_package(options.package, netlist, chains, options.ones)
     write_binds(options.binds, gates, used & set(gates))
     gate_count = sum(1 for cell, _ in netlist.instances.values() if cell in gates)
-    spares = sum(1 for members, _ in chains for name, _ in members if is_spare(name))
+    spares = sum(1 for members, _ in chains for name, _ in members if is_free_spare(netlist, name))
+    wired = sum(1 for members, _ in chains for name, _ in members if is_spare(name)) - spares
     print(f"scan_chains: {chain_count} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} flops "
-          f"({spares} spares), "
+          f"({spares} spares" + (f", {wired} spare flops wired as registers" if wired else "") + "), "
           f"{sum(p for _, p in chains)} chains inverting, {gate_count} clock gates"
           + (", lengths as in the stitch report" if options.report else ""))
 
