@@ -6,9 +6,11 @@
 Design review results
 =====================
 
-The plan was reviewed twice against the statement of work, and its clock
+The plan was reviewed twice against the statement of work, its clock
 gating plan of release 2.0 (Yarra-TXFA specification, section 4.1) once
-more before its RTL, each time by working concrete cases through it. The table lists each finding that held,
+more before its RTL, and the plan of release 2.1's metal-only change once
+against the requirements, the 2.0 repository and its routed layout, each
+time by working concrete cases through it. The table lists each finding that held,
 with its failing case, severity, the fix now in the specification, and the
 bench run or flow step that covers it. Bench runs are named by their
 ``+test`` argument (doc/verification.rst).
@@ -120,3 +122,33 @@ gate of their own and stay on the lane's gate, with the sequencer's active
 command (specification, section 4.1), so G1's case no longer bears on a
 gate enable. The fix of G1 stands as a property of the RTL, and its cover
 (bench ``malformed``, gating proof) still runs.
+
+4 Review of the release 2.1 change
+==================================
+
+Release 2.1 adds ``CONTROL.late_stop`` by wiring spare cells of the
+routed 2.0 layout (runs/release_2_1.rst). The table lists the findings on
+its plan.
+
+==== ============================================= ======== ================================== ========================
+ID   Failing case                                  Severity Fix                                Cover
+==== ============================================= ======== ================================== ========================
+E1   the nets of the change carry wiring on held   serious  taps only on nets routed on M1 to  sign-off ``frozen``
+     layers: the core reset leaves its                      M5 alone; the stage stops if a     (``layers``);
+     synchronizer on M6 and M7, the reset leaf of           net whose pins change has a shape  ``make
+     ``u_regs`` and the QN net of a spare flop of           on V5, M6, V6 or M7 in the start   test-eco-held-layers``
+     cluster 23 have M6 wiring, so tapping one              DEF                                forces the leaf of
+     reroutes it and fails ``[frozen] layers``                                                 ``u_regs`` and sees the
+                                                                                               stage stop
+E2   rerouting in the database moves other wires:  serious  the change is routed in a scratch  sign-off goal
+     the router moves neighbours and clock                  session from the DEF with every    ``nets_rerouted`` equal
+     trunks, and FIXED wires and dont_touch do              unchanged net special, on M2 to    to the stage's list
+     not stop it, so held layers change                     M5, and spliced into a copy of the (20 nets)
+                                                            start DEF
+E3   the points of the change have no names: the   medium   each point is traced in the 2.0    sign-off ``equiv`` and
+     start enable, read data bit 1 and the                  database from named register pins  ``rtl`` on the ECO
+     ``CONTROL`` decode are numbered gate nets              (``control_fill_enable``,          netlist against the
+     that a resynthesis numbers afresh                      ``status[7]``, the bridge's read   resynthesized patched
+                                                            data register, the reset           RTL
+                                                            synchronizer)
+==== ============================================= ======== ================================== ========================

@@ -52,9 +52,19 @@ check-hold-cells     hold buffers (``hold*``) and delay     at most 1,000 togeth
 The hold cell check reads ``build/pnr/results/6_final.def`` unless
 ``HOLD_CELL_DEF`` names another DEF. It counts an instance once when it is
 both a hold buffer by name and a delay cell by type, so that an input
-buffer that repair resized into a delay cell counts too. ``make signoff``
-runs every check after the sign-off run. Release 1.1's set, which also
-judged its ECO netlist, stays with its commit.
+buffer that repair resized into a delay cell counts too. Release 1.1's
+set, which also judged its ECO netlist, stays with its commit.
+
+``make signoff`` runs every check after the sign-off runs, once for each
+release, and names each release's layout, so that neither takes the
+newest file by date. Release 2.0's run reads
+``build/pnr/results/6_final.odb``, its GDS and stitch report. Release
+2.1's run (``make eco-own-checks``) reads copies of the ECO's final
+database, DEF and GDS and of its stitch report in ``build/eco/checked``,
+the bench logs of its sign-off run (``build/signoff/txfa_eco/bench``) with
+the runs of its design file, the patched RTL and the views in
+``build/eco/handoff``. The scan check counts a spare flop whose ``D`` has
+left its tie as a register.
 
 2 Scan shift
 ============
