@@ -530,6 +530,31 @@ driving the next ``SI``. Their 104 flops are spread over the chains by
 location and leave each chain within 400 flops (136 to 383 in tree order
 on the layout of run 44, 136 to 400 on that of run 38).
 
+Release 2.1 (``CONTROL.late_stop``) wires nine spare cells: the flop
+``spare_24_sdfh_0``, which becomes the register ``control_late_stop`` and
+keeps its name and chain place, and an AND2x2, a NAND2x1, an AO22x1, two
+NOR2x1 and an OR2x2 of cluster 24 and an OR2x2 and an AND2x2 of cluster 23.
+The table gives the spares that are left for later ECOs.
+
+=============== ===== =================================================
+Cell            Left  Note
+=============== ===== =================================================
+SDFH            103   98 SDFHx1, 4 SDFHx2 and 1 SDFHx3 after repair
+NAND2x1         51
+NOR2x1          50
+AND2x2          50
+OR2x2           50
+XOR2x1          26
+AOI21x1         26
+OAI21x1         26
+AO22x1          25
+INVx1           52
+INVx2           26
+BUFx2           52
+TIELOx1         26    each still drives its cluster's remaining inputs
+TIEHIx1         26
+=============== ===== =================================================
+
 .. figure:: spare_cells.png
 
    Placed layout with the 26 spare clusters highlighted and numbered over

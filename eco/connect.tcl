@@ -332,13 +332,31 @@ lappend changed $write $write_n $hold_n $next_state $read $read_data $release $e
 # Report
 # ----------------------------------------------------------------------------
 
-set report [list [format "%-22s %-14s %8s %8s  %s" spare cell x y serves]]
+# Distance from each spare to the centre of the cells it now connects to,
+# clock, scan enable and wide nets left out
+proc served_distance {inst} {
+    set peers {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net in {NULL ""} || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} continue
+        if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst && [$other getInst] ni $peers} { lappend peers [$other getInst] }
+        }
+    }
+    lassign [centre $peers] cx cy
+    lassign [$inst getLocation] x y
+    expr {(abs($x - $cx) + abs($y - $cy)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+set report [list [format "%-22s %-20s %8s %8s %8s  %s" spare cell x y "reach" serves]]
 foreach inst $spares role {register "write strobe" "write strobe, inverted" "hold mux" "next state" \
         "CONTROL read" "read data 1" "release" "start enable"} {
     lassign [$inst getLocation] x y
-    lappend report [format "%-22s %-14s %8.2f %8.2f  %s" [$inst getName] [master_name $inst] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $role]
-    puts [format "eco: spare %-18s %-20s %s" [$inst getName] [master_name $inst] $role]
+    set reach [served_distance $inst]
+    lappend report [format "%-22s %-20s %8.2f %8.2f %8.2f  %s" [$inst getName] [master_name $inst] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $reach $role]
+    puts [format "eco: spare %-18s %-20s %6.2f um from its cells, %s" [$inst getName] [master_name $inst] $reach $role]
 }
 lappend report "" [format "%-26s %-8s %s" net "length" "layers before"]
 foreach net $changed {
