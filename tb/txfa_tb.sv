@@ -216,6 +216,16 @@ module txfa_tb;
   int        hold_plan[$];
   int        hold_cycles        = 2500;
 
+  // Paced lanes
+  typedef struct packed {
+    int position;
+    int pause;
+  } enc_pace_t;
+
+  enc_pace_t enc_pace[LANES][$];
+  int        enc_edge[LANES]    = '{default: -FAR};
+  bit        pace_encoders      = 0;
+
   // Descriptor port
   bit [64:0] desc_queue[$];
   int        desc_gap_pct       = 0;
@@ -281,6 +291,7 @@ module txfa_tb;
     for (int l = 0; l < LANES; l++) begin
       enc_queue[l].delete();
       enc_hold[l].delete();
+      enc_pace[l].delete();
       enc_pushed[l] = 0;
       enc_popped[l] = 0;
     end
@@ -358,7 +369,8 @@ module txfa_tb;
       bit ready;
       bit valid;
       ready = enc_ready[l] === 1'b1;
-      valid = rst_n && enc_queue[l].size() > 0 && !chance(enc_gap_pct[l]) && !encoder_held(l);
+      valid = rst_n && enc_queue[l].size() > 0 && !chance(enc_gap_pct[l]) && !encoder_held(l) &&
+              !encoder_paced(l);
       enc_valid[l] = valid;
       if (valid) begin
         enc_data[64*l +: 64] = enc_queue[l][0][63:0];
@@ -371,6 +383,7 @@ module txfa_tb;
       if (valid && ready) begin
         void'(enc_queue[l].pop_front());
         enc_popped[l]++;
+        enc_edge[l] = cycle;
       end
     end
   endfunction
@@ -387,7 +400,18 @@ module txfa_tb;
     return !(symbol_edge.exists(hold.symbol - 1) && cycle >= symbol_edge[hold.symbol - 1] + hold.delay);
   endfunction
 
+  // A paced word waits its pause after the lane's word before
+  function automatic bit encoder_paced(int l);
+    while (enc_pace[l].size() > 0 && enc_pace[l][0].position < enc_popped[l])
+      void'(enc_pace[l].pop_front());
+    if (enc_pace[l].size() == 0 || enc_pace[l][0].position != enc_popped[l])
+      return 0;
+    return cycle < enc_edge[l] + enc_pace[l][0].pause;
+  endfunction
+
   function automatic bit encoders_stalled();
+    if (pace_encoders)
+      return 1;
     for (int l = 0; l < LANES; l++)
       if (enc_gap_pct[l] > 0)
         return 1;
@@ -820,6 +844,19 @@ module txfa_tb;
     return (words < 1) ? 1 : words;
   endfunction
 
+  // Pause before word w of a paced chunk: the cycles in which the lane uses up a word,
+  // and six times that before every sixth word. A lane with words in hand runs dry at
+  // the long pause and then takes each word in the cycle that uses up the one before.
+  function automatic int pace_pause(txfa_ppdu p, int e, int w);
+    int word_cycles;
+    if (p.ru[e] > 5 || p.modulation[e] > 6)
+      return 1;
+    word_cycles = 64 / (p.streams_of(e) * bits_per_tone(p.modulation[e]));
+    if (word_cycles < 1)
+      word_cycles = 1;
+    return (w % 6 == 1) ? 6 * word_cycles : word_cycles;
+  endfunction
+
   // The lane in hold_plan[n] stops in the middle of its last chunk of symbol n
   function automatic void submit(txfa_ppdu p, int pad_quarters = 4, int extra_words = 0,
                                  int random_pct = 0);
@@ -867,6 +904,8 @@ module txfa_tb;
               for (int w = 0; w < count; w++) begin
                 if (l == held_lane && e == held_entry && w == count / 2)
                   enc_hold[l].push_back('{enc_pushed[l], first_symbol + n, hold_cycles});
+                if (pace_encoders)
+                  enc_pace[l].push_back('{enc_pushed[l], pace_pause(p, e, w)});
                 enc_queue[l].push_back({w == count - 1, c.words[w]});
                 enc_pushed[l]++;
               end
@@ -1106,6 +1145,29 @@ module txfa_tb;
     layout_add(0, 4, 6, 4'b1111, 0, 1, 2, 3, 1024);
     layout_add(512, 4, 6, 4'b1111, 0, 1, 2, 3, 1024);
     layout_add(1052, 5, 6, 4'b0001, 0, 0, 0, 0, 1024);
+    return layout_finish(symbols);
+  endfunction
+
+  // Users whose tone widths (Nss times Nbpscs) divide 64, from 32 bits down to 1, on
+  // lanes 0 to 3 or 4 to 7 with one lane for each stream, so that no lane waits for
+  // another's writes
+  function automatic txfa_ppdu layout_paced(int upper, int symbols);
+    int l;
+    l = 4 * upper;
+    layout_start();
+    for (int s = 0; s < STREAMS; s++)
+      layout_bind(l + s, s);
+    layout_add(0, 3, 4, 4'b1111, l, l + 1, l + 2, l + 3, 1024);
+    layout_add(250, 2, 2, 4'b1111, l, l + 1, l + 2, l + 3, 1500);
+    layout_add(360, 2, 4, 4'b0011, l, l + 1, l, l, 800);
+    layout_add(360, 2, 0, 4'b1100, l, l, l + 2, l + 3, 2000);
+    layout_add(470, 3, 1, 4'b1111, l, l + 1, l + 2, l + 3, 1024);
+    layout_add(720, 3, 2, 4'b0001, l, l, l, l, 3000);
+    layout_add(720, 3, 0, 4'b0010, l, l + 1, l, l, 4095);
+    layout_add(720, 3, 1, 4'b0100, l, l, l + 2, l, 700);
+    layout_add(720, 3, 4, 4'b1000, l, l, l, l + 3, 512);
+    layout_add(1000, 3, 2, 4'b0110, l, l + 1, l + 2, l, 1024);
+    layout_add(1000, 3, 0, 4'b1001, l, l, l, l + 3, 2500);
     return layout_finish(symbols);
   endfunction
 
@@ -1629,6 +1691,16 @@ module txfa_tb;
     wait_symbols(3, "stalled symbols");
     map_gap_pct = 70;
     wait_symbols(model.total_symbols, "stalled symbols");
+
+    // Lanes paced at their tone rate, each word arriving as the head word is used up
+    for (int l = 0; l < LANES; l++)
+      enc_gap_pct[l] = 0;
+    map_gap_pct   = 10;
+    pace_encoders = 1;
+    submit(layout_paced(0, 2));
+    submit(layout_paced(1, 2));
+    wait_symbols(model.total_symbols, "paced symbols");
+    pace_encoders = 0;
     stop_ring_traffic();
     settle(0);
   endtask
