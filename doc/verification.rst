@@ -55,6 +55,15 @@ other chunks, or vary lengths at random. The chunk of an entry with an
 illegal RU size or modulation has 1 to 6 words.
 Lanes, the descriptor port and the mapper can each be stalled at random.
 
+A run can also pace the lanes. A paced lane offers each word of a chunk one
+word time after the word before, where the word time is 64 divided by the
+tone width ``Nss * Nbpscs``, and waits six word times before every sixth
+word. At the long wait the lane uses up the words it holds. From then on
+each word arrives in the cycle in which the lane uses up the word before,
+with no other word in its window. The paced tables use tone widths that
+divide 64 and give each stream one lane, so that no lane waits for the
+writes of another.
+
 A run can also hold one lane in each symbol of a PPDU. The lane stops in the
 middle of its last chunk of the symbol and resumes 2,500 cycles after the
 pulse of the symbol before, which is the earliest start of this fill. Every
@@ -161,10 +170,13 @@ Run             Drives                             Checks                       
                 each lane held in one symbol                                          stream to each lane under
                                                                                       backpressure
 ``stalls``      random gaps on every lane and on   every tone, read in random order   backpressure on every port;
-                the descriptor port, one encoder   with repeats; ``FILL_CYCLES`` in   an encoder that stops
-                stopped for 5,000 cycles, a slow   mid-traffic
-                mapper, register and passing
-                flits on the ring throughout
+                the descriptor port, one encoder   with repeats; ``FILL_CYCLES`` in   an encoder that stops; an
+                stopped for 5,000 cycles, a slow   mid-traffic                        encoder word that arrives in
+                mapper, register and passing                                          the cycle in which the head
+                flits on the ring throughout; then                                    word is used up, with the
+                two tables of two symbols on paced                                    other window slot empty
+                lanes, tone widths 32 to 1 bits,
+                lanes 0 to 3 and then 4 to 7
 ``malformed``   a table with each check code (lane zero tones and class 0 for every   R6; second review, a dropped
                 bound to no stream or to another,  dropped entry, ``DROP`` after each entry that leaves its chunk on
                 illegal RU and modulation, last    table, ``STATUS`` drop bits,       the lane; second review, an
@@ -357,18 +369,23 @@ The testbench does not check the following.
   the patched RTL with ``FILL_CYCLES`` updated one cycle late fails there
   (``FILL_CYCLES reads 0 from an access 1 edges after the set edge, then
   2708``), which answers the surviving mutant of release 1.0.
-* In release 2.0, mutant 99 of the control draw survives. It holds the
-  term ``issue_data & crosses`` of the lane sequencer's ``head_next`` at 0,
-  which chooses the window slot that an encoder word loads into. By
-  reasoning, which no run has confirmed, it differs only when a tone's
-  bits end exactly at the end of the head word (widths that divide 64)
-  while the other slot is empty and the next word arrives in that same
-  cycle: the word then lands in the slot just freed and the two words of
-  the window swap. Since the mutant survives, no run meets that case with
-  a checked effect. The bench was locked for release
-  2.0 and gained no run; the case is a known gap in its stimulus (an
-  encoder word held back until the cycle in which the head word is used
-  up).
+* In release 2.0, mutant 99 of the control draw survived the locked
+  testbench. It holds the term ``issue_data & crosses`` of ``head_next`` at
+  0 in the lane sequencer of lane 6, which chooses the window slot that an
+  encoder word loads into. It differs only when a tone's bits end exactly
+  at the end of the head word (widths that divide 64), the other slot is
+  empty and the next word arrives in that same cycle. The word then lands
+  in the slot just freed and the two words of the window swap. Run
+  ``stalls`` now ends with paced lanes (section 1.2), which meet that case
+  on every lane. The released RTL is unchanged and passes all 12 runs. A
+  copy of it with the term held at 0 in all lanes, and copies with it held
+  at 0 in one lane at a time, fail run ``stalls`` on grid words, on every
+  lane. With the locked testbench, runs ``stalls`` and ``random`` passed
+  with the term held at 0 in lane 4 or lane 6 alone. The sign-off
+  with lock, design, bench, coverage and mutants on this testbench and the
+  released RTL passed, with lines 100% (804 of 804), branches 99.4% (352 of
+  354) and mutants 30 of 30 and 20 of 20. Mutant 99 is caught there by run
+  ``stalls``. The gate-level runs were not repeated with the new stimulus.
 * In release 1.1, a late fill that ends while the mapper still holds the
   read buffer, and a core reset that first acts at the edge at which
   ``fill_late`` is set.
