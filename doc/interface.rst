@@ -424,7 +424,10 @@ Addr  Name              Type  Reset        Contents
 0x01  ``PARAM``         RO    LANES        bits 3:0 ``LANES``, bits 15:8
                                            ``SCAN_CHAINS``
 0x02  ``CONTROL``       RW    0x1          bit 0 ``fill_enable``: 0 stops new
-                                           symbols from starting
+                                           symbols from starting, bit 1
+                                           ``late_stop`` (release 2.1): 1
+                                           stops them while
+                                           ``STATUS.fill_late`` is 1
 0x03  ``STATUS``        W1C   0            bits 3:0 ``drop`` by stream, 4
                                            ``early``, 5 ``table_long``, 6
                                            ``symbols_zero``, 7 ``fill_late``
@@ -440,6 +443,10 @@ Addr  Name              Type  Reset        Contents
 
 Fill time is counted from the cycle in which the fill buffer is free, with
 an active table, to the cycle in which its last word is written.
+
+``CONTROL.late_stop`` is cleared by a core reset and kept by a ring reset.
+Release 2.0 and earlier read bit 1 of ``CONTROL`` as 0 and ignore it on a
+write. Section 8.4 gives its function.
 
 A fill ends at the edge at which the block sees every stream's fill
 complete (section 5). At the next edge ``SYMBOLS`` counts the symbol and
@@ -487,3 +494,61 @@ stages of the core and is executed at the fourth core edge after the ring
 edge at which the node takes the request flit and raises its request. A
 write takes effect at that edge, and a read returns the value that the
 register holds in the cycle before it.
+
+Release 2.1 adds ``CONTROL.late_stop`` (bit 1), which lets a late fill stop
+the fills after it until the flag is cleared. A new symbol fill starts at an
+edge only if, in the cycle before that edge, ``fill_enable`` is 1 and
+``late_stop`` and ``fill_late`` are not both 1. The flag is the registered
+bit 7 of ``STATUS``, not the fill time compared as the fill ends. While both
+bits are 1 no new fill starts, exactly as with ``fill_enable`` at 0. The
+value of ``fill_enable`` is kept, a fill already started runs to its end,
+and the symbol whose fill set the flag is made readable and released by the
+mapper as before. The table below gives the outcomes, with the edges of
+section 5, where ``p`` is the edge at which the mapper samples the
+``map_sym_ready`` pulse of the late symbol.
+
+=================================================== ===========================
+Event                                               Outcome
+=================================================== ===========================
+``late_stop`` 1 and a late fill ends with the read  the late symbol is made
+buffer already released                             readable at edge ``p``; the
+                                                    fill of the next symbol,
+                                                    which would start at edge
+                                                    ``p``, does not start
+``late_stop`` 1 and a late fill ends while the      the late symbol is made
+mapper still holds the read buffer                  readable once the buffer is
+                                                    released; the fill of the
+                                                    next symbol does not start
+``late_stop`` 0                                     no change from release 2.0
+``late_stop`` 1 with ``fill_late`` 0                no change from release 2.0
+write of 1 to ``late_stop`` at edge ``p - 1`` or    the fill of the next symbol
+earlier                                             does not start
+write of 1 to ``late_stop`` at edge ``p`` in the    the fill of the next symbol
+first case                                          starts at edge ``p``, and
+                                                    the fill after it does not
+                                                    start
+write of 1 to ``STATUS`` bit 7 while a fill is      bit cleared, and the fill
+held                                                can start from the next
+                                                    edge
+write of 0 to ``late_stop`` while a fill is held    the fill can start from the
+                                                    next edge, and the flag
+                                                    stays 1
+write of 1 to ``STATUS`` bit 7 at edge ``p - 2``    bit set at edge ``p - 1``,
+or at edge ``p - 1`` (the set edge)                 and the fill of the next
+                                                    symbol does not start
+write of 1 to ``STATUS`` bit 7 at edge ``p`` in     the fill of the next symbol
+the first case                                      starts at edge ``p + 1``,
+                                                    one edge late
+core reset alone                                    ``late_stop`` cleared, with
+                                                    ``fill_late``
+ring reset alone                                    no change; a held fill
+                                                    stays held
+=================================================== ===========================
+
+In the first case the flag is set at edge ``p - 1``, and the fill of the next
+symbol would start at edge ``p``. In the second case the flag is set before
+the buffers swap at edge ``p - 1``, and the next fill cannot start before
+edge ``p``. A write of 1 to ``late_stop`` executed at edge ``p - 1`` or
+earlier therefore holds the fill of the next symbol in both cases. A write
+executed at edge ``w`` acts on fills that would start at edge ``w + 1`` or
+later.
