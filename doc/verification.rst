@@ -305,6 +305,84 @@ the read buffer, in which the bit is set before the swap, and a core reset
 that first acts at the set edge. ``SYMBOLS`` is
 now also read in mid-traffic, in ``malformed`` only.
 
+2.2 Late stop
+-------------
+
+Release 2.1 adds ``CONTROL.late_stop`` (interface datasheet, sections 8.3 and
+8.4), and its testbench is the release 2.0 testbench with
+``eco/late_stop_bench.patch`` applied (``make eco-src``). The reference model
+holds the writable bits of ``CONTROL``, its reset value and the start
+condition of a fill. The testbench keeps the expected ``CONTROL``, which a
+core reset returns to 0x1. No run is added.
+
+A held fill is judged at the ports. After the pulse of the late symbol no
+pulse may follow for 300 cycles more than the interval between two late
+fills back to back, and ``SYMBOLS`` must read the number of symbols made
+readable, ``STATUS`` bit 7 must read 1 and ``CONTROL`` its written value. The
+write that releases the fill is executed at a known core edge under the
+fourth-edge rule of section 8.4 of the datasheet. The pulse of the released
+symbol must follow that write after the same number of cycles as after a
+write of 1 to ``fill_enable``, taken from a fill held by ``fill_enable`` at
+the set edge. The release is thus checked to the exact cycle, relative to
+``fill_enable``.
+
+The table lists the checks of each run.
+
+=============== ===============================================================
+Run             Checks of ``late_stop``
+=============== ===============================================================
+``registers``   Reset value 0x1. Writes of 0xfffffffe, 0xffffffff,
+                0xfffffffd, 0x2, 0x0 and 0x3 read back as 0x2, 0x3, 0x1,
+                0x2, 0x0 and 0x3. With ``fill_enable`` at 0 and ``late_stop``
+                at 1 no symbol starts, and with both at 1 and ``fill_late``
+                at 0 a table of three symbols fills as in release 2.0.
+``malformed``   With ``late_stop`` at 0, two late fills run back to back. A
+                fill held by ``fill_enable`` cleared at the set edge gives the
+                release time. ``late_stop`` written at offsets -1 and 0 from
+                the set edge holds the next fill, which a write of 1 to
+                ``STATUS`` bit 7 or of 0 to ``late_stop`` releases. Written at
+                offset +1, the next fill starts without delay and the one
+                after it is held. With ``late_stop`` at 1, a write of 1 to
+                bit 7 at offsets -1 and 0 leaves the fill held, and at +1 the
+                next fill starts one edge late. A late fill that ends while a
+                slow mapper still holds the symbol before is made readable
+                after the release, and the fill after it is held.
+``core_reset``  ``late_stop`` set before the long core reset reads 0 after
+                it, and two late fills then run back to back.
+``ring_reset``  ``late_stop`` set with ``fill_late`` at 1 reads 1 at the first
+                ring edge after a ring reset alone, and the fill stays held
+                until a write of 1 to bit 7.
+=============== ===============================================================
+
+The patched testbench was run by the sign-off command's bench check
+(``signoff run signoff/txfa_eco.toml --only design,bench``) on copies of
+the repository whose RTL patch was changed as listed. The table gives the
+results.
+
+=========================================== ==================================================
+RTL of the copy                             Result
+=========================================== ==================================================
+patched RTL (``eco/late_stop_rtl.patch``)   12 runs pass
+release 2.0 RTL, bench patch alone          ``registers``, ``malformed``, ``core_reset`` and
+                                            ``ring_reset`` fail (``register 2 reads
+                                            00000000, expected 00000002``)
+``fill_enable`` gated by the live compare   ``malformed`` and ``ring_reset`` fail (``symbol 6
+(``fill_cycles_valid`` and the limit) in    made readable while the fill is held``, ``a fill
+place of ``status[7]``                      started after a ring reset with late_stop and
+                                            fill_late set``)
+bit 1 not read back at ``CONTROL``          ``registers``, ``malformed``, ``core_reset`` and
+                                            ``ring_reset`` fail (``register 2 reads
+                                            00000000, expected 00000002``)
+=========================================== ==================================================
+
+The patched RTL with the release 2.0 testbench fails run ``registers``
+(``register 2 reads 00000002, expected 00000000``), since the 2.0 model
+reads ``CONTROL`` bit 1 as 0. A copy in which the ring reset also clears
+``late_stop`` was not run.
+
+A core reset that first acts while a fill is held, and a ring reset during a
+write to ``CONTROL``, are not run.
+
 3 Figures
 =========
 
