@@ -51,11 +51,18 @@ built. From the layout of run 18 the abstract and the three models were
 written again with four threads and with one thread, and every copy was
 byte-identical to the file in ``views/``.
 
-The views at the head are release 2.0's. Its abstract is byte-identical
+The views in ``views/`` are release 2.0's. Its abstract is byte-identical
 to release 1.1's (``views/release_1_1/txfa.lef`` at commit ``2a59ebf``),
 since release 2.0 keeps the outline, the pins, the pin order and the
 obstructions; its timing models are new. Release 1.1's views stay at its
 commit.
+
+Release 2.1's views are in ``views/release_2_1/``, which ``make eco-views``
+copies from ``build/eco/handoff/``. Its abstract holds release 2.0's pins,
+shapes and obstructions, with ``VDD`` and ``VSS`` listed ahead of the
+signal pins rather than after them, since the ECO's database is read from
+its DEF. The chip can take it in 2.0's place. Its timing models are written
+from the ECO layout and pass the model check at SS, TT and FF.
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
 The two SDC files are written by the static timer from the project's
