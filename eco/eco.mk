@@ -93,7 +93,7 @@ eco-layout: $(ECO_RESULTS)/6_final.gds
 # The stage must stop when a net whose pins change has wiring on a held
 # layer: the control register's own reset leaf, routed on M6, is forced
 # as the tap
-test-eco-held-layers: $(FINAL).def $(STACK_LEF)
+test-eco-held-layers: $(ECO_RESULTS)/1_connect.def
 	@mkdir -p $(ECO_DIR)/held_layers_test
 	@if ECO_RESET_TAP=$$(grep -m1 -oE '^eco: point core reset, control register +[^ ]+' \
 	        $(ECO_LOGS)/1_connect.log | awk '{print $$NF}') \
