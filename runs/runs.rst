@@ -88,6 +88,11 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
                               off part
 44   525ff9d ``signoff``      GDS, sign-off  +38.9    0        +7.2     0        0        36,691, 52.8%  ``release_2_0.rst``
 45   d0eb733 ``--release``    sign-off       +38.9    0        +7.2     --       0        --             ``release_2_0.rst``
+46   def84b4 ECO stages,      sign-off of    +38.9    0        +7.6     --       0        36,691, 52.8%  ``release_2_1.rst``
+             ``txfa_eco``     2.1
+47   7f57b45 ``signoff``      GDS, sign-off  +38.9    0        +7.6     0        0        36,691, 52.8%  ``release_2_1.rst``
+                              of 2.0, 2.1
+48   25fcb0b ``--release``    sign-off       +38.9    0        +7.6     --       0        --             ``release_2_1.rst``
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -143,6 +148,14 @@ layout whose views are committed. Run 44 is ``make signoff`` with
 on its build. The area column of runs 31 to 38 and 43 adds the taps
 (269.2 um2) and macros (27,818 um2) to the cell area of the record.
 
+Runs 46 to 48 are those of release 2.1, the metal-only ECO on run 44's
+database. Run 46 is the sign-off of the ECO layout alone, before the bench
+patch. Run 47 is ``make signoff`` with ``--record`` on a clean checkout of
+``7f57b45``, which rebuilt release 2.0 to run 44's DEF and release 2.1 on
+it and signed off both, and run 48 the release bars of 2.1 on its build.
+The figures of runs 46 to 48 are release 2.1's; release 2.0's in run 47
+are those of run 44 but for the bench's new case.
+
 2 Stage checks on bad input
 ===========================
 
@@ -158,4 +171,13 @@ GDS merge, empty cells      the final DEF with the LVT cell    ``merge_gds: cell
                             GDS alone                          layout``, and more, exit 1
 router violations           a report with two violations,      ``route: 2 router violations in
                             read by the stage's own lines      bad_drc.rpt``
+ECO tap on a held layer     the control register's reset leaf  ``eco: net net1797 has wiring on M6, a held
+                            (M6 wiring) forced as the tap      layer``, exit 1 (``make
+                                                               test-eco-held-layers``)
+ECO splice, held layers     a changed net with an M6 wire      ``changed net _025986_ uses M6, outside M2 to
+                                                               M5 and V1 to V4``, exit 1
+ECO splice, connectivity    a pin dropped from an unchanged    ``1 nets outside ... differ in
+                            net                                connectivity``, exit 1
+ECO routing, violations     an M1 short injected into the      ``eco: 1 router violations in
+                            scratch session                    2_route_drc.rpt``
 =========================== ================================== ==============================================
