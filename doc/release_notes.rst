@@ -1,12 +1,105 @@
 .. ===========================================================================
-.. release_notes.rst : releases 2.0, 1.1 and 1.0 of txfa
+.. release_notes.rst : releases 2.1, 2.0, 1.1 and 1.0 of txfa
 .. ===========================================================================
 
 ===============================
 Yarra-TXFA release notes
 ===============================
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 adds ``CONTROL.late_stop`` (bit 1): while it and
+``STATUS.fill_late`` are both 1, no new symbol fill starts (interface
+datasheet, sections 8.3 and 8.4). It is a metal-only ECO on the routed
+database of release 2.0. Nine spare cells that 2.0 placed are wired and
+20 nets are routed on M2 to M5, and no cell is added, removed, moved or
+resized. The base layers, V5, M6, V6 and M7, the pins and the outline are
+those of release 2.0, so the chip keeps 2.0's base masks and upper metal
+(runs/release_2_1.rst). Release 2.1 is the design of commit ``7f57b45``.
+Run 47, ``make signoff`` on a clean checkout of ``7f57b45``, gave SIGNOFF
+PASS for ``txfa`` (release 2.0) and for ``txfa_eco`` (release 2.1) with
+every goal and own check of both passing, and run 48, ``signoff run
+signoff/txfa_eco.toml --release``, gave SIGNOFF PASS under the release
+bars.
+
+1.1 Contents
+------------
+
+Release 2.1 keeps every item of release 2.0 and adds the items below.
+
+========================== ====================================================
+Item                       Where
+========================== ====================================================
+``CONTROL.late_stop``      ``eco/late_stop_rtl.patch``, applied to a copy
+bench and model            ``eco/late_stop_bench.patch``; verification plan,
+                           section 2.2
+metal-only stages          ``eco/connect.tcl``, ``eco/route.tcl``,
+                           ``eco/splice.py``, ``eco/finish.tcl``,
+                           ``eco/eco.mk``
+sign-off                   ``signoff/txfa_eco.toml``, with ``[frozen]`` on
+                           2.0's final DEF and the goals of the ECO
+abstract, timing models    ``views/release_2_1/``; the abstract equals 2.0's
+                           but for the order of its pins
+review                     doc/design_review.rst, section 4
+========================== ====================================================
+
+The base bench also gained a case in run ``stalls`` (encoder words paced
+at the tone rate), which catches mutant 99 of the control draw, so release
+2.0 was signed off again with it in run 47.
+
+1.2 Figures
+-----------
+
+The table gives release 2.1 and release 2.0, both from run 47, with the
+figures that differ between the two releases and the main ones that do
+not. Figures on paths through an SRAM, the SRAM power
+and the IR drop rest on the typical-only SRAM views and are estimates.
+
+==================================== ================== ==================
+Figure                               Release 2.1        Release 2.0
+==================================== ================== ==================
+setup slack at SS, func and shift    +38.9 ps, +703 ps  +38.9 ps, +703 ps
+hold slack at FF, func and shift     +7.6 ps            +7.2 ps
+slack of the new paths, setup at SS  +270.7 ps, +39.2   --
+and hold at FF                       ps
+skew at port registers               23.0 ps            23.0 ps
+static IR drop, VDD and VSS, at the  1.19%, 1.24%       1.19%, 1.24%
+landings
+power on the workload, TT            78.0 mW            78.0 mW
+cells added, removed, moved, resized 0, 0, 0, 0         --
+nets rerouted                        20                 --
+spare cells left                     589 (103 flops)    598 (104 flops)
+synthesized cells                    52,622 (patched    52,787
+                                     RTL)
+placed cells                         58,560             58,560
+router violations, DRC, LVS          0, 0, 7 of 7       0, 0, 7 of 7
+coverage, lines and branches         100%, 99.4%        100%, 99.4%
+mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 20 of 20
+==================================== ================== ==================
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 2.0 (section 2.3) hold, with these changes.
+
+- Mutant 99 of the control draw is caught by run ``stalls``.
+- The abstract's pins are written with ``VDD`` and ``VSS`` first, since the
+  ECO's database is read from its DEF. Every pin and shape is release
+  2.0's.
+- Spares left for later ECOs: 103 flops and 486 gates and ties
+  (specification, section 7.1).
+
+1.4 Rebuilding
+--------------
+
+From a clean checkout of the head, ``make`` builds release 2.0 (its final
+DEF is run 44's, MD5 ``ae0aac9c``) and release 2.1 on it
+(``build/eco/results/6_final.def``, MD5 ``91f04e7c``), ``make signoff``
+signs off both and runs the own checks of each, and ``signoff run
+signoff/txfa_eco.toml --release`` applies the release bars to 2.1.
+
+2 Release 2.0
 =============
 
 Release 2.0 is the next base of ``txfa``: release 1.1's function, with
@@ -18,9 +111,9 @@ of that commit, gave SIGNOFF PASS with every goal and every own check
 passing, and run 45, ``signoff run signoff/txfa.toml --release``, gave
 SIGNOFF PASS under the release bars (runs/release_2_0.rst). An earlier
 candidate, the design of ``194ef02`` (runs 39 to 41), signed off too but
-failed two own checks; the changes since are in section 1.3.
+failed two own checks; the changes since are in section 2.3.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 Release 2.0 keeps release 1.1's function and interfaces and changes the
@@ -51,7 +144,7 @@ own checks                 ``make check-hold-cells`` (hold cells)
 The fill_late ECO of release 1.1 (its patches, stages, configuration and
 views) is not at the head; it stays at commit ``2a59ebf``.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 Release 2.0 from run 44 against release 1.1 from run 27. Figures on paths
@@ -80,10 +173,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 19 of 20 30 of 30, 20 of 20
 ==================================== ================== ==================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-The limitations of release 1.1 (section 2.3) hold, with these changes.
+The limitations of release 1.1 (section 3.3) hold, with these changes.
 
 - The lane sequencer's active command and its tone counters and bit
   pointers stay on the lane gate with no gate of their own, so that no
@@ -108,15 +201,16 @@ The limitations of release 1.1 (section 2.3) hold, with these changes.
 - The spare flops may be resized by repair (80.1 um2 of spare cells after
   repair against 80.0 as placed).
 
-1.4 Rebuilding
+2.4 Rebuilding
 --------------
 
-From a clean checkout of the head, ``make`` builds release 2.0,
-``make signoff`` signs it off and runs the own checks, and ``signoff run
-signoff/txfa.toml --release`` applies the release bars. Releases 1.1 and
-1.0 are rebuilt as sections 2.4 and 3.4 give.
+From a clean checkout of the head, ``make`` builds release 2.0 with
+release 2.1 on it, ``make signoff`` signs off both and runs the own checks
+of each, and ``signoff run signoff/txfa.toml --release`` applies the
+release bars to 2.0. Releases 1.1 and 1.0 are rebuilt as sections 3.4 and
+4.4 give.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 adds ``STATUS.fill_late`` (bit 7), which is set when a fill
@@ -131,7 +225,7 @@ for ``txfa_eco`` (release 1.1) with every own check passing on both
 netlists, and run 28, ``signoff run signoff/txfa_eco.toml --release``,
 gave SIGNOFF PASS under the release bars (runs/release_1_1.rst).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.1 keeps every item of release 1.0 unchanged and adds the items
@@ -155,7 +249,7 @@ datasheet, specification   interface datasheet section 8.4, specification
 with its abstract and models, into ``build/eco/handoff/``. The abstract is
 equal to release 1.0's, since the pins and obstructions did not change.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of both releases in run 27 are given below. Figures on
@@ -183,10 +277,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 19 of 20
 ==================================== ================== ==================
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 3.3) hold, with these changes.
+The limitations of release 1.0 (section 4.3) hold, with these changes.
 
 - The IR drop of release 1.1 is judged at the chip's landings, at both die
   edges and at most 38.3 um apart along every M7 strap, which leaves the
@@ -197,7 +291,7 @@ The limitations of release 1.0 (section 3.3) hold, with these changes.
 - The ECO's repair stage found nothing to repair, so its path that adds
   delay buffers was not exercised.
 
-2.4 Rebuilding
+3.4 Rebuilding
 --------------
 
 In a worktree of commit ``2a59ebf`` (``git worktree add ../txfa-1.1
@@ -208,7 +302,7 @@ run signoff/txfa_eco.toml --release`` applies the release bars to 1.1.
 Release 1.1's sign-off configuration, patches and ECO stages are at that
 commit and not at the head.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``txfa`` to chip integration: the
@@ -220,7 +314,7 @@ checkout of ``0798368``, gave SIGNOFF PASS with every own check passing
 same checkout at ``bb90b65``, gave SIGNOFF PASS under the release bars
 (runs/release_1_0.rst).
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release holds the sources, the flow that rebuilds every view from them,
@@ -246,7 +340,7 @@ GDS, netlist, SPEF and the SDC of both modes are not kept in the
 repository. ``make handoff`` writes them, with the abstract and the models,
 into ``build/handoff/``.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of run 19 are given below. Run 20 gave the same, every
@@ -274,7 +368,7 @@ coverage, lines and branches         100%, 99.4%
 mutants caught, all and control      100%, 95%
 ==================================== ==================================
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 - The SRAM Liberty is typical only and the kit has no SRAM layout. SRAM
@@ -296,13 +390,13 @@ mutants caught, all and control      100%, 95%
 - The scan shift simulation is two-state and without delays, so shift hold
   rests on sign-off timing.
 
-3.4 Rebuilding
+4.4 Rebuilding
 --------------
 
 The project needs the ASAP7 kit and flow under ``$FLOW_HOME``, the tools
 listed in tools/README.rst and the machine's sign-off command. Release
 1.0's database is rebuilt by ``make NUM_CORES=8`` in a worktree of
-release 1.1's commit (section 2.4), whose scripts build it unchanged. At
+release 1.1's commit (section 3.4), whose scripts build it unchanged. At
 commit ``bb90b65`` itself, from a clean checkout, with ``build/`` empty or
 absent:
 

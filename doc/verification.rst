@@ -364,15 +364,15 @@ RTL of the copy                             Result
 =========================================== ==================================================
 patched RTL (``eco/late_stop_rtl.patch``)   12 runs pass
 release 2.0 RTL, bench patch alone          ``registers``, ``malformed``, ``core_reset`` and
-                                            ``ring_reset`` fail (``register 2 reads
-                                            00000000, expected 00000002``)
-``fill_enable`` gated by the live compare   ``malformed`` and ``ring_reset`` fail (``symbol 6
-(``fill_cycles_valid`` and the limit) in    made readable while the fill is held``, ``a fill
-place of ``status[7]``                      started after a ring reset with late_stop and
-                                            fill_late set``)
+                                            ``ring_reset`` fail, first "register 2 reads
+                                            00000000, expected 00000002"
+``fill_enable`` gated by the live compare   ``malformed`` and ``ring_reset`` fail, first
+(``fill_cycles_valid`` and the limit) in    "symbol 6 made readable while the fill is held"
+place of ``status[7]``                      and "a fill started after a ring reset with
+                                            late_stop and fill_late set"
 bit 1 not read back at ``CONTROL``          ``registers``, ``malformed``, ``core_reset`` and
-                                            ``ring_reset`` fail (``register 2 reads
-                                            00000000, expected 00000002``)
+                                            ``ring_reset`` fail, first "register 2 reads
+                                            00000000, expected 00000002"
 =========================================== ==================================================
 
 The patched RTL with the release 2.0 testbench fails run ``registers``

@@ -1,21 +1,31 @@
 # Yarra-TXFA
 
+**Release 2.1** is release 2.0 with `CONTROL.late_stop` (bit 1), which
+holds the next symbol fill while `STATUS.fill_late` is set, added as a
+metal-only ECO on 2.0's routed database: nine of 2.0's spare cells wired,
+20 nets routed on M2 to M5, and no cell added, removed, moved or resized.
+The base layers, V5, M6, V6 and M7, the pins and the outline are 2.0's
+([runs/release_2_1.rst](runs/release_2_1.rst)). It is the design of commit
+`7f57b45`. Run 47 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a
+clean checkout of `7f57b45`) gave
+`SIGNOFF PASS txfa` and `SIGNOFF PASS txfa_eco` with every goal and all
+seven own checks of both releases passing (`make signoff` exit 0, 8,972 s),
+and run 48 (`signoff run
+signoff/txfa_eco.toml --release`) gave `SIGNOFF PASS txfa_eco` under the
+release bars, with nothing pending.
+
 **Release 2.0** is the design of commit `525ff9d`, the next base of the
 block: release 1.1's function (`STATUS.fill_late`) in the RTL, 107 clock
 gates on register groups that hold while a busy lane waits or load once an
 RU, hold buffers cut at their cause, 598 spare cells for metal-only ECOs,
 and a north band in the supply grid. Outline, pins, pin order and the
 abstract are release 1.1's, so it drops into the chip in 1.1's place. Run
-44 (`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout
-of `525ff9d`) gave `SIGNOFF PASS txfa` (29 passed) with every goal
-passing and all seven own checks passing (`make signoff` exit 0), and run
-45 (`signoff run signoff/txfa.toml --release`) gave `SIGNOFF PASS txfa`
-under the release bars, with nothing pending and no check left out
-([runs/release_2_0.rst](runs/release_2_0.rst)). Its RTL was frozen at
-commit `13336c4`. The release notes are in
-[doc/release_notes.rst](doc/release_notes.rst). Runs 39 to 41 signed off
-an earlier candidate, the design of `194ef02`, on which two own checks
-failed; the record keeps them.
+44 (`make signoff` on a clean checkout of `525ff9d`) and run 45
+(`--release`) signed it off ([runs/release_2_0.rst](runs/release_2_0.rst)),
+and run 47 signed it off again with the bench's new case for mutant 99.
+Its RTL was frozen at commit `13336c4`, and the head's `rtl/` is still
+that RTL. The release notes are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 Yarra-TXFA is the multi-RU OFDMA transmit frame assembler of a Wi-Fi 7
 access-point baseband, for one 160 MHz segment. Eight user lanes map
@@ -33,50 +43,57 @@ on ASAP7 at 1.04 GHz (962 ps) on a seven-layer stack (M1 to M7).
 
 | Release | Commit | Runs | Rebuild |
 |---|---|---|---|
-| 2.0 | `525ff9d` (RTL freeze `13336c4`) | 44, 45 ([runs/release_2_0.rst](runs/release_2_0.rst)) | `make` at the head; `make signoff` signs it off |
-| 1.1 | `2a59ebf` | 27, 28 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `git worktree add ../txfa-1.1 2a59ebf && cd ../txfa-1.1 && make NUM_CORES=8`: the ECO's DEF `build/eco/results/6_final.def`, MD5 `0f8636b74831d3d409f2086bc15db2c5` (run 27, rebuilt in runs 39 and 44) |
-| 1.0 | `bb90b65` | 19, 20 ([runs/release_1_0.rst](runs/release_1_0.rst)) | the same `make` in 1.1's worktree builds 1.0's database first: `build/pnr/results/6_final.def`, MD5 `6b5ba5f7758a578f78534d90de16a9fb` (run 19, rebuilt in runs 39 and 44) |
+| 2.1 | `7f57b45` | 47, 48 ([runs/release_2_1.rst](runs/release_2_1.rst)) | `make` at the head builds 2.0 and then 2.1 on it: `build/eco/results/6_final.def`, MD5 `91f04e7c696225e424d4fbc22c58a7d4` (run 47); `make signoff` signs off both |
+| 2.0 | `525ff9d` (RTL freeze `13336c4`) | 44, 45, 47 ([runs/release_2_0.rst](runs/release_2_0.rst)) | `make` at the head: `build/pnr/results/6_final.def`, MD5 `ae0aac9cf6c7af0b76ef83d6e0f2d6a6` (run 44, rebuilt in run 47) |
+| 1.1 | `2a59ebf` | 27, 28 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `git worktree add ../txfa-1.1 2a59ebf && cd ../txfa-1.1 && make NUM_CORES=8`: the ECO's DEF `build/eco/results/6_final.def`, MD5 `0f8636b74831d3d409f2086bc15db2c5` (run 27, rebuilt in runs 39 and 44, and beside run 47 in 545 s) |
+| 1.0 | `bb90b65` | 19, 20 ([runs/release_1_0.rst](runs/release_1_0.rst)) | the same `make` in 1.1's worktree builds 1.0's database first: `build/pnr/results/6_final.def`, MD5 `6b5ba5f7758a578f78534d90de16a9fb` (run 19, rebuilt in runs 39 and 44, and beside run 47) |
 
-Release 1.1 is a functional ECO on the routed 1.0 database, whose patches,
-stages and configuration stay at its commit; release 2.0 carries its
-function in the RTL. The rebuild of 1.1 and 1.0 needs eight threads to
+Release 2.1 is a metal-only ECO on the routed 2.0 database, with its RTL
+and bench changes as patches in `eco/` that make applies to a copy, so
+the head's `rtl/` and `model/` stay 2.0's, and `tb/` is 2.0's bench with
+the paced lanes of run `stalls` added. Release 1.1 is a
+functional ECO on the routed 1.0 database, whose patches, stages and
+configuration stay at its commit; release 2.0 carries its function in the
+RTL. The rebuild of 1.1 and 1.0 needs eight threads to
 give the same DEF.
 
 ## Targets and measured results
 
-The table gives each target of the specification and each goal of release
-2.0 against the figures of run 44, the whole sign-off of commit `525ff9d`,
-with release 1.1's from run 27 beside them. The SRAM views are typical
-only, so figures on SRAM paths, the SRAM power and the IR drop are
+The table gives each target of the specification and each goal of
+releases 2.1 and 2.0 against the figures of run 47, the whole sign-off of
+commit `7f57b45`, which signed off both releases. The SRAM views are
+typical only, so figures on SRAM paths, the SRAM power and the IR drop are
 estimates.
 
-| Target | Specification or goal | Release 2.0, run 44 | Release 1.1, run 27 | Source |
+| Target | Specification or goal | Release 2.1, run 47 | Release 2.0, run 47 | Source |
 |---|---|---|---|---|
-| Core clock `clk`, setup at SS with OCV | 962 ps, slack at least 0; goal +20 ps | +38.9 ps (func), +703 ps (shift) | +38.6 ps (func), +700 ps (shift) | slack, goals |
-| Hold at FF | slack at least 0; goal +5 ps | +7.2 ps (func and shift) | +11.3 ps | slack, goals |
+| Core clock `clk`, setup at SS with OCV | 962 ps, slack at least 0; goal +20 ps (2.1: +33.9 ps) | +38.9 ps (func), +703 ps (shift); new paths at least +270.7 ps | +38.9 ps (func), +703 ps (shift) | slack, goals; `make eco-paths` |
+| Hold at FF | slack at least 0; goal +5 ps | +7.6 ps (func and shift); new paths at least +39.2 ps | +7.2 ps (func and shift) | slack, goals; `make eco-paths` |
 | Register ring `ring_clk` | 10 ns, asynchronous | timed at 10 ns; crossings bounded by 962 ps, 8 of 8 listed | timed at 10 ns; crossings bounded by 962 ps, 8 of 8 listed | slack, crossings |
 | Modes | `func`, `shift` at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | corners |
-| Uncertainty | 29 ps setup, 8 ps hold | as specified in every mode (sdc 21 of 21) | as specified in every mode | sdc |
-| Port budgets | enc 433 ps, desc 385 ps, ring 5 ns, map 625 ps | as specified, from the mean clock arrival | as specified | sdc |
-| Skew at port registers | at most 48.1 ps (5% of the period) | 23.0 ps (SS), 18.5 ps (FF) | 35.6 ps | clocks, goals |
+| Uncertainty | 29 ps setup, 8 ps hold | as specified in every mode (sdc 21 of 21) | as specified in every mode (sdc 21 of 21) | sdc |
+| Port budgets | enc 433 ps, desc 385 ps, ring 5 ns, map 625 ps | as specified, from the mean clock arrival | as specified, from the mean clock arrival | sdc |
+| Skew at port registers | at most 48.1 ps (5% of the period) | 23.0 ps (SS), 18.5 ps (FF) | 23.0 ps (SS), 18.5 ps (FF) | clocks, goals |
 | Read latency | at most 5 cycles | 4 cycles in every bench run | 4 cycles in every bench run | goals |
 | Symbol fill | at most 2,600 cycles for a legal table | 2,565 cycles (run `ppdu`); 2,101 on the workload | 2,565 cycles (run `ppdu`); 2,101 on the workload | goals |
-| Late fill flag | `STATUS.fill_late` set above 2,600 cycles | locked bench passes (run `malformed`) | set in run `malformed` | bench |
-| Outline | die 71,738 to 71,739 um2, 52% after the scan swap | 71,738.3 um2 (263.52 um core), release 1.1's; 52.08% after the scan swap, 52.84% final | 71,738.3 um2; 52.76% final | goals, own check |
-| Cells | planned 50,000 | 52,787 synthesized; 58,560 placed | 52,236 synthesized; 57,937 placed | size, placement |
-| Cell area less spares | goal: at most 1.1's 8,548.6 um2 | 8,523.9 um2 (8,603.9 with the 80.0 um2 of spare cells) | 8,548.6 um2 | goals |
-| Power | reported; goal at most 82.6 mW | 78.0 mW on the workload at TT | 85.9 mW on the workload at TT | power, goals |
-| Static IR drop | 3% per rail; goal 1.5% at the chip's landings | VDD 1.19%, VSS 1.24% (8.7 mV); the chip keeps 1.76% | VDD 1.43%, VSS 1.88% | ir, goals |
-| Hold cells | goal: at most 1,000 | 876 (554 port delay cells, 310 hold buffers, 12 other delay cells) | 2,014 | own check |
-| Layers | M1 to M7 only | no signal above M7; no M8, M9, V7, V8 shapes in the GDS | no signal above M7; no M8, M9, V7, V8 shapes | routing; own check |
-| Power straps | M6 at most 15%, M7 at most 25% of tracks | M6 12.5%, M7 11.6% | M6 11.5%, M7 11.6% | own check |
-| Vt mix | SLVT at most 32% of instances | 4.0% | 3.9% | own check |
-| Scan | full scan, chains of at most 400 flops | 28 chains of 136 to 383 flops, every flop and the 104 spare flops; shift through every chain and the reset after shift pass | 28 chains of 136 to 388 flops | own checks |
-| Clock gating | throughout | 123 gates (16 of 1.0, 107 on register groups), none below another; all 123 tallied by the scan check, each open in reset and shut before it; four-state reset check passes; gated RTL proved equal to the ungated | 16 gates | own checks; [tools/README.rst](tools/README.rst) |
+| Late fill flag | `STATUS.fill_late` set above 2,600 cycles | bench passes (run `malformed`) | bench passes (run `malformed`) | bench |
+| Late stop | 2.1: no fill starts while `CONTROL.late_stop` and `STATUS.fill_late` are 1 | bench passes (runs `registers`, `malformed`, `core_reset`, `ring_reset`) | not in 2.0 | bench |
+| Metal-only change | 2.1: no cell added, removed, moved or resized; base layers, V5, M6, V6, M7, pins, pin order and outline kept; nets rerouted as the stage lists | 0, 0, 0, 0 cells; 0 changes on each kept item; 20 nets rerouted, the stage's 20 | -- | frozen, goals |
+| Outline | die 71,738 to 71,739 um2, 52% after the scan swap | 71,738.3 um2 (263.52 um core), 2.0's; 52.84% final | 71,738.3 um2 (263.52 um core); 52.08% after the scan swap, 52.84% final | goals, own check |
+| Cells | planned 50,000 | 52,622 synthesized from the patched RTL; 58,560 placed, 2.0's | 52,787 synthesized; 58,560 placed | size, placement |
+| Cell area less spares | goal: at most 1.1's 8,548.6 um2 (2.0) | 8,603.9 um2 with the spare cells, 2.0's | 8,523.9 um2 (8,603.9 with the 80.0 um2 of spare cells) | goals |
+| Power | reported; goal at most 82.6 mW | 78.0 mW on the workload at TT | 78.0 mW on the workload at TT | power, goals |
+| Static IR drop | 3% per rail; goal 1.5% at the chip's landings | VDD 1.19%, VSS 1.24% (8.7 mV) | VDD 1.19%, VSS 1.24% (8.7 mV); the chip keeps 1.76% | ir, goals |
+| Hold cells | goal: at most 1,000 | 876, 2.0's | 876 (554 port delay cells, 310 hold buffers, 12 other delay cells) | own check |
+| Layers | M1 to M7 only | no signal above M7; no M8, M9, V7, V8 shapes in the GDS | no signal above M7; no M8, M9, V7, V8 shapes in the GDS | routing; own check |
+| Power straps | M6 at most 15%, M7 at most 25% of tracks | M6 12.5%, M7 11.6% | M6 12.5%, M7 11.6% | own check |
+| Vt mix | SLVT at most 32% of instances | 4.0% | 4.0% | own check |
+| Scan | full scan, chains of at most 400 flops | 28 chains of 136 to 383 flops, 103 spare flops and `late_stop` on a spare; shift and the reset after shift pass | 28 chains of 136 to 383 flops, every flop and the 104 spare flops; shift through every chain and the reset after shift pass | own checks |
+| Clock gating | throughout | 2.0's 123 gates; scan check tallies all 123; four-state reset check passes on the patched RTL | 123 gates (16 of 1.0, 107 on register groups), none below another; all 123 tallied by the scan check, each open in reset and shut before it; four-state reset check passes; gated RTL proved equal to the ungated | own checks; [tools/README.rst](tools/README.rst) |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS 7 of 7 | 0 router violations, 0 DRC markers, LVS 7 of 7 | routing, drc, lvs |
-| Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | locked bench: 12 runs pass, also on both netlists from random starts; 100% and 99.4%; 30 of 30 and 19 of 20 | 12 runs pass; 100% and 99.4%; 30 of 30 and 20 of 20 | bench, gatesim, coverage, mutants |
-| Equivalence | netlists equal to the RTL | final netlist equal to the synthesized one (proof); synthesized equal to the RTL (proof but for 808 of 30,364 points, which rest on random runs); gated RTL equal to the RTL without the group gates (proof) | equal | equiv, rtl; [tools/README.rst](tools/README.rst) |
-| Hand-off views | abstract and models as built | `views/` equal to the build; abstract byte-identical to 1.1's; models within -4.1 to +3.5 ps of flat timing at SS, TT and FF | `views/release_1_1/` equal to the build | rebuilt; own check |
+| Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | patched bench: 12 runs pass, also on both netlists from random starts; 100% and 99.4%; 30 of 30 and 20 of 20 | 12 runs pass, also on both netlists from random starts; 100% and 99.4%; 30 of 30 and 20 of 20 (mutant 99 caught by run `stalls`) | bench, gatesim, coverage, mutants |
+| Equivalence | netlists equal to the RTL | ECO netlist equal to the resynthesized patched RTL (proof); equal to the patched RTL but for 807 of 30,368 points, which rest on random runs | final netlist equal to the synthesized one (proof); synthesized equal to the RTL (proof but for 808 of 30,364 points, which rest on random runs) | equiv, rtl |
+| Hand-off views | abstract and models as built | `views/release_2_1/` equal to the build; abstract 2.0's but for the order of its pins; models within -4.5 to +3.9 ps of flat timing at SS, TT and FF | `views/` equal to the build; abstract byte-identical to 1.1's; models within -4.1 to +3.5 ps of flat timing | rebuilt; own check |
 
 ## Open points and known weaknesses
 
@@ -95,11 +112,17 @@ The points below are known and written down where they belong.
   up; a table with dropped entries (2,711 cycles between pulses in run
   `malformed`) or a stalled encoder takes longer, which `STATUS.fill_late`
   shows ([doc/interface.rst](doc/interface.rst), section 8.4).
-- Mutant 99 of release 2.0's control draw survives (the lane sequencer's
-  `head_next` term held at 0). The case that would tell it apart, an
-  encoder word that arrives in the cycle in which the head word is used
-  up with the other slot empty, is not in the locked bench
-  ([doc/verification.rst](doc/verification.rst), section 4).
+- Mutant 99 of the control draw, which the locked bench of release 2.0
+  missed, is caught by run `stalls`, whose paced lanes deliver an encoder
+  word in the cycle in which the head word is used up with the other slot
+  empty ([doc/verification.rst](doc/verification.rst), section 4).
+- Release 2.1's abstract lists `VDD` and `VSS` ahead of the signal pins,
+  since the ECO's database is read from its DEF; every pin and shape is
+  release 2.0's. Its bench does not run a core reset that first acts while
+  a fill is held, or a ring reset during a write to `CONTROL`
+  ([doc/verification.rst](doc/verification.rst), section 2.2).
+- 103 spare flops and 486 spare gates and ties are left for later ECOs
+  (Yarra-TXFA specification, section 7.1).
 - The gating proof compares from any state with `scan_en` at 0; it leaves
   the reset term of each enable, the enable timing and glitches to the
   scan shift check, the four-state reset check and sign-off's timing
@@ -109,9 +132,10 @@ The points below are known and written down where they belong.
   repair). The spare clusters keep one keep-out box for each macro kind
   (Yarra-TXFA specification, section 7.1). The spare check's fault test
   (`make test-spare-check`) is not part of CI.
-- `make own-checks` takes the newest layout by file date unless
-  `OWN_LAYOUT` names one, and a rerun of global placement writes the stitch
-  report again ([doc/own_checks.rst](doc/own_checks.rst), section 1).
+- `make own-checks` alone takes the newest layout by file date unless
+  `OWN_LAYOUT` names one; `make signoff` names each release's layout. A
+  rerun of global placement writes the stitch report again
+  ([doc/own_checks.rst](doc/own_checks.rst), section 1).
 - The routed repair stage and the hold margins rest on the difference seen
   between the flow's extraction and sign-off on the layouts of release 2.0
   (runs 31 to 43); hold at FF is +7.2 ps against the goal of +5 ps, at
@@ -147,10 +171,10 @@ commit `f262436`.
 | Document | Contents |
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | specification: units, memories, clocking, budgets, fill time, floorplan, power, test |
-| [doc/interface.rst](doc/interface.rst) | interface datasheet: ports, formats, registers (`STATUS.fill_late` in section 8.4), collision outcomes |
+| [doc/interface.rst](doc/interface.rst) | interface datasheet: ports, formats, registers (`STATUS.fill_late` and `CONTROL.late_stop` in sections 8.3 and 8.4), collision outcomes |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, physical interface and integration rules |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 2.0, 1.1 and 1.0: contents, figures, limitations, rebuilding |
-| [doc/design_review.rst](doc/design_review.rst) | review findings, with the review of the clock gating plan, and the run that covers each |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 2.1, 2.0, 1.1 and 1.0: contents, figures, limitations, rebuilding |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, with the reviews of the clock gating plan and of the 2.1 change, and the run that covers each |
 | [doc/verification.rst](doc/verification.rst) | testbench, reference model and test plan |
 | [doc/own_checks.rst](doc/own_checks.rst) | the project's own checks and how each was seen to fail |
 | [runs/runs.rst](runs/runs.rst) | table of the layout runs, with a record of each that decided something |
@@ -165,9 +189,10 @@ commit `f262436`.
 | `tb/` | self-checking top-level testbench, scan shift testbench |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, placement regions, power grid, scan, placement, clock tree, routing, GDS and hand-off stages |
-| `views/` | hand-off abstract and timing models at SS, TT and FF of release 2.0, as built |
+| `eco/` | release 2.1: RTL and bench patches, and the metal-only stages on the routed 2.0 database |
+| `views/` | hand-off abstract and timing models at SS, TT and FF of release 2.0, as built, and of release 2.1 in `views/release_2_1/` |
 | `scripts/` | seven-layer stack, floorplan and own checks, pictures |
-| `signoff/` | sign-off configuration of txfa with release 2.0's goals, the supply landings, and the locked limits |
+| `signoff/` | sign-off configurations of release 2.0 (`txfa.toml`) and 2.1 (`txfa_eco.toml`) with their goals, the supply landings, and the locked limits |
 | `tools/` | tool-specific scripts, versions and log excerpts ([tools/README.rst](tools/README.rst)) |
 | `runs/` | run table and records, `signoff.csv` |
 | `tests/` | failure demonstrations of the own checks, test cases |
@@ -181,29 +206,37 @@ machine's sign-off command `signoff`, which is the project's sign-off.
 
 `make` builds every stage of release 2.0 to the GDS and the hand-off views
 (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of both modes) in
-`build/handoff`. `make views` copies the abstract and the models to
-`views/`, and `make supply` writes the supply landings of
-`signoff/txfa_supply.toml` from the final DEF. `make signoff` builds from a
-clean checkout, runs the sign-off command on `signoff/txfa.toml` and then
-the own checks (`make own-checks`). `signoff run signoff/txfa.toml
---release` then applies the release bars. `make power-groups
+`build/handoff`, and then release 2.1 on it: the patched copy of the RTL,
+bench and model (`make eco-src`), its synthesis (`make eco-synth`), the
+metal-only stages on 2.0's final DEF (`make eco-layout`) and its views in
+`build/eco/handoff`. `make views` and `make eco-views` copy the abstracts
+and the models to `views/` and `views/release_2_1/`, and `make supply`
+writes the supply landings of `signoff/txfa_supply.toml` from the final
+DEF. `make signoff` builds from a clean checkout, runs the sign-off command
+on `signoff/txfa.toml` and `signoff/txfa_eco.toml` and then the own checks
+of each release. `signoff run signoff/txfa_eco.toml --release` then
+applies the release bars to 2.1. `make eco-paths` reports the slack of the
+paths through the ECO's nets, `make eco-image` draws them, and
+`make test-eco-held-layers` shows the ECO stage stopping on a net with
+wiring on a held layer. `make power-groups
 POWER_REPORT=build/signoff/txfa/power/instances.tsv` sums sign-off's power
 report by cell group, and the gating proof of tools/README.rst, section 5,
-proves the gated RTL against the RTL without the group gates.
-Releases 1.1 and 1.0 are rebuilt in a worktree of 1.1's commit, as the
-table of releases gives.
+proves the gated RTL against the RTL without the group gates. Releases 1.1
+and 1.0 are rebuilt in a worktree of 1.1's commit, as the table of
+releases gives.
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
-checkout, in 17 minutes on four threads for commit `c46d607` (998 s; 988 s
-for `525ff9d`). It runs four
-parts and goes on after a failure:
+checkout, in 18 to 21 minutes on four threads beside a sign-off run
+(1,060 s for commit `7f57b45`, 1,236 s for `25fcb0b`). It runs five parts
+and goes on after a failure:
 
 1. the sign-off command's lock, design, bench, coverage and mutant checks;
 2. synthesis through global placement, with the floorplan and scan check
    and its fault test (`make ci-flow`);
 3. the early sign-off of constraints and taps on the placed DEF;
 4. the equivalence proof of the placed netlist (scan flops swapped, chains
-   stitched) against the RTL, with its fault test.
+   stitched) against the RTL, with its fault test;
+5. the lock, design and bench checks of release 2.1's patched copy.
 
 It prints each part's result and time and ends with a line
 `N passed, N failed`. Stages are redone when the content of their inputs
