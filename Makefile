@@ -31,7 +31,7 @@ LOG_DIR := $(PNR_DIR)/logs
 
 export TECH_LEF    := $(abspath $(STACK_LEF))
 export NETLIST     := $(abspath $(SYNTH_DIR)/txfa.v)
-export SDC_FILE    := $(abspath constraints/txfa_func.sdc)
+export SDC_FILE    := $(abspath constraints/txfa_fast_func.sdc)
 export RESULTS_DIR := $(abspath $(PNR_DIR)/results)
 export REPORTS_DIR := $(abspath $(PNR_DIR)/reports)
 
@@ -40,7 +40,7 @@ GLOBAL_PLACE := $(RESULTS_DIR)/3_1_global_place
 PLACE        := $(RESULTS_DIR)/3_place
 
 STAGE_SCRIPTS := flow/config.tcl flow/libraries.tcl flow/timing.tcl flow/checks.tcl \
-                 constraints/txfa_func.sdc constraints/txfa_common.sdc
+                 constraints/txfa_fast_func.sdc constraints/txfa_grade_893.sdc constraints/txfa_common.sdc
 
 # Runs one stage in the layout tool: script, then log name
 define layout_stage
@@ -97,6 +97,26 @@ ci-flow:
 	$(MAKE) check-floorplan test-floorplan-check CHECK_DEF=$(GLOBAL_PLACE).def
 
 # ----------------------------------------------------------------------------
+# Ends by class and unit
+# ----------------------------------------------------------------------------
+
+# Setup ends under CLASS_SLACK ps at SS of one stage's database, counted by
+# class and RTL unit, with the worst paths (scripts/path_classes.tcl), under
+# the 1.12 GHz grade unless CLASS_SDC names another mode file
+CLASS_STAGE ?= 3_place
+CLASS_SDC   ?= constraints/txfa_fast_func.sdc
+CLASS_SLACK ?= 0
+CLASS_PARASITICS = $(if $(filter 2_% 3_%,$(CLASS_STAGE)),placement,global_routing)
+
+path-classes: $(RESULTS_DIR)/$(CLASS_STAGE).odb
+	@mkdir -p $(REPORTS_DIR)
+	LAYOUT_ODB=$< SDC=$(CLASS_SDC) PARASITICS=$(CLASS_PARASITICS) SLACK_MAX=$(CLASS_SLACK) \
+	    REPORT=$(REPORTS_DIR)/classes_$(CLASS_STAGE)_$(basename $(notdir $(CLASS_SDC))).txt \
+	    $(PNR) scripts/path_classes.tcl > $(LOG_DIR)/path_classes_$(CLASS_STAGE).log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/path_classes_$(CLASS_STAGE).log; exit 1; }
+	@cat $(REPORTS_DIR)/classes_$(CLASS_STAGE)_$(basename $(notdir $(CLASS_SDC))).txt
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
@@ -136,13 +156,8 @@ ci-early:
 ci-equivalence:
 	$(MAKE) -k $(EQUIVALENCE_PLACED)
 
-# Release 2.1's patched copy of the RTL, bench and model
-ci-eco:
-	$(MAKE) --no-print-directory eco-src
-	signoff run -j $(NUM_CORES) signoff/txfa_eco.toml --only lock,design,bench --out build/signoff/txfa_eco.function
-
 # Each piece runs even when one before it failed, and the last line counts them
-CI_PIECES := function flow early equivalence eco
+CI_PIECES := function flow early equivalence
 
 ci:
 	@passed=0; failed=0; summary=""; \
@@ -159,7 +174,7 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: stack floorplan global-place place check-floorplan test-floorplan-check test-spare-check ci-flow \
-        layout-image spare-image clean-pnr ci ci-function ci-early ci-equivalence ci-eco FORCE
+        layout-image spare-image path-classes clean-pnr ci ci-function ci-early ci-equivalence FORCE
 
 FORCE:
 
@@ -170,4 +185,3 @@ FORCE:
 -include flow/backend.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
--include eco/eco.mk

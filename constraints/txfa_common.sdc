@@ -2,7 +2,8 @@
 # txfa_common.sdc : clocks, interfaces and crossings of both modes
 # ============================================================================
 #
-# The mode files set core_period, ring_period and the case analysis first.
+# The mode files source a grade file (grade_period and the interface
+# budgets), then set core_period, ring_period and the case analysis.
 # Times in ps, capacitance in fF.
 
 # ----------------------------------------------------------------------------
@@ -50,21 +51,21 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # Encoder lanes, west edge, clk
-set_input_delay  {*}$core_clock -max 433 [get_ports {enc_valid* enc_data* enc_last*}]
+set_input_delay  {*}$core_clock -max $enc_budget [get_ports {enc_valid* enc_data* enc_last*}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {enc_valid* enc_data* enc_last*}]
-set_output_delay {*}$core_clock -max 433 [get_ports enc_ready*]
+set_output_delay {*}$core_clock -max $enc_budget [get_ports enc_ready*]
 set_output_delay {*}$core_clock -min 0   [get_ports enc_ready*]
 
 # Descriptor port, north edge, clk
-set_input_delay  {*}$core_clock -max 385 [get_ports {desc_valid desc_data* desc_last}]
+set_input_delay  {*}$core_clock -max $desc_budget [get_ports {desc_valid desc_data* desc_last}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {desc_valid desc_data* desc_last}]
-set_output_delay {*}$core_clock -max 385 [get_ports desc_ready]
+set_output_delay {*}$core_clock -max $desc_budget [get_ports desc_ready]
 set_output_delay {*}$core_clock -min 0   [get_ports desc_ready]
 
 # Spatial mapper, east edge, clk
-set_input_delay  {*}$core_clock -max 625 [get_ports map_req_*]
+set_input_delay  {*}$core_clock -max $map_budget [get_ports map_req_*]
 set_input_delay  {*}$core_clock -min 0   [get_ports map_req_*]
-set_output_delay {*}$core_clock -max 625 [get_ports {map_rsp_* map_sym_ready}]
+set_output_delay {*}$core_clock -max $map_budget [get_ports {map_rsp_* map_sym_ready}]
 set_output_delay {*}$core_clock -min 0   [get_ports {map_rsp_* map_sym_ready}]
 
 # Register ring, north edge, ring_clk
@@ -95,9 +96,9 @@ set_output_delay {*}$ring_clock -min 0                         [get_ports "scan_
 # Crossings and asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Every crossing and reset is bounded by one functional core period, in both
-# modes, and is never checked for hold.
-set crossing_delay 962
+# Every crossing and reset is bounded by one functional core period of the
+# grade, in both modes, and is never checked for hold.
+set crossing_delay $grade_period
 
 # Core to ring: acknowledge, response data and the core reset state. The
 # control bits pass sync_2ff and the data is held stable while acknowledge is

@@ -1,8 +1,9 @@
 # ============================================================================
-# txfa_func.sdc : functional mode constraints of txfa
+# txfa_func.sdc : functional mode constraints of txfa, 1.04 GHz grade
 # ============================================================================
 
-set core_period 962
+source [file join [file dirname [info script]] txfa_grade_962.sdc]
+set core_period $grade_period
 set ring_period 10000
 
 # ----------------------------------------------------------------------------

@@ -1,7 +1,11 @@
 # ============================================================================
-# txfa_shift.sdc : scan shift mode constraints of txfa
+# txfa_shift.sdc : scan shift mode constraints of txfa, 1.04 GHz grade
 # ============================================================================
+#
+# Shift runs at 100 MHz in both grades; the grade sets the crossing bound
+# and the interface budgets.
 
+source [file join [file dirname [info script]] txfa_grade_962.sdc]
 set core_period 10000
 set ring_period 10000
 

@@ -7,7 +7,7 @@
 HANDOFF_DIR     := build/handoff
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := func shift fast_func fast_shift
 
 HANDOFF_COPIES  := $(HANDOFF_DIR)/txfa.gds $(HANDOFF_DIR)/txfa.v $(HANDOFF_DIR)/txfa.spef
 HANDOFF_LEF     := $(HANDOFF_DIR)/txfa.lef
@@ -35,7 +35,7 @@ endef
 # ----------------------------------------------------------------------------
 
 $(HANDOFF_DIR)/stamps/inputs.sha256: $(FINAL).odb $(FINAL).v $(FINAL).spef flow/config.tcl flow/libraries.tcl \
-        flow/handoff.tcl tools/timing_options.tcl constraints/txfa_func.sdc constraints/txfa_shift.sdc constraints/txfa_common.sdc
+        flow/handoff.tcl tools/timing_options.tcl $(wildcard constraints/*.sdc)
 
 $(HANDOFF_DIR)/txfa.gds: $(FINAL).gds
 $(HANDOFF_DIR)/txfa.v: $(FINAL).v
@@ -61,7 +61,7 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
-all: handoff eco-synth eco-handoff
+all: handoff
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)
@@ -99,23 +99,20 @@ supply: $(RESULTS_DIR)/6_final.def scripts/supply_sources.py
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both releases are signed off: 2.0 (signoff/txfa.toml) and the 2.1 ECO on
-# its routed database (signoff/txfa_eco.toml). SIGNOFF_ARGS=--record renews
+# One layout, signed off at both grades: 1.12 GHz (signoff/txfa_fast.toml)
+# and 1.04 GHz (signoff/txfa.toml). SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS    := 8
 SIGNOFF_ARGS    ?=
-SIGNOFF_CONFIGS := txfa txfa_eco
+SIGNOFF_CONFIGS := txfa_fast txfa
 OWN_EXIT        := build/signoff/own_checks.exit
-ECO_OWN_EXIT    := build/signoff/own_checks_eco.exit
 
-# Each release's own checks name its layout, so that neither takes the
-# newest file by date
+# The own checks name the layout, so that none takes the newest file by date
 RELEASE_OWN_INPUTS := OWN_LAYOUT=$(PNR_DIR)/results/6_final.odb OWN_GDS=$(PNR_DIR)/results/6_final.gds \
                       STITCH_REPORT=$(PNR_DIR)/reports/scan_chains.txt
 
 # The hand-off views are built first, since sign-off compares the committed
-# ones with them, and the ECO's patched copy and its synthesis, which its
-# configuration names. The sign-off command exits 0 with SIGNOFF OPEN when
+# ones with them. The sign-off command exits 0 with SIGNOFF OPEN when
 # every failure stands on the pending list, so its exit code decides and
 # its verdict is printed.
 # The own checks run after it even when it failed, since they read its bench
@@ -124,15 +121,12 @@ RELEASE_OWN_INPUTS := OWN_LAYOUT=$(PNR_DIR)/results/6_final.odb OWN_GDS=$(PNR_DI
 # -n, and each sign-off run must stay on a line of its own.
 signoff:
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-handoff
 	@mkdir -p build/signoff && rm -f build/signoff/*.exit
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/txfa_fast.toml 2>&1 | tee build/signoff/txfa_fast.log; \
+	    echo $$? > build/signoff/txfa_fast.exit
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/txfa.toml 2>&1 | tee build/signoff/txfa.log; \
 	    echo $$? > build/signoff/txfa.exit
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/txfa_eco.toml 2>&1 | tee build/signoff/txfa_eco.log; \
-	    echo $$? > build/signoff/txfa_eco.exit
 	$(MAKE) --no-print-directory own-checks $(RELEASE_OWN_INPUTS); echo $$? > $(OWN_EXIT)
-	$(MAKE) --no-print-directory eco-own-checks; echo $$? > $(ECO_OWN_EXIT)
 	@passed=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    judged=$$(cat build/signoff/$$config.exit 2> /dev/null || echo none); \
@@ -140,11 +134,9 @@ signoff:
 	    echo "signoff: $${verdict:-no verdict line in build/signoff/$$config.log}; exit $$judged"; \
 	    test -n "$$verdict" && test "$$judged" = 0 || passed=0; \
 	done; \
-	for result in $(OWN_EXIT) $(ECO_OWN_EXIT); do \
-	    checked=$$(cat $$result 2> /dev/null || echo none); \
-	    echo "signoff: $$(basename $$result .exit) exit $$checked"; \
-	    test "$$checked" = 0 || passed=0; \
-	done; \
+	checked=$$(cat $(OWN_EXIT) 2> /dev/null || echo none); \
+	echo "signoff: own_checks exit $$checked"; \
+	test "$$checked" = 0 || passed=0; \
 	test $$passed = 1
 
 .PHONY: all handoff clean-handoff views signoff

@@ -107,6 +107,10 @@ if {$view eq "abstract"} {
 # one signal are timed one by one, as the sign-off timer does: timed as
 # switching together they made the hold arcs of the descriptor inputs up to
 # 21 ps longer than flat timing at SS (tools/timing_options.tcl).
+# The models come from the 1.12 GHz grade's functional constraints, at which
+# the layout closes; an arc of a model does not depend on the period or the
+# port budgets, and the model check times them under both grades.
+set model_sdc txfa_fast_func.sdc
 if {$view eq "liberty"} {
     set corner $::env(HANDOFF_CORNER)
     foreach file [corner_liberty $corner] { read_liberty $file }
@@ -127,10 +131,11 @@ if {$view eq "liberty"} {
     set handle [open [file join $work txfa_common.sdc] w]
     puts -nonewline $handle [join $kept \n]
     close $handle
-    file copy -force [file join $sdc_dir txfa_func.sdc] $work
+    foreach file [glob -directory $sdc_dir txfa_grade_*.sdc] { file copy -force $file $work }
+    file copy -force [file join $sdc_dir $model_sdc] $work
 
     set ::clock_tree_built 1
-    read_constraints [file join $work txfa_func.sdc]
+    read_constraints [file join $work $model_sdc]
     model_timing_readings
 
     set model [file join $handoff_dir ${design}_$corner.lib]

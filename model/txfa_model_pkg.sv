@@ -16,6 +16,10 @@ package txfa_model_pkg;
   // Turnaround budget of a fill, above which STATUS.fill_late is set
   localparam int FILL_LATE_LIMIT = 2600;
 
+  // CONTROL bits: 0 fill_enable, 1 late_stop (release 2.1)
+  localparam bit [31:0] CONTROL_RESET    = 32'h1;
+  localparam bit [31:0] CONTROL_WRITABLE = 32'h3;
+
   // ==========================================================================
   // Descriptor fields
   // ==========================================================================
@@ -316,6 +320,17 @@ package txfa_model_pkg;
   // A fill time above the budget sets STATUS.fill_late at the end of the fill
   function automatic bit fill_late(int fill_cycles);
     return fill_cycles > FILL_LATE_LIMIT;
+  endfunction
+
+  // CONTROL after a write of data
+  function automatic bit [31:0] control_written(bit [31:0] data);
+    return data & CONTROL_WRITABLE;
+  endfunction
+
+  // Start condition of a new fill, from CONTROL and STATUS in the cycle before
+  // its start edge; late_stop acts on the registered fill_late only
+  function automatic bit fill_may_start(bit [31:0] control, bit [7:0] status);
+    return control[0] && !(control[1] && status[7]);
   endfunction
 
   // ==========================================================================

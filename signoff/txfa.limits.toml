@@ -10,6 +10,10 @@ cells = 100000
 [limits]
 ir_drop_pct = 3
 
+# Crossings and asynchronous inputs are bounded by one core period
+[timing]
+max_delay_ns = 0.962
+
 [routing]
 top_layer        = "M7"
 top_supply_layer = "M7"

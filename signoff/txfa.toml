@@ -1,14 +1,8 @@
 # ============================================================================
-# txfa.toml : sign-off configuration of the txfa level
+# txfa.toml : sign-off of txfa at the 1.04 GHz grade (962 ps)
 # ============================================================================
 
-include = ["signoff/txfa.limits.toml", "signoff/txfa_supply.toml"]
-design  = "design.json"
-
-[files]
-synth = "build/synth/txfa.v"
-def   = "build/pnr/results/6_final.def"
-gds   = "build/pnr/results/6_final.gds"
+include = ["signoff/txfa.limits.toml", "signoff/txfa_supply.toml", "signoff/txfa_design.toml"]
 
 # Modes
 [[mode]]
@@ -19,40 +13,8 @@ sdc  = ["constraints/txfa_func.sdc"]
 name = "shift"
 sdc  = ["constraints/txfa_shift.sdc"]
 
-# Memories, with the project's own simulation models
-[[macro]]
-name  = "fakeram7_2048x39"
-model = ["sim/fakeram7_2048x39.sv"]
-
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.sv"]
-
-# Hand-off abstract and timing models, kept in views/ as make views copies
-# them from the hand-off build
-[[rebuilt]]
-committed = "views/txfa.lef"
-built     = "build/handoff/txfa.lef"
-
-[[rebuilt]]
-committed = "views/txfa_*.lib"
-built     = "build/handoff/txfa_*.lib"
-
-# Scan is stitched after placement, and again after the clock tree
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
-
-# Clock and reset ports in func, and every port in shift, take the
-# specification's driver and load
-[[timing.port]]
-name     = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
-modes    = ["func"]
-driver   = "BUFx2_ASAP7_75t_R"
-load_ff  = 5
-
+# Every port in shift takes the specification's driver and load, and at
+# least the grade's shortest interface budget
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
@@ -61,7 +23,7 @@ output_ns = [0.0, 0.385]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
-# Scan ports in func: half a core period, as in shift
+# Scan ports in func: half the grade's core period of 962 ps, as in shift
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
@@ -71,45 +33,7 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 # ----------------------------------------------------------------------------
-# Crossings between clk and ring_clk, and the asynchronous resets
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["rst_n"]
-to     = ["u_core_reset_sync.meta_stage"]
-reason = "core reset pin, asynchronous to clk, enters only its two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["ring_rst_n"]
-to     = ["u_ring_reset_sync.meta_stage"]
-reason = "ring reset pin, asynchronous to ring_clk, enters only its two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.request", "u_reg_bridge.acknowledge"]
-reason = "four-phase register access handshake, each direction through sync_2ff"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset_sync.sync_stage"]
-reason = "the core's reset state tells the ring node to refuse accesses"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_wdata"]
-reason = "held stable while the request is up; the bridge loads them only after its request synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_bridge.response_rdata", "u_reg_bridge.response_error"]
-reason = "held stable while the acknowledge is up; the ring node loads them only after its acknowledge synchronizer"
-
-# ----------------------------------------------------------------------------
-# Goals of release 2.0
+# Goals of release 3.0 at this grade (Yarra-TXFA specification, section 7)
 # ----------------------------------------------------------------------------
 
 # Timing margins in both modes, setup at SS and hold at FF
@@ -127,18 +51,12 @@ min    = 0.005
 figure = "power_mw"
 max    = 82.6
 
-# Each rail at the chip's six landings, so that the chip keeps 1.5%
+# Each rail at the chip's landings, so that the chip keeps 1.5%
 [[goal]]
 figure = "ir_drop_pct"
 max    = 1.5
 
+# 5% of 962 ps
 [[goal]]
 figure = "port_skew_ns"
 max    = 0.0481
-
-# Cell area less the 80.0 um2 of the spare cells (598 cells, flow/spares.tcl)
-# at most release 1.1's 8,548.6 um2
-[[goal]]
-figure = "cell_area_less_spares_um2"
-value  = "cell_area_um2 - 80.0"
-max    = 8548.6
