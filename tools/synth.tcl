@@ -10,7 +10,7 @@ set root      [file dirname $tools_dir]
 set option(out)     [file join $root build synth]
 set option(files)   [file join $root build synth txfa.f]
 set option(stack)   [file join $root build stack asap7_tech_7m.lef]
-set option(sdc)     [file join $root constraints txfa_func.sdc]
+set option(sdc)     [file join $root constraints txfa_fast_func.sdc]
 set option(threads) 4
 set option(lanes)   ""
 set option(words)   ""
