@@ -3,12 +3,16 @@
 # eqcheck_gating.tcl : eqcheck proof of the clock gates against the base
 # ============================================================================
 #
-# Usage: tclsh tools/eqcheck_gating.tcl base=REVISION [rtl=DIR] [work=DIR] [stack=LEF] [threads=N]
+# Usage: tclsh tools/eqcheck_gating.tcl base=REVISION [patches=FILES] [rtl=DIR] [work=DIR] [stack=LEF] [threads=N]
+#
+# patches= names patches, space-separated, that carry later function into
+# the base RTL, so that both sides differ only by their clock gates.
 
 set tools_dir [file dirname [file normalize [info script]]]
 set root      [file dirname $tools_dir]
 
 set option(base)    ""
+set option(patches) ""
 set option(rtl)     [file join $root rtl]
 set option(work)    [file join $root build gating]
 set option(stack)   [file join $root build stack asap7_tech_7m.lef]
@@ -70,6 +74,13 @@ file mkdir $base_rtl
 if {[catch {exec git -C $root archive $option(base) rtl | tar -x -C $base_rtl} message]} {
     puts stderr "eqcheck_gating.tcl: no RTL of $option(base) from git: $message"
     exit 4
+}
+foreach patch $option(patches) {
+    if {[catch {exec patch -d $base_rtl -p1 -s --no-backup-if-mismatch -i [file normalize $patch]} message]} {
+        puts stderr "eqcheck_gating.tcl: $patch does not apply to the base: $message"
+        exit 4
+    }
+    puts "eqcheck_gating.tcl: base patched with [file tail $patch]"
 }
 write_source_list [file join $base_rtl rtl] [file join $work base.f]
 write_source_list $rtl [file join $work gated.f]

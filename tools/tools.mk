@@ -67,14 +67,16 @@ eqcheck-final: finish
 # Clock gates against the base
 # ----------------------------------------------------------------------------
 
-# Release 2.0's RTL register by register against the last RTL without its
+# The RTL register by register against the last RTL without its
 # group gates, which is taken from git
 GATING_BASE := fd2ca2e
 GATING_RTL  ?= rtl
 GATING_DIR  ?= build/gating
+# Function added after the base, as patches on the base's RTL
+GATING_PATCHES := $(sort $(wildcard tests/gating/*.patch))
 
-EQCHECK_GATING := tclsh tools/eqcheck_gating.tcl base=$(GATING_BASE) stack=$(STACK_LEF) \
-                  threads=$(SYNTH_THREADS)
+EQCHECK_GATING := tclsh tools/eqcheck_gating.tcl base=$(GATING_BASE) patches="$(GATING_PATCHES)" \
+                  stack=$(STACK_LEF) threads=$(SYNTH_THREADS)
 
 eqcheck-gating: $(STACK_LEF)
 	$(EQCHECK_GATING) rtl=$(GATING_RTL) work=$(GATING_DIR)
