@@ -69,20 +69,44 @@ proc check_supplies {} {
     puts "checks: every supply pin on the grid"
 }
 
-# Every spare cluster keeps the cells of spare_cluster and its two ties.
-# Gates and ties stay dont_touch, each gate input and flop D sits on a tie
-# of its own cluster, and no gate output has a load.
+# Spare flops are dont_touch but while the placement stitches their chains
+# and while the clock stage builds the tree and orders the chains again:
+# the tree builder and the chain edits cannot connect a kept flop's pins.
+# Kept, no repair resizes them (in 2.0, three of 104 came out as SDFHx2 and
+# SDFHx3 after the clock tree).
+proc spare_flops {} {
+    global scan_cell_pattern
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [regexp $scan_cell_pattern [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc hold_spare_flops {held} {
+    foreach inst [spare_flops] { $inst setDoNotTouch $held }
+    puts "checks: [llength [spare_flops]] spare flops [expr {$held ? "kept" : "freed for the clock stage"}]"
+}
+
+# Every spare cluster keeps the cells of spare_cluster, each as listed (no
+# cell resized or swapped in Vt), and its two ties. Gates and ties stay
+# dont_touch, and flops too unless the stage frees them (free_flops 1), each
+# gate input and flop D sits on a tie of its own cluster, and no gate output
+# has a load.
 proc spare_family {cell} {
     regsub {x[0-9].*$} $cell "" family
     return $family
 }
 
-proc check_spares {} {
+proc check_spares {{free_flops 0}} {
     global spare_cluster spare_tie_low spare_tie_high scan_cell_pattern
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set expected [list $spare_tie_low $spare_tie_high]
     foreach {cell count} $spare_cluster { lappend expected {*}[lrepeat $count $cell] }
+    set expected_cells [lsort $expected]
     set expected [lsort [lmap cell $expected { spare_family $cell }]]
 
     set clusters {}
@@ -96,7 +120,14 @@ proc check_spares {} {
     set area 0.0
     dict for {cluster insts} $clusters {
         set families [lsort [lmap inst $insts { spare_family [[$inst getMaster] getName] }]]
-        if {$families ne $expected} { lappend faults "$cluster holds [llength $insts] cells, not those of a cluster" }
+        if {$families ne $expected} {
+            lappend faults "$cluster holds [llength $insts] cells, not those of a cluster"
+        } elseif {[lsort [lmap inst $insts { [$inst getMaster] getName }]] ne $expected_cells} {
+            foreach inst $insts {
+                set cell [[$inst getMaster] getName]
+                if {$cell ni $expected_cells} { lappend faults "[$inst getName] is $cell, resized from its listed cell" }
+            }
+        }
         foreach inst $insts {
             incr cells
             set master [$inst getMaster]
@@ -104,7 +135,7 @@ proc check_spares {} {
             set name [$inst getName]
             set flop [regexp $scan_cell_pattern [$master getName]]
             set tie  [regexp {^TIE} [$master getName]]
-            if {!$flop && ![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
+            if {(!$flop || !$free_flops) && ![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND}} continue
                 set pin [[$iterm getMTerm] getName]
@@ -131,5 +162,6 @@ proc check_spares {} {
         foreach fault [lrange $faults 0 9] { puts "checks: $fault" }
         error "checks: [llength $faults] faults in the spare clusters"
     }
-    puts [format "checks: %d spare cells in %d clusters, %.1f um2, gates kept and tied" $cells [dict size $clusters] $area]
+    puts [format "checks: %d spare cells in %d clusters, %.1f um2, each its listed cell, %s kept and tied" \
+        $cells [dict size $clusters] $area [expr {$free_flops ? "gates" : "flops and gates"}]]
 }

@@ -104,9 +104,19 @@ set scan_fanout        24
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# One cluster in each tile of a 7 x 8 grid over the core, at the tile's
-# centre or at the free spot nearest to it, laid out in spare_rows rows
+# Clusters start at the centres of the tiles of a 7 x 8 grid over the core
+# that are not kept out, move by area-weighted k-means over bins of
+# spare_bin um of the placed cells (at most spare_kmeans_rounds rounds),
+# and take the free spot nearest to the result, laid out in spare_rows
+# rows. The cell density in a window of spare_window um around each must
+# be at least spare_density_floor of the mean, and clusters stand at least
+# spare_separation um apart in x or y (specification, section 7.1).
 set spare_tiles        {7 8}
+set spare_bin          4.0
+set spare_kmeans_rounds 50
+set spare_window       20.0
+set spare_density_floor 0.5
+set spare_separation  12.0
 set spare_rows         4
 set spare_clock        clk
 set spare_tie_low      TIELOx1_ASAP7_75t_R

@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 
 # A non-default rule made on the seven-layer stack has no entry for M8 and
 # M9, and the DEF then fails to load on the kit's full technology LEF
+hold_spare_flops 0
 clock_tree_synthesis {*}$clock_tree_options -apply_ndr none
 
 # ----------------------------------------------------------------------------
@@ -221,6 +222,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 source [file join $flow_dir scan_order.tcl]
+hold_spare_flops 1
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

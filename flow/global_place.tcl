@@ -26,6 +26,7 @@ unset_dont_touch [get_nets scan_en]
 
 source [file join $flow_dir spares.tcl]
 source [file join $flow_dir scan_stitch.tcl]
+hold_spare_flops 1
 
 # Spare clusters hold their sites through the incremental placement, and
 # legalization then moves them only to the nearest free sites

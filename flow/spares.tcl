@@ -74,50 +74,241 @@ set widest [tcl::mathfunc::max {*}[lmap master $masters { $master getWidth }]]
 set row_width [expr {int(ceil(double($cluster_width) / $spare_rows)) + $widest}]
 set footprint_y [expr {$spare_rows * $row_height}]
 
-# A tile whose centre is kept out takes the free spot nearest to it within
-# the tile, searched in steps of ten sites and one row.
+# Sites follow the placed cells (Yarra-TXFA specification, section 7.1).
+# The standard cells of the first global placement are summed by area into
+# square bins. The clusters start at the centres of the tiles of a
+# columns x rows grid that are not kept out, and move by area-weighted
+# k-means over the bins (Lloyd's rounds), so that each serves about the
+# same cell area. Each centre then moves to the nearest bin where the cell
+# density reaches the floor, so that none stands where few cells are, and
+# the cluster takes the free footprint nearest to it.
+set bin [expr {round($spare_bin * $dbu)}]
+set bins_x [expr {int(ceil(double([$core dx]) / $bin))}]
+set bins_y [expr {int(ceil(double([$core dy]) / $bin))}]
+set bin_area [dict create]
+set total_cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_cell || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set bx [expr {min($bins_x - 1, max(0, (([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin))}]
+    set by [expr {min($bins_y - 1, max(0, (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin))}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set total_cell_area [expr {$total_cell_area + $area}]
+    if {[dict exists $bin_area "$bx $by"]} { set area [expr {$area + [dict get $bin_area "$bx $by"]}] }
+    dict set bin_area "$bx $by" $area
+}
+if {![dict size $bin_area]} { error "spares: no placed standard cells to follow" }
+
+# Bin centres with their cell area, in database units. Bins in a macro
+# keep-out (the bank and descriptor channels) take no cluster, so they
+# pull none either.
+set points {}
+dict for {key area} $bin_area {
+    lassign $key bx by
+    set mx [expr {[$core xMin] + $bx * $bin + $bin / 2}]
+    set my [expr {[$core yMin] + $by * $bin + $bin / 2}]
+    if {[in_keepout $mx $my [expr {$mx + 1}] [expr {$my + 1}] $keepouts]} continue
+    lappend points [list $mx $my $area]
+}
+
+# Density of the placed cells around a point, over the bins of a window of
+# spare_window um whose centres are not kept out, against the mean over
+# the cell area. No cluster may stand where the density is under
+# spare_density_floor of the mean.
+set free_bins 0
+for {set by 0} {$by < $bins_y} {incr by} {
+    for {set bx 0} {$bx < $bins_x} {incr bx} {
+        set mx [expr {[$core xMin] + $bx * $bin + $bin / 2}]
+        set my [expr {[$core yMin] + $by * $bin + $bin / 2}]
+        if {![in_keepout $mx $my [expr {$mx + 1}] [expr {$my + 1}] $keepouts]} { incr free_bins }
+    }
+}
+set bin_um2 [expr {double($bin) * $bin / $dbu / $dbu}]
+set mean_density [expr {$total_cell_area / ($free_bins * $bin_um2)}]
+set density_floor [expr {$spare_density_floor * $mean_density}]
+set half_window [expr {int(round($spare_window / 2.0 / $spare_bin))}]
+
+proc window_density {x y} {
+    global core bin bins_x bins_y half_window keepouts bin_area bin_um2
+    set cbx [expr {int(($x - [$core xMin]) / $bin)}]
+    set cby [expr {int(($y - [$core yMin]) / $bin)}]
+    set area 0.0
+    set counted 0
+    for {set by [expr {$cby - $half_window}]} {$by <= $cby + $half_window} {incr by} {
+        for {set bx [expr {$cbx - $half_window}]} {$bx <= $cbx + $half_window} {incr bx} {
+            if {$bx < 0 || $by < 0 || $bx >= $bins_x || $by >= $bins_y} continue
+            set mx [expr {[$core xMin] + $bx * $bin + $bin / 2}]
+            set my [expr {[$core yMin] + $by * $bin + $bin / 2}]
+            if {[in_keepout $mx $my [expr {$mx + 1}] [expr {$my + 1}] $keepouts]} continue
+            incr counted
+            if {[dict exists $bin_area "$bx $by"]} { set area [expr {$area + [dict get $bin_area "$bx $by"]}] }
+        }
+    }
+    expr {$counted ? $area / ($counted * $bin_um2) : 0.0}
+}
+
+# Bins whose window reaches the floor, where a cluster may stand
+set all_points $points
+set dense_points {}
+foreach point $points {
+    lassign $point x y
+    if {[window_density $x $y] >= $density_floor} { lappend dense_points $point }
+}
+if {![llength $dense_points]} { error "spares: no bin reaches the density floor" }
+
+# Start: the centre of each tile that is not kept out
 lassign $spare_tiles columns rows
 set pitch_x [expr {double([$core dx]) / $columns}]
 set pitch_y [expr {double([$core dy]) / $rows}]
-set search_step [expr {10 * $site_width}]
-set sites {}
+set centres {}
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-        set tile_lx [expr {[$core xMin] + $column * $pitch_x}]
-        set tile_ly [expr {[$core yMin] + $row * $pitch_y}]
-        set centre_lx [expr {$tile_lx + ($pitch_x - $row_width) / 2.0}]
-        set centre_ly [expr {$tile_ly + ($pitch_y - $footprint_y) / 2.0}]
-        set best ""
-        for {set ly [expr {[$core yMin] + int(ceil(($tile_ly - [$core yMin]) / $row_height)) * $row_height}]} \
-            {$ly + $footprint_y <= $tile_ly + $pitch_y} {incr ly $row_height} {
-            for {set lx [expr {[$core xMin] + int(ceil(($tile_lx - [$core xMin]) / $site_width)) * $site_width}]} \
-                {$lx + $row_width <= $tile_lx + $pitch_x} {incr lx $search_step} {
-                if {[in_keepout $lx $ly [expr {$lx + $row_width}] [expr {$ly + $footprint_y}] $keepouts]} continue
-                set distance [expr {abs($lx - $centre_lx) + abs($ly - $centre_ly)}]
-                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $lx $ly] }
-            }
-        }
-        if {$best eq ""} continue
-        lassign $best - lx ly
-        lappend sites [list $lx $ly [expr {$lx + $row_width / 2}] [expr {$ly + $footprint_y / 2}]]
+        set x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
+        set y [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]
+        if {[in_keepout [expr {int($x)}] [expr {int($y)}] [expr {int($x) + 1}] [expr {int($y) + 1}] $keepouts]} continue
+        lappend centres [list $x $y]
     }
 }
-if {![llength $sites]} { error "spares: no tile centre lies in the cell area" }
+if {![llength $centres]} { error "spares: every tile centre is kept out" }
 
-# Largest distance from a point of the cell area to its nearest cluster,
-# taken on a 2 um grid
-set step [expr {2 * $dbu}]
-set reach 0
-for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
-    for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
-        if {[in_keepout $x $y [expr {$x + 1}] [expr {$y + 1}] $keepouts]} continue
-        set nearest ""
-        foreach site $sites {
-            set d [expr {abs($x - [lindex $site 2]) + abs($y - [lindex $site 3])}]
-            if {$nearest eq "" || $d < $nearest} { set nearest $d }
-        }
-        set reach [expr {max($reach, $nearest)}]
+proc nearest_centre {x y centres} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} { set best $index; set best_distance $distance }
+        incr index
     }
+    return $best
+}
+
+set rounds 0
+for {set round 0} {$round < $spare_kmeans_rounds} {incr round} {
+    set sums [lrepeat [llength $centres] {0.0 0.0 0.0}]
+    foreach point $points {
+        lassign $point x y area
+        set index [nearest_centre $x $y $centres]
+        lassign [lindex $sums $index] sx sy sa
+        lset sums $index [list [expr {$sx + $area * $x}] [expr {$sy + $area * $y}] [expr {$sa + $area}]]
+    }
+    set moved 0.0
+    set next {}
+    foreach centre $centres sum $sums {
+        lassign $sum sx sy sa
+        if {$sa == 0.0} {
+            # A centre that no cell area chose restarts at the bin whose area
+            # lies farthest from its own centre, weighted by that area
+            set farthest ""
+            foreach point $points {
+                lassign $point x y area
+                lassign [lindex $centres [nearest_centre $x $y $centres]] nx ny
+                set weight [expr {$area * (($x - $nx) * ($x - $nx) + ($y - $ny) * ($y - $ny))}]
+                if {$farthest eq "" || $weight > [lindex $farthest 0]} { set farthest [list $weight $x $y] }
+            }
+            lappend next [lrange $farthest 1 2]
+            set moved [expr {max($moved, $site_width * 2)}]
+            continue
+        }
+        set nx [expr {$sx / $sa}]
+        set ny [expr {$sy / $sa}]
+        set moved [expr {max($moved, abs($nx - [lindex $centre 0]) + abs($ny - [lindex $centre 1]))}]
+        lappend next [list $nx $ny]
+    }
+    set centres $next
+    incr rounds
+    if {$moved < $site_width} break
+}
+
+# Each centre then moves to the nearest bin whose window reaches the
+# floor, since the mean of scattered cells can fall where there are none,
+# and at least spare_separation um from the centres moved before it in x or y
+set separation [expr {$spare_separation * $dbu}]
+set moved_centres {}
+foreach centre $centres {
+    lassign $centre cx cy
+    set best ""
+    foreach point $dense_points {
+        lassign $point x y
+        set near 0
+        foreach other $moved_centres {
+            lassign $other ox oy
+            if {abs($x - $ox) < $separation && abs($y - $oy) < $separation} { set near 1; break }
+        }
+        if {$near} continue
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
+    }
+    if {$best eq ""} { error "spares: no bin at the density floor lies spare_separation away from the other clusters" }
+    lappend moved_centres [lrange $best 1 2]
+}
+set centres $moved_centres
+
+# Free footprint nearest to each centre, searched in steps of ten sites and
+# one row within a tile's pitch of it (two, three or four where that finds
+# none), away from the other clusters
+set search_step [expr {10 * $site_width}]
+set sites {}
+foreach centre $centres {
+    lassign $centre cx cy
+    set centre_lx [expr {$cx - $row_width / 2.0}]
+    set centre_ly [expr {$cy - $footprint_y / 2.0}]
+    set best ""
+    for {set reach_scale 1} {$best eq "" && $reach_scale <= 4} {incr reach_scale} {
+    set y0 [expr {max([$core yMin], int($cy - $reach_scale * $pitch_y))}]
+    set y0 [expr {[$core yMin] + int(ceil(double($y0 - [$core yMin]) / $row_height)) * $row_height}]
+    set x0 [expr {max([$core xMin], int($cx - $reach_scale * $pitch_x))}]
+    set x0 [expr {[$core xMin] + int(ceil(double($x0 - [$core xMin]) / $site_width)) * $site_width}]
+    for {set ly $y0} {$ly + $footprint_y <= min([$core yMax], $cy + $reach_scale * $pitch_y)} {incr ly $row_height} {
+        for {set lx $x0} {$lx + $row_width <= min([$core xMax], $cx + $reach_scale * $pitch_x)} {incr lx $search_step} {
+            set ux [expr {$lx + $row_width}]
+            set uy [expr {$ly + $footprint_y}]
+            if {[in_keepout $lx $ly $ux $uy $keepouts]} continue
+            set taken 0
+            foreach site $sites {
+                lassign $site slx sly
+                if {$lx < $slx + $row_width && $slx < $ux && $ly < $sly + $footprint_y && $sly < $uy} { set taken 1; break }
+            }
+            if {$taken} continue
+            set distance [expr {abs($lx - $centre_lx) + abs($ly - $centre_ly)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $lx $ly] }
+        }
+    }
+    }
+    if {$best eq ""} { error "spares: no free footprint near ([expr {$cx / $dbu}], [expr {$cy / $dbu}])" }
+    lassign $best - lx ly
+    lappend sites [list $lx $ly [expr {$lx + $row_width / 2}] [expr {$ly + $footprint_y / 2}]]
+}
+
+set densities {}
+foreach site $sites {
+    lassign $site - - x y
+    lappend densities [window_density $x $y]
+}
+set lowest [tcl::mathfunc::min {*}$densities]
+if {$lowest < $density_floor} {
+    foreach site $sites centre $centres density $densities {
+        puts [format "spares: centre %8.2f %8.2f  site %8.2f %8.2f  density %.3f" \
+            [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}] \
+            [expr {[lindex $site 2] / double($dbu)}] [expr {[lindex $site 3] / double($dbu)}] $density]
+    }
+    error [format "spares: a cluster stands at a cell density of %.2f, under %.2f of the mean %.2f" \
+        $lowest $spare_density_floor $mean_density]
+}
+
+# Largest distance from placed cell area to its nearest cluster, over the
+# bins that hold cells
+set reach 0
+foreach point $all_points {
+    lassign $point x y
+    set nearest ""
+    foreach site $sites {
+        set d [expr {abs($x - [lindex $site 2]) + abs($y - [lindex $site 3])}]
+        if {$nearest eq "" || $d < $nearest} { set nearest $d }
+    }
+    set reach [expr {max($reach, $nearest)}]
 }
 
 # ----------------------------------------------------------------------------
@@ -145,7 +336,7 @@ set tie_high   [[ord::get_db] findMaster $spare_tie_high]
 set kept_cells {}
 set kept_nets  {}
 set area 0.0
-set report [list [format "%-8s %8s %8s  %s" cluster x y region]]
+set report [list [format "%-8s %8s %8s  %-10s %8s" cluster x y region density]]
 
 # Names run by family within a cluster (spare_03_nand2_1)
 proc spare_cell {master} {
@@ -214,21 +405,24 @@ foreach site $sites {
 
     lappend kept_cells {*}[lmap inst [lrange $cells 0 1] { $inst getName }]
     lappend kept_nets  [$low getName] [$high getName]
-    lappend report [format "%-8s %8.2f %8.2f  %s" $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-        [expr {$group eq "" ? "-" : [$group getName]}]]
+    lappend report [format "%-8s %8.2f %8.2f  %-10s %8.3f" $prefix [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [expr {$group eq "" ? "-" : [$group getName]}] [lindex $densities $cluster]]
     incr cluster
 }
 global_connect
 
 # Repair would remove gates that drive nothing and rebuffer the tie nets,
-# so both are kept. Flops stay free: the tree builder cannot connect a
-# kept flop's clock pin.
+# so both are kept. Flops stay free until the chains are stitched
+# (hold_spare_flops in flow/checks.tcl).
 set_dont_touch [get_cells $kept_cells]
 set_dont_touch [get_nets $kept_nets]
 
+lappend report [format "mean cell density %.3f over the free core, lowest at a cluster %.3f, floor %.3f" \
+    $mean_density $lowest [expr {$spare_density_floor * $mean_density}]]
 set handle [open [file join $::env(REPORTS_DIR) spare_clusters.txt] w]
 puts $handle [join $report \n]
 close $handle
-puts [format "spares: %d clusters of %d cells, %.1f um2, pitch %.2f x %.2f um, cell area within %.1f um of a cluster" \
-    $cluster [expr {[llength $masters] + 2}] $area [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] \
+puts [format "spares: %d clusters of %d cells, %.1f um2, placed by cell density in %d rounds, density at\
+    each at least %.2f of the mean, cell area within %.1f um of a cluster" \
+    $cluster [expr {[llength $masters] + 2}] $area $rounds [expr {$lowest / $mean_density}] \
     [expr {double($reach) / $dbu}]]

@@ -1,9 +1,9 @@
 # ============================================================================
-# check_layout.tcl : Vt mix, strap coverage and utilization of a layout
+# check_layout.tcl : Vt mix, strap coverage, utilization and area bound
 # ============================================================================
 #
-# Usage: LAYOUT=FILE.def|FILE.odb, run in the layout tool with -exit;
-#        a DEF also needs TECH_LEF
+# Usage: LAYOUT=FILE.def|FILE.odb CORE_SIZE_REPORT=FILE, run in the layout
+#        tool with -exit; a DEF also needs TECH_LEF
 
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 source [file join $flow_dir config.tcl]
@@ -11,6 +11,11 @@ source [file join $flow_dir config.tcl]
 set slvt_limit        0.32
 set utilization_floor 0.515
 set utilization_limit 0.70
+
+# Release 3.0's one area bound (Yarra-TXFA specification, section 7): the
+# standard cells after the scan swap and the spare cells at most 52.5% of
+# the kept 263.52 um core less the macros and the taps
+set area_bound 8370.0
 
 set passed 0
 set failed 0
@@ -156,6 +161,35 @@ judge utilization [expr {$utilization >= $utilization_floor && $utilization <= $
     [format "%.2f %% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2), allowed %.1f to %.0f %%" \
         [expr {100 * $utilization}] $cell_area $macro_area $core_area \
         [expr {100 * $utilization_floor}] [expr {100 * $utilization_limit}]]
+
+# ----------------------------------------------------------------------------
+# Area bound
+# ----------------------------------------------------------------------------
+
+# The cells after the scan swap come from the floorplan's report, the spare
+# cells from this layout
+set swapped_area ""
+if {[info exists ::env(CORE_SIZE_REPORT)] && [file exists $::env(CORE_SIZE_REPORT)]} {
+    set handle [open $::env(CORE_SIZE_REPORT)]
+    regexp -line {^cells after scan swap\s+([0-9.]+) um2$} [read $handle] -> swapped_area
+    close $handle
+}
+set spare_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um2 [expr {wide([$master getWidth]) * [$master getHeight]}]]}]
+    incr spare_cells
+}
+if {$swapped_area eq ""} {
+    judge area_bound 0 "no 'cells after scan swap' line in [expr {[info exists ::env(CORE_SIZE_REPORT)] ? $::env(CORE_SIZE_REPORT) : "CORE_SIZE_REPORT (not set)"}]"
+} else {
+    set bounded [expr {$swapped_area + $spare_area}]
+    judge area_bound [expr {$bounded <= $area_bound && $spare_cells > 0}] \
+        [format "%.1f um2 (%.1f after the scan swap, %.1f in %d spare cells), bound %.0f um2" \
+            $bounded $swapped_area $spare_area $spare_cells $area_bound]
+}
 
 puts "check_layout: [file tail $layout], $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

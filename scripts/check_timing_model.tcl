@@ -4,7 +4,7 @@
 #
 # Usage: MODEL_SIDE=model or flat in the static timer, then MODEL_SIDE=compare
 #        in the timer or tclsh; MODEL_CORNER, MODEL_WORK and HANDOFF_DIR set,
-#        MODEL_LIBERTY optional
+#        MODEL_LIBERTY and MODEL_SDC (a functional mode file) optional
 
 set root    [file dirname [file dirname [file normalize [info script]]]]
 set side    $::env(MODEL_SIDE)
@@ -12,6 +12,7 @@ set corner  $::env(MODEL_CORNER)
 set work    $::env(MODEL_WORK)
 set handoff $::env(HANDOFF_DIR)
 set design  txfa
+set model_sdc [expr {[info exists ::env(MODEL_SDC)] && $::env(MODEL_SDC) ne "" ? $::env(MODEL_SDC) : "txfa_func.sdc"}]
 
 if {[info exists ::env(MODEL_LIBERTY)] && $::env(MODEL_LIBERTY) ne ""} {
     set model_liberty $::env(MODEL_LIBERTY)
@@ -103,7 +104,7 @@ if {$side eq "compare"} {
     }
     foreach miss [lrange $misses 0 9] { puts "timing_model: $miss" }
 
-    set label "[file tail $model_liberty] at $corner"
+    set label "[file tail $model_liberty] at $corner under $model_sdc"
     set bounds [format "%.0f ps above and %.0f ps below flat slack" $optimism $pessimism]
     if {[llength $misses]} {
         set count "[llength $misses] of [dict size $flat]"
@@ -227,10 +228,16 @@ proc constraint_lines {file pattern} {
     return $lines
 }
 
-# Functional periods
-foreach line [constraint_lines txfa_func.sdc {^set (core|ring)_period }] {
+# Functional periods of the grade: MODEL_SDC names the grade's functional
+# mode file (txfa_func.sdc at 1.04 GHz by default, txfa_fast_func.sdc at
+# 1.12 GHz), which sources its grade file first
+set grade_line [lindex [constraint_lines $model_sdc {txfa_grade_\d+\.sdc}] 0]
+if {![regexp {(txfa_grade_\d+\.sdc)} $grade_line -> grade_file]} { fail "no grade file named in $model_sdc" }
+foreach line [constraint_lines $grade_file {^set grade_period }] { eval $line }
+foreach line [constraint_lines $model_sdc {^set (core|ring)_period }] {
     eval $line
 }
+puts "timing_model: clk at $core_period ps from $model_sdc"
 create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_propagated_clock [all_clocks]

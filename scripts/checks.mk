@@ -49,9 +49,13 @@ RESET_X_FILES ?= $(RTL_FILES)
 check-reset-x:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/check_reset_x.sh --work $(OWN_DIR)/reset $(RESET_X_FILES)
 
+# Floorplan report beside the layout, with the cell area after the scan swap
+CORE_SIZE_REPORT ?= $(dir $(OWN_LAYOUT))../reports/core_size.txt
+
 check-layout:
 	@test -n "$(OWN_LAYOUT)" || { echo "FAIL  layout: no layout from placement on"; exit 1; }
-	LAYOUT=$(abspath $(OWN_LAYOUT)) $(PNR) scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO'
+	LAYOUT=$(abspath $(OWN_LAYOUT)) CORE_SIZE_REPORT=$(abspath $(CORE_SIZE_REPORT)) $(PNR) scripts/check_layout.tcl 2>&1 \
+	    | grep -v '^\[INFO'
 
 check-gds-layers:
 	@test -n "$(OWN_GDS)" || { echo "FAIL  gds_layers: no GDS in the results folders"; exit 1; }
@@ -61,8 +65,9 @@ check-bench-figures:
 	tclsh scripts/check_bench_figures.tcl $(BENCH_DIR) $(BENCH_RUNS)
 
 # Hand-off timing models against the flat netlist, one corner and one side
-# a session
+# a session, under each grade's functional constraints
 MODEL_CORNERS := SS TT FF
+MODEL_GRADES  := txfa_fast txfa
 MODEL_VIEWS   := $(foreach corner,$(MODEL_CORNERS),build/handoff/txfa_$(corner).lib) \
                  build/handoff/txfa.v build/handoff/txfa.spef
 MODEL_DIR     := $(OWN_DIR)/timing_model
@@ -70,14 +75,18 @@ MODEL_DIR     := $(OWN_DIR)/timing_model
 check-timing-model: $(MODEL_VIEWS)
 	@mkdir -p $(MODEL_DIR)
 	@failed=0; \
-	for corner in $(MODEL_CORNERS); do \
-	    for side in model flat; do \
-	        MODEL_SIDE=$$side MODEL_CORNER=$$corner MODEL_WORK=$(MODEL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	            $(STA) scripts/check_timing_model.tcl > $(MODEL_DIR)/$${side}_$$corner.log 2>&1 \
-	            || tail -5 $(MODEL_DIR)/$${side}_$$corner.log; \
+	for grade in $(MODEL_GRADES); do \
+	    work=$(MODEL_DIR)/$$grade; mkdir -p $$work; \
+	    for corner in $(MODEL_CORNERS); do \
+	        for side in model flat; do \
+	            MODEL_SIDE=$$side MODEL_CORNER=$$corner MODEL_WORK=$$work MODEL_SDC=$${grade}_func.sdc \
+	                HANDOFF_DIR=$(HANDOFF_DIR) $(STA) scripts/check_timing_model.tcl > $$work/$${side}_$$corner.log 2>&1 \
+	                || tail -5 $$work/$${side}_$$corner.log; \
+	        done; \
+	        echo "timing_model: $$grade"; \
+	        MODEL_SIDE=compare MODEL_CORNER=$$corner MODEL_WORK=$$work MODEL_SDC=$${grade}_func.sdc \
+	            HANDOFF_DIR=$(HANDOFF_DIR) tclsh scripts/check_timing_model.tcl || failed=$$((failed + 1)); \
 	    done; \
-	    MODEL_SIDE=compare MODEL_CORNER=$$corner MODEL_WORK=$(MODEL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	        tclsh scripts/check_timing_model.tcl || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
 
@@ -118,8 +127,8 @@ test-reset-x-check:
 
 test-layout-check:
 	@test -n "$(OWN_LAYOUT)" || { echo "FAIL  layout_faults: no layout from placement on"; exit 1; }
-	PNR="$(PNR)" PYTHON_EXE=$(PYTHON_EXE) bash tests/own_checks/layout_faults.sh $(OWN_LAYOUT) \
-	    $(OWN_DIR)/layout_faults
+	PNR="$(PNR)" PYTHON_EXE=$(PYTHON_EXE) CORE_SIZE_REPORT=$(abspath $(CORE_SIZE_REPORT)) \
+	    bash tests/own_checks/layout_faults.sh $(OWN_LAYOUT) $(OWN_DIR)/layout_faults
 
 test-bench-figures-check:
 	bash tests/own_checks/bench_figures_faults.sh

@@ -112,6 +112,24 @@ puts $handle "\nby unit"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
     puts $handle [format "  %6d  %s" $count $unit]
 }
+# Clock gate enables by what drives them: the worst path from a port and
+# from a register into the enable of each gate, as the gates' own budget
+set gate_pins {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gate_pins "[$inst getName]/ENA" }
+}
+puts $handle "\nclock gate enables ([llength $gate_pins] gates), worst setup slack by start"
+foreach start_kind {port register} {
+    set from [expr {$start_kind eq "port" ? [all_inputs] : [all_registers -clock_pins]}]
+    set gate_paths [find_timing_paths -from $from -to [get_pins $gate_pins] -path_delay max -sort_by_slack]
+    if {![llength $gate_paths]} {
+        puts $handle [format "  %-8s  none" $start_kind]
+        continue
+    }
+    set path [lindex $gate_paths 0]
+    puts $handle [format "  %-8s  %8.1f ps  %s -> %s" $start_kind [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 puts $handle "\nworst $worst ends (slack ps, unit, start -> end)"
 foreach line $lines { puts $handle "  $line" }
 close $handle

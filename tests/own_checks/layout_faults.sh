@@ -4,7 +4,7 @@
 # ============================================================================
 #
 # Usage: layout_faults.sh GOOD.def|GOOD.odb WORK_DIR, with PNR, TECH_LEF,
-#        FLOW_HOME and PYTHON_EXE set
+#        FLOW_HOME, PYTHON_EXE and CORE_SIZE_REPORT set
 
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -61,6 +61,23 @@ for entry in slvt:slvt_share m6_straps:m6_straps macros_removed:utilization rows
     judge "$fault" $([ $status -ne 0 ] && grep -q "^FAIL  $item:" "$work/$fault.log" && [ "$others" -eq 0 ] && echo 1) \
         "exit $status, $(grep -m1 "^FAIL  $item:" "$work/$fault.log" || echo "no FAIL line for $item")"
 done
+
+# ----------------------------------------------------------------------------
+# Area bound: the good layout against a floorplan report 200 um2 larger
+# ----------------------------------------------------------------------------
+
+good_report=$CORE_SIZE_REPORT
+awk '/^cells after scan swap/ { printf "cells after scan swap %16.1f um2\n", $5 + 200; next } { print }' \
+    "$good_report" > "$work/core_size_over.txt"
+CORE_SIZE_REPORT=$work/core_size_over.txt layout_check "$good" "$work/area_over.log"
+status=$?
+others=$(grep '^FAIL' "$work/area_over.log" | grep -vc "^FAIL  area_bound:")
+judge area_over $([ $status -ne 0 ] && grep -q "^FAIL  area_bound:" "$work/area_over.log" && [ "$others" -eq 0 ] && echo 1) \
+    "exit $status, $(grep -m1 "^FAIL  area_bound:" "$work/area_over.log" || echo "no FAIL line for area_bound")"
+CORE_SIZE_REPORT=$work/missing.txt layout_check "$good" "$work/area_missing.log"
+status=$?
+judge area_missing $([ $status -ne 0 ] && grep -q "^FAIL  area_bound:" "$work/area_missing.log" && echo 1) \
+    "exit $status, $(grep -m1 "^FAIL  area_bound:" "$work/area_missing.log" || echo "no FAIL line for area_bound")"
 
 # ----------------------------------------------------------------------------
 # GDS layers

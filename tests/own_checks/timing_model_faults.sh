@@ -65,7 +65,7 @@ judge clean_model $([ $status -eq 0 ] && grep -q '^PASS  timing_model:' "$work/g
 # ----------------------------------------------------------------------------
 
 rm -f "$bad"
-LAYOUT=$layout SPEF=$spef CONSTRAINTS=$handoff/work/FF/txfa_func.sdc BAD_MODEL=$bad \
+LAYOUT=$layout SPEF=$spef CONSTRAINTS=$handoff/work/FF/txfa_fast_func.sdc BAD_MODEL=$bad \
     $PNR "$root/tests/own_checks/timing_model_two_corners.tcl" > "$work/two_corners.log" 2>&1
 if [ ! -s "$bad" ]; then
     judge two_corners 0 "bad model not written, see $work/two_corners.log"
