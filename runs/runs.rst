@@ -181,3 +181,25 @@ ECO splice, connectivity    a pin dropped from an unchanged    ``1 nets outside 
 ECO routing, violations     an M1 short injected into the      ``eco: 1 router violations in
                             scratch session                    2_route_drc.rpt``
 =========================== ================================== ==============================================
+
+Release 3.0 runs so far
+=======================
+
+The runs of the 1.12 GHz grade that have been made are listed here; none
+is a whole sign-off yet.
+
+- Run 49, working tree of ``189f10a``: ``make finish NUM_CORES=8`` at
+  893 ps (whole flow in about two minutes, DEF MD5 ``84a07727``), then
+  ``signoff run --only slack,electrical,clocks,sdc`` on ``txfa_fast`` and
+  on ``txfa``, all four checks passing at both grades: setup +25.8 ps at
+  893 ps (+49.8 ps at 962 ps), hold +10.2 ps. ``make path-classes`` on the
+  placed database gave the before of the record: worst -22.9 ps, 19 ends
+  under 0 ps, all in the lane command's ``held_scale`` product, 72 under
+  +45 ps; at the clock stage the port-driven gate enables had +99.6 ps.
+- Run 50, ``a4b6d0d`` (spares by cell density, spare flops kept): the
+  same flow in 111 s, hand-off views (abstract byte-identical to 2.0's),
+  own checks, and a whole ``signoff run -j 8 signoff/txfa_fast.toml``,
+  which was still running when this was written; its verdict is not
+  recorded here.
+- Run 51, worktree of ``2b841a5``: ``make NUM_CORES=8`` rebuilt release
+  2.0 (DEF MD5 ``ae0aac9c``) and release 2.1 (``91f04e7c``) in 301 s.

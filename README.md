@@ -1,5 +1,16 @@
 # Yarra-TXFA
 
+**Release 3.0**, the 1.12 GHz speed grade (893 ps), is in progress and
+not signed off. The head holds its base: release 2.1's function
+(`CONTROL.late_stop`) folded into the RTL, the locked 1.12 GHz limits
+(`signoff/txfa_fast.limits.toml`) and release 2.1's bench and model,
+constraints by grade and mode (`constraints/txfa_fast_*.sdc` at 893 ps and
+`constraints/txfa_*.sdc` at 962 ps), a flow that closes at 893 ps, and the
+configurations `signoff/txfa_fast.toml` and `signoff/txfa.toml`, which sign
+off one layout at both grades. Its status, the runs so far and what is
+still open are in the section *Release 3.0: status* below; the last
+signed-off releases are 2.1 and 2.0, whose figures follow.
+
 **Release 2.1** is release 2.0 with `CONTROL.late_stop` (bit 1), which
 holds the next symbol fill while `STATUS.fill_late` is set, added as a
 metal-only ECO on 2.0's routed database: nine of 2.0's spare cells wired,
@@ -43,25 +54,59 @@ on ASAP7 at 1.04 GHz (962 ps) on a seven-layer stack (M1 to M7).
 
 | Release | Commit | Runs | Rebuild |
 |---|---|---|---|
-| 2.1 | `7f57b45` | 47, 48 ([runs/release_2_1.rst](runs/release_2_1.rst)) | `make` at the head builds 2.0 and then 2.1 on it: `build/eco/results/6_final.def`, MD5 `91f04e7c696225e424d4fbc22c58a7d4` (run 47); `make signoff` signs off both |
-| 2.0 | `525ff9d` (RTL freeze `13336c4`) | 44, 45, 47 ([runs/release_2_0.rst](runs/release_2_0.rst)) | `make` at the head: `build/pnr/results/6_final.def`, MD5 `ae0aac9cf6c7af0b76ef83d6e0f2d6a6` (run 44, rebuilt in run 47) |
+| 3.0 | in progress (head) | 49, 50 ([runs/runs.rst](runs/runs.rst)) | `make NUM_CORES=8` at the head builds the 893 ps layout, `build/pnr/results/6_final.def`; not signed off |
+| 2.1 | `7f57b45` | 47, 48 ([runs/release_2_1.rst](runs/release_2_1.rst)) | `git worktree add ../txfa-2.x 2b841a5 && cd ../txfa-2.x && make NUM_CORES=8` builds 2.0 and then 2.1 on it: `build/eco/results/6_final.def`, MD5 `91f04e7c696225e424d4fbc22c58a7d4` (run 47, rebuilt in run 51 in 301 s) |
+| 2.0 | `525ff9d` (RTL freeze `13336c4`) | 44, 45, 47 ([runs/release_2_0.rst](runs/release_2_0.rst)) | the same `make` in 2.1's worktree: `build/pnr/results/6_final.def`, MD5 `ae0aac9cf6c7af0b76ef83d6e0f2d6a6` (run 44, rebuilt in runs 47 and 51) |
 | 1.1 | `2a59ebf` | 27, 28 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `git worktree add ../txfa-1.1 2a59ebf && cd ../txfa-1.1 && make NUM_CORES=8`: the ECO's DEF `build/eco/results/6_final.def`, MD5 `0f8636b74831d3d409f2086bc15db2c5` (run 27, rebuilt in runs 39 and 44, and beside run 47 in 545 s) |
 | 1.0 | `bb90b65` | 19, 20 ([runs/release_1_0.rst](runs/release_1_0.rst)) | the same `make` in 1.1's worktree builds 1.0's database first: `build/pnr/results/6_final.def`, MD5 `6b5ba5f7758a578f78534d90de16a9fb` (run 19, rebuilt in runs 39 and 44, and beside run 47) |
 
+Release 2.1's ECO stages, patches and configuration (`eco/`,
+`signoff/txfa_eco.toml`, `views/release_2_1/`) stay at commit `2b841a5`
+and left the head with 3.0's base; 2.1's function is in the head's RTL.
 Release 2.1 is a metal-only ECO on the routed 2.0 database, with its RTL
-and bench changes as patches in `eco/` that make applies to a copy, so
-the head's `rtl/` and `model/` stay 2.0's, and `tb/` is 2.0's bench with
-the paced lanes of run `stalls` added. Release 1.1 is a
-functional ECO on the routed 1.0 database, whose patches, stages and
-configuration stay at its commit; release 2.0 carries its function in the
-RTL. The rebuild of 1.1 and 1.0 needs eight threads to
-give the same DEF.
+and bench changes as patches in `eco/` at commit `2b841a5`. Release 1.1
+is a functional ECO on the routed 1.0 database, whose patches, stages and
+configuration stay at its commit. Older releases rebuild to the same DEF
+only at eight threads.
 
-## Targets and measured results
+## Release 3.0: status
+
+Targets of the 1.12 GHz grade are those of `signoff/txfa_fast.limits.toml`
+(clk 893 ps; enc 402 ps, desc 357 ps, map 580 ps; crossings bounded by
+893 ps; SRAM power 4.31 and 1.62 mW) with the goals in
+`signoff/txfa_fast.toml`; the same layout is judged at 962 ps by
+`signoff/txfa.toml`. The figures below come from partial runs; no whole
+sign-off run of 3.0 has passed yet, so nothing of 3.0 is signed off.
+
+| Item | Goal | Measured | Run |
+|---|---|---|---|
+| Placed timing at SS, 893 ps, before any RTL change | within about 5% of the period (44.6 ps) | worst -22.9 ps; 19 ends under 0 ps, all `held_scale` of the lane command (`command.modulation` through the normalisation decode into the 16 x 12 product); 72 ends under +45 ps (63 lane command, 8 lane scale, 1 write scheduler) | 49 (`make path-classes`) |
+| RTL changes for 893 ps | each with the report that asks for it | none: the placed run is within 5% as it stands, so the RTL of commit `189f10a` (2.0's RTL with `CONTROL.late_stop`) is 3.0's candidate freeze; fill 2,565 cycles (run `ppdu`), read latency 4 | 49, 50 |
+| Port-driven clock-gate enables (R19) | met in `txfa_fast` setup | +99.6 ps at the clock stage (`enc_valid[6]` to lane 6's gate); register-driven +98.5 ps | 49 (`make path-classes CLASS_STAGE=4_cts`) |
+| `txfa_fast` setup at SS / hold at FF | at least +10 ps / +5 ps | +25.8 ps (`map_req_tone[9]` to `u_read_port.tone_q[9]`) / +10.2 ps (`enc_last[6]`), on the first 893 ps layout (DEF MD5 `84a07727`) | 49 (`--only slack,electrical,clocks,sdc`: all pass) |
+| `txfa` setup / hold on the same layout | at least +20 ps / +5 ps | +49.8 ps / +10.2 ps | 49 (`--only slack,electrical,clocks,sdc`: all pass) |
+| Abstract | byte-identical to 2.0's | `build/handoff/txfa.lef` equal to `views/txfa.lef` (2.0's) and to the rebuild of 2.0 | 50 |
+| Area bound | cells after the scan swap and spares at most 8,370 um2 | 8,209.7 um2 (8,132.8 and 76.9 in 575 spares); 52.91% final utilization | 50 (own layout check) |
+| Spares | no spare flop resized; clusters by placed-cell density | 25 clusters, each at 0.50 of the mean cell density or more; 0 spare cells off their listed cell through the routed layout (2.0 had three flops resized) | 50 (flow checks) |
+| Gating proof | RTL equal to the ungated base | equal both ways, register by register, with `CONTROL.late_stop` patched into the base (39 s) | 50 |
+| Timing models | within +5 / -20 ps of flat timing under each grade | SS and TT pass under the 893 ps constraints; FF and the 962 ps grade were still running when this was written | 50 |
+
+Still open for 3.0: a whole `make signoff` of both configurations on a
+clean checkout with `--record`, then `--release` on both; the record
+runs/release_3_0.rst with the before and after by class, worst paths of
+each mode, corner and grade, the layout and spare pictures and sign-off
+excerpts; the specification's sections on the 1.12 GHz grade, the 52.5%
+area bound and the spare rule (section 7.1), the integration notes and
+release notes of 3.0; and the design review rows R17 to R20
+(doc/design_review.rst). The specification, integration notes and review
+still describe releases 2.x.
+
+## Targets and measured results of releases 2.1 and 2.0
 
 The table gives each target of the specification and each goal of
 releases 2.1 and 2.0 against the figures of run 47, the whole sign-off of
-commit `7f57b45`, which signed off both releases. The SRAM views are
+commit `7f57b45`, which signed off both releases. The make targets that it
+names (`make eco-paths` and the like) are those of commit `2b841a5`. The SRAM views are
 typical only, so figures on SRAM paths, the SRAM power and the IR drop are
 estimates.
 
@@ -127,9 +172,10 @@ The points below are known and written down where they belong.
   the reset term of each enable, the enable timing and glitches to the
   scan shift check, the four-state reset check and sign-off's timing
   ([tools/README.rst](tools/README.rst), section 5).
-- Spare flops are not kept from resizing: repair swapped two of them to
-  SLVT, one to SDFHx4 (80.0 um2 of spare cells as placed, 80.2 after
-  repair). The spare clusters keep one keep-out box for each macro kind
+- In releases 2.0 and 2.1, spare flops are not kept from resizing: repair
+  swapped two of them to SLVT, one to SDFHx4 (80.0 um2 of spare cells as
+  placed, 80.2 after repair); the head's flow keeps them (section
+  *Release 3.0: status*). The spare clusters keep one keep-out box for each macro kind
   (Yarra-TXFA specification, section 7.1). The spare check's fault test
   (`make test-spare-check`) is not part of CI.
 - `make own-checks` alone takes the newest layout by file date unless
@@ -158,13 +204,15 @@ The points below are known and written down where they belong.
 
 ## RTL freeze
 
-The RTL of release 2.0 was frozen at commit `13336c4`, the last commit
-that changes `rtl/`, with `LANES` = 8. The outline is release 1.0's: a
-core of 263.52 um square, in a die of 267.84 um square (71,738 um2), which
-the gates and the spare cells fill to 52.08% after the scan swap. The
-derivation is in [runs/floorplan.rst](runs/floorplan.rst) and
-[doc/spec.rst](doc/spec.rst), section 7. Release 1.0's RTL was frozen at
-commit `f262436`.
+Release 3.0's RTL freeze is not declared yet; its candidate is commit
+`189f10a`, release 2.0's RTL with `CONTROL.late_stop`, since the placed run
+at 893 ps is within 5% of the period as it stands (run 49). The RTL of
+release 2.0 was frozen at commit `13336c4` with `LANES` = 8. The outline
+is release 1.0's: a core of 263.52 um square, in a die of 267.84 um square
+(71,738 um2), which the gates and the spare cells fill to 52.08% after the
+scan swap in 2.0 and 52.28% at the head. The derivation is in
+[runs/floorplan.rst](runs/floorplan.rst) and [doc/spec.rst](doc/spec.rst),
+section 7. Release 1.0's RTL was frozen at commit `f262436`.
 
 ## Documents
 
@@ -187,12 +235,11 @@ commit `f262436`.
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | reference model (SystemVerilog package) |
 | `tb/` | self-checking top-level testbench, scan shift testbench |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by grade (`txfa_grade_893.sdc`, `txfa_grade_962.sdc`) and mode: `txfa_fast_func.sdc`, `txfa_fast_shift.sdc` at 1.12 GHz, `txfa_func.sdc`, `txfa_shift.sdc` at 1.04 GHz |
 | `flow/` | floorplan, placement regions, power grid, scan, placement, clock tree, routing, GDS and hand-off stages |
-| `eco/` | release 2.1: RTL and bench patches, and the metal-only stages on the routed 2.0 database |
-| `views/` | hand-off abstract and timing models at SS, TT and FF of release 2.0, as built, and of release 2.1 in `views/release_2_1/` |
+| `views/` | hand-off abstract and timing models at SS, TT and FF of the head's layout, as built (release 2.x's are at commit `2b841a5`) |
 | `scripts/` | seven-layer stack, floorplan and own checks, pictures |
-| `signoff/` | sign-off configurations of release 2.0 (`txfa.toml`) and 2.1 (`txfa_eco.toml`) with their goals, the supply landings, and the locked limits |
+| `signoff/` | sign-off configurations of the 1.12 GHz grade (`txfa_fast.toml`) and the 1.04 GHz grade (`txfa.toml`), what both share (`txfa_design.toml`), the supply landings, and the locked limits |
 | `tools/` | tool-specific scripts, versions and log excerpts ([tools/README.rst](tools/README.rst)) |
 | `runs/` | run table and records, `signoff.csv` |
 | `tests/` | failure demonstrations of the own checks, test cases |
@@ -204,39 +251,31 @@ Yosys, OpenROAD, OpenSTA and KLayout, the synthesis, layout, simulation and
 equivalence tools listed in [tools/README.rst](tools/README.rst), and the
 machine's sign-off command `signoff`, which is the project's sign-off.
 
-`make` builds every stage of release 2.0 to the GDS and the hand-off views
-(GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC of both modes) in
-`build/handoff`, and then release 2.1 on it: the patched copy of the RTL,
-bench and model (`make eco-src`), its synthesis (`make eco-synth`), the
-metal-only stages on 2.0's final DEF (`make eco-layout`) and its views in
-`build/eco/handoff`. `make views` and `make eco-views` copy the abstracts
-and the models to `views/` and `views/release_2_1/`, and `make supply`
-writes the supply landings of `signoff/txfa_supply.toml` from the final
-DEF. `make signoff` builds from a clean checkout, runs the sign-off command
-on `signoff/txfa.toml` and `signoff/txfa_eco.toml` and then the own checks
-of each release. `signoff run signoff/txfa_eco.toml --release` then
-applies the release bars to 2.1. `make eco-paths` reports the slack of the
-paths through the ECO's nets, `make eco-image` draws them, and
-`make test-eco-held-layers` shows the ECO stage stopping on a net with
-wiring on a held layer. `make power-groups
+`make` builds every stage of the head's layout, closed at 893 ps, to the
+GDS and the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist,
+SPEF, SDC of both modes at both grades) in `build/handoff`. `make views`
+copies the abstract and the models to `views/`, and `make supply` writes
+the supply landings of `signoff/txfa_supply.toml` from the final DEF.
+`make signoff` builds from a clean checkout, runs the sign-off command on
+`signoff/txfa_fast.toml` and `signoff/txfa.toml` and then the own checks.
+`make path-classes CLASS_STAGE=3_place CLASS_SLACK=45` counts the setup
+ends under a slack by class and RTL unit on a stage's database, with the
+clock-gate enables by start. `make power-groups
 POWER_REPORT=build/signoff/txfa/power/instances.tsv` sums sign-off's power
-report by cell group, and the gating proof of tools/README.rst, section 5,
-proves the gated RTL against the RTL without the group gates. Releases 1.1
-and 1.0 are rebuilt in a worktree of 1.1's commit, as the table of
-releases gives.
+report by cell group, and `make eqcheck-gating` proves the gated RTL
+against the RTL without the group gates (tools/README.rst, section 5).
+Older releases are rebuilt in worktrees, as the table of releases gives.
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
-checkout, in 18 to 21 minutes on four threads beside a sign-off run
-(1,060 s for commit `7f57b45`, 1,236 s for `25fcb0b`). It runs five parts
-and goes on after a failure:
+checkout on four threads (release 2.1's five parts took 1,060 to 1,236 s).
+It runs four parts and goes on after a failure:
 
 1. the sign-off command's lock, design, bench, coverage and mutant checks;
 2. synthesis through global placement, with the floorplan and scan check
    and its fault test (`make ci-flow`);
 3. the early sign-off of constraints and taps on the placed DEF;
 4. the equivalence proof of the placed netlist (scan flops swapped, chains
-   stitched) against the RTL, with its fault test;
-5. the lock, design and bench checks of release 2.1's patched copy.
+   stitched) against the RTL, with its fault test.
 
 It prints each part's result and time and ends with a line
 `N passed, N failed`. Stages are redone when the content of their inputs
