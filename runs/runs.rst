@@ -198,8 +198,14 @@ is a whole sign-off yet.
   +45 ps; at the clock stage the port-driven gate enables had +99.6 ps.
 - Run 50, ``a4b6d0d`` (spares by cell density, spare flops kept): the
   same flow in 111 s, hand-off views (abstract byte-identical to 2.0's),
-  own checks, and a whole ``signoff run -j 8 signoff/txfa_fast.toml``,
-  which was still running when this was written; its verdict is not
-  recorded here.
+  own checks, and a whole ``signoff run -j 8 signoff/txfa_fast.toml``
+  (1,681 s): SIGNOFF FAIL with 26 checks passed; power failed because the
+  workload ran at 962 ps, and ir, goals and record followed. Setup
+  +32.9 ps, hold +8.0 ps, port skew 24.3 ps.
 - Run 51, worktree of ``2b841a5``: ``make NUM_CORES=8`` rebuilt release
   2.0 (DEF MD5 ``ae0aac9c``) and release 2.1 (``91f04e7c``) in 301 s.
+- Run 52, the head with ``[power] workload = "test=workload
+  +period_ns=0.893"`` in ``signoff/txfa_fast.toml``: ``signoff run
+  --only power,ir,goals`` on run 50's layout: power and ir pass (84.06 mW,
+  IR drop 1.34%); goals had only the power figures, as ``--only`` leaves
+  the other checks out.

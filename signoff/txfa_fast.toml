@@ -13,6 +13,10 @@ sdc  = ["constraints/txfa_fast_func.sdc"]
 name = "shift"
 sdc  = ["constraints/txfa_fast_shift.sdc"]
 
+# The workload's power is read at the grade's period, so its run takes it
+[power]
+workload = "test=workload +period_ns=0.893"
+
 # Every port in shift takes the specification's driver and load, and at
 # least the grade's shortest interface budget
 [[timing.port]]
