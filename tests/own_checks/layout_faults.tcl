@@ -24,7 +24,8 @@ switch $::env(FAULT) {
         set swapped 0
         foreach inst [$block getInsts] {
             set name [[$inst getMaster] getName]
-            if {[[$inst getMaster] getType] ne "CORE" || ![regsub {_R$} $name {_SL} twin]} continue
+            # dont_touch cells (spares) keep their master, as the layout tool insists
+            if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch] || ![regsub {_R$} $name {_SL} twin]} continue
             set master [$db findMaster $twin]
             if {$master ni {NULL ""}} {
                 $inst swapMaster $master

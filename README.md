@@ -89,7 +89,7 @@ sign-off run of 3.0 has passed yet, so nothing of 3.0 is signed off.
 | Area bound | cells after the scan swap and spares at most 8,370 um2 | 8,209.7 um2 (8,132.8 and 76.9 in 575 spares); 52.91% final utilization | 50 (own layout check) |
 | Spares | no spare flop resized; clusters by placed-cell density | 25 clusters, each at 0.50 of the mean cell density or more; 0 spare cells off their listed cell through the routed layout (2.0 had three flops resized) | 50 (flow checks) |
 | Gating proof | RTL equal to the ungated base | equal both ways, register by register, with `CONTROL.late_stop` patched into the base (39 s) | 50 |
-| Own checks | all pass | `make own-checks` on run 50's layout: 7 passed, 0 failed (scan shift of 28 chains of 136 to 395 flops, reset X, layout with the area bound, GDS layers, bench figures with fill 2,565 and latency 4, timing models within +5 / -20 ps at SS, TT and FF under both grades' functional constraints, 845 hold cells); the area bound's fault cases have not been run | 50 (860 s) |
+| Own checks | all pass | `make own-checks` on run 50's layout: 7 passed, 0 failed (scan shift of 28 chains of 136 to 395 flops, reset X, layout with the area bound, GDS layers, bench figures with fill 2,565 and latency 4, timing models within +5 / -20 ps at SS, TT and FF under both grades' functional constraints, 845 hold cells); `make test-layout-check`: 10 passed, 0 failed, with both area-bound cases failing the check as they should, after its SLVT fault generator learned to leave the dont_touch spare flops alone (it stopped on them at first) | 50 (860 s) |
 | Whole sign-off of `txfa_fast` on the layout of `a4b6d0d` | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed (bench, coverage, mutants, gatesim, equiv, rtl, slack, clocks, sdc, electrical, drc, lvs, routing and the rest); power failed because the workload ran at 962 ps, and ir, goals and record followed from it. Setup +32.9 ps (`held_polarity` of lane 4), shift +633.6 ps; hold +8.0 ps at FF in both modes (`desc_data[59]`); port skew 24.3 ps (goal 44.6); 53,342 cells synthesized; cell area 8,655.3 um2 | 50 (`signoff run -j 8 signoff/txfa_fast.toml`, 1,681 s) |
 | Power workload at 893 ps | the workload at the grade's period | `[power] workload = "test=workload +period_ns=0.893"` in `signoff/txfa_fast.toml`: power and ir pass, 84.06 mW on the workload at TT (goal 88.2), IR drop 1.34% (9.4 mV, goal 1.5%); its goals check had no timing or bench figures, since `--only` left those checks out | 52 (`--only power,ir,goals`, 919 s, at the head with this setting) |
 
