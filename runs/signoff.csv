@@ -2,33 +2,32 @@ name,figure,value
 txfa,bench_drop_fill_cycles,2711
 txfa,bench_fill_cycles,2101
 txfa,bench_read_latency,4
-txfa,cell_area_less_spares_um2,8523.86
-txfa,cell_area_um2,8603.86
+txfa,cell_area_um2,8655.26
 txfa,core_area_um2,69442.8
 txfa,die_area_um2,71738.3
 txfa,excepted_endpoints,316
 txfa,exceptions,12
-txfa,hold_slack_ns,0.007233
+txfa,hold_slack_ns,0.008037
 txfa,max_delays_ns,0.962
 txfa,period_ns,0.962
-txfa,power_mw,77.9811
-txfa,setup_slack_ns,0.038927
-txfa,synth_cells,52787
-txfa,timed_endpoints,41460
-txfa,wire_length_um,385384
-txfa_eco,bench_drop_fill_cycles,2711
-txfa_eco,bench_fill_cycles,2101
-txfa_eco,bench_read_latency,4
-txfa_eco,cell_area_um2,8603.86
-txfa_eco,core_area_um2,69442.8
-txfa_eco,die_area_um2,71738.3
-txfa_eco,excepted_endpoints,316
-txfa_eco,exceptions,12
-txfa_eco,hold_slack_ns,0.007626
-txfa_eco,max_delays_ns,0.962
-txfa_eco,period_ns,0.962
-txfa_eco,power_mw,77.9819
-txfa_eco,setup_slack_ns,0.038927
-txfa_eco,synth_cells,52622
-txfa_eco,timed_endpoints,41462
-txfa_eco,wire_length_um,385633
+txfa,power_mw,78.0467
+txfa,setup_slack_ns,0.075202
+txfa,synth_cells,53342
+txfa,timed_endpoints,41456
+txfa,wire_length_um,382112
+txfa_fast,bench_drop_fill_cycles,2711
+txfa_fast,bench_fill_cycles,2101
+txfa_fast,bench_read_latency,4
+txfa_fast,cell_area_um2,8655.26
+txfa_fast,core_area_um2,69442.8
+txfa_fast,die_area_um2,71738.3
+txfa_fast,excepted_endpoints,316
+txfa_fast,exceptions,12
+txfa_fast,hold_slack_ns,0.008037
+txfa_fast,max_delays_ns,0.893
+txfa_fast,period_ns,0.893
+txfa_fast,power_mw,84.0563
+txfa_fast,setup_slack_ns,0.032935
+txfa_fast,synth_cells,53342
+txfa_fast,timed_endpoints,41456
+txfa_fast,wire_length_um,382112
