@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/txfa_func.sdc"
+      "constraints/txfa_fast_func.sdc"
     ]
   },
   "goal": null,
