@@ -8,9 +8,10 @@ Design review results
 
 The plan was reviewed twice against the statement of work, its clock
 gating plan of release 2.0 (Yarra-TXFA specification, section 4.1) once
-more before its RTL, and the plan of release 2.1's metal-only change once
-against the requirements, the 2.0 repository and its routed layout, each
-time by working concrete cases through it. The table lists each finding that held,
+more before its RTL, the plan of release 2.1's metal-only change once
+against the requirements, the 2.0 repository and its routed layout, and the
+plan of release 3.0's 1.12 GHz grade once against release 2.1's layout and
+constraints, each time by working concrete cases through it. The table lists each finding that held,
 with its failing case, severity, the fix now in the specification, and the
 bench run or flow step that covers it. Bench runs are named by their
 ``+test`` argument (doc/verification.rst).
@@ -151,4 +152,38 @@ E3   the points of the change have no names: the   medium   each point is traced
      that a resynthesis numbers afresh                      ``status[7]``, the bridge's read   resynthesized patched
                                                             data register, the reset           RTL
                                                             synchronizer)
+==== ============================================= ======== ================================== ========================
+
+5 Review of the release 3.0 plan
+================================
+
+Release 3.0 closes the same function at 893 ps as well as at 962 ps, on one
+layout (runs/release_3_0.rst). The table lists the findings on its plan.
+
+==== ============================================= ======== ================================== ========================
+ID   Failing case                                  Severity Fix                                Cover
+==== ============================================= ======== ================================== ========================
+R17  2.0's goal on the cell area less spares       serious  one area bound in both grades:     own check
+     (``cell_area_um2 - 80.0`` at most 8,548.6              standard cells after the scan      ``area_bound`` of
+     um2) fails a layout that lies within the               swap, spares included, at most     scripts/check_layout.tcl
+     plan's 52.5% utilization, since repair at              8,370 um2 (specification, section  in ``make signoff``, one
+     893 ps adds area after the scan swap that              7), which replaces 2.0's goal;     run for the one layout
+     the goal also counts                                   the spare area is 3.0's own        of both grades; ``make
+                                                            spare list                         test-layout-check``
+                                                                                               sees it fail on two
+                                                                                               bad inputs
+R18  a second register stage inside the            medium   no stage is added inside the loop; sign-off goal
+     dispatcher's pointer loop, as a way to                 the RTL of 3.0 is 2.1's, since the ``bench_max_fill_cycles``
+     close 893 ps, costs 126 cycles of a fill               placed before missed by less than  at most 2,600 in
+     and takes the longest fill to about 2,690,             5% and only in the lane command's  ``txfa`` and
+     over the 2,600 of the target                           ``held_scale`` product             ``txfa_fast``
+R19  clock-gate enables driven from ports have     medium   the enables from ports are a class ``make path-classes`` on
+     about 249 ps at 893 ps, not the 462 ps that            of their own in the placed class   the placed and clock
+     a budget from the core's period gives, since           list, timed from the start point   stages (runs 49 and 53);
+     the port delay and the gate's earlier clock                                               ``txfa_fast`` setup
+     both come off the period
+R20  the constraints' fixed ``crossing_delay``     medium   the crossing bound is the grade's  sign-off ``sdc`` with
+     of 962 ps bounds the crossings above the               period (``grade_period`` of        ``max_delay_ns`` of
+     fast period of 893 ps                                  constraints/txfa_grade_893.sdc and each grade's limits
+                                                            txfa_grade_962.sdc) in every mode
 ==== ============================================= ======== ================================== ========================

@@ -15,6 +15,12 @@ radio and one for the 5 GHz radio. Ports, word formats and registers are
 given in the Yarra-TXFA interface datasheet, and structure, floorplan and
 budgets in the Yarra-TXFA specification.
 
+Release 3.0 is one layout signed off at two speed grades: 1.12 GHz
+(893 ps, seven times the 160 MHz sample rate) and 1.04 GHz (962 ps). A chip
+of either grade takes the same block, the same abstract and the same timing
+models, and reads the constraints of its grade. Section 7 lists what
+changes for the chip from release 2.1 and what does not.
+
 1 Views
 =======
 
@@ -26,21 +32,23 @@ final layout database, and ``make`` builds every stage from synthesis up to
 them. The abstract and the three timing models are also kept in ``views/``.
 The table lists each view and its source.
 
-==================== ====================================================== ==============
-File                 Contents                                               In ``views/``
-==================== ====================================================== ==============
-``txfa.gds``         layout, standard cells merged from the kit             no
-``txfa.lef``         abstract: outline, signal pins, supply pins,           yes
-                     obstructions on M1 to M7 over the whole block
-``txfa_SS.lib``      timing model at SS, 0.63 V, 100 C                      yes
-``txfa_TT.lib``      timing model at TT, 0.70 V, 25 C                       yes
-``txfa_FF.lib``      timing model at FF, 0.77 V, 0 C                        yes
-``txfa.v``           netlist without taps, fillers or supply ports          no
-``txfa.spef``        parasitics of every routed net                         no
-``txfa_func.sdc``    functional mode constraints                            no
-``txfa_shift.sdc``   scan shift mode constraints                            no
-``SHA256SUMS``       checksums of the files above                           no
-==================== ====================================================== ==============
+======================== ====================================================== ==============
+File                     Contents                                               In ``views/``
+======================== ====================================================== ==============
+``txfa.gds``             layout, standard cells merged from the kit             no
+``txfa.lef``             abstract: outline, signal pins, supply pins,           yes
+                         obstructions on M1 to M7 over the whole block
+``txfa_SS.lib``          timing model at SS, 0.63 V, 100 C                      yes
+``txfa_TT.lib``          timing model at TT, 0.70 V, 25 C                       yes
+``txfa_FF.lib``          timing model at FF, 0.77 V, 0 C                        yes
+``txfa.v``               netlist without taps, fillers or supply ports          no
+``txfa.spef``            parasitics of every routed net                         no
+``txfa_func.sdc``        functional mode constraints, 1.04 GHz grade            no
+``txfa_shift.sdc``       scan shift mode constraints, 1.04 GHz grade            no
+``txfa_fast_func.sdc``   functional mode constraints, 1.12 GHz grade            no
+``txfa_fast_shift.sdc``  scan shift mode constraints, 1.12 GHz grade            no
+``SHA256SUMS``           checksums of the files above                           no
+======================== ====================================================== ==============
 
 Each file in ``views/`` opens with a comment line that names the command
 and the flow script that wrote it, in place of the writer's own first line,
@@ -51,21 +59,19 @@ built. From the layout of run 18 the abstract and the three models were
 written again with four threads and with one thread, and every copy was
 byte-identical to the file in ``views/``.
 
-The views in ``views/`` are release 2.0's. Its abstract is byte-identical
-to release 1.1's (``views/release_1_1/txfa.lef`` at commit ``2a59ebf``),
-since release 2.0 keeps the outline, the pins, the pin order and the
-obstructions; its timing models are new. Release 1.1's views stay at its
-commit.
-
-Release 2.1's views are in ``views/release_2_1/``, which ``make eco-views``
-copies from ``build/eco/handoff/``. Its abstract holds release 2.0's pins,
-shapes and obstructions, with ``VDD`` and ``VSS`` listed ahead of the
-signal pins rather than after them, since the ECO's database is read from
-its DEF. The chip can take it in 2.0's place. Its timing models are written
-from the ECO layout and pass the model check at SS, TT and FF.
+The views in ``views/`` are release 3.0's. Its abstract is byte-identical
+to release 2.0's, which is byte-identical to release 1.1's, since 3.0 keeps
+the outline, the pins, the pin order and the obstructions; its timing
+models are new, written from the layout that closes at 893 ps. Release
+2.1's views are in ``views/release_2_1/`` at commit ``2b841a5``, release
+2.0's in ``views/`` there, and release 1.1's at ``2a59ebf``. Release 2.1's
+abstract holds 2.0's pins, shapes and obstructions with ``VDD`` and
+``VSS`` listed ahead of the signal pins, since its database was read from
+a DEF; 3.0's lists them after the signal pins, as 2.0's does, which a
+reader of LEF does not tell apart.
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
-The two SDC files are written by the static timer from the project's
+The four SDC files are written by the static timer from the project's
 constraints after reading ``txfa.v`` and ``txfa.spef``. They name the kit's
 cells ``BUFx2_ASAP7_75t_R``, ``fakeram7_2048x39`` and ``fakeram7_128x64``,
 so the kit's Liberty must be read first.
@@ -95,20 +101,23 @@ with ``txfa.v`` and ``txfa.spef``, both with the block's derates, the port
 driver and load of the specification and no delay outside the block. The
 models are written with the inputs of a gate that carry one signal timed one
 by one, as the static timer and sign-off time them (tools/README.rst,
-section 6). On the layout of release 2.0 (run 44) the check passed at every
-corner, with the differences below, as model slack less flat slack over
-every port.
+section 6). On the layout of release 3.0 (run 53) the check passed at every
+corner under both grades' functional constraints, with the differences
+below, as model slack less flat slack over every port. The differences came
+out the same at 893 ps and at 962 ps to the tenth of a picosecond, since an
+arc does not depend on the period; the two reset inputs have no hold path
+in either timing. Release 2.0's models (run 44) gave -4.1 to +3.5 ps.
 
 ============================ ================== ================== ==================
 Port path                    SS                 TT                 FF
 ============================ ================== ================== ==================
-input setup (686)            -3.4 to +0.2 ps    -3.4 to +0.4 ps    -4.1 to +0.3 ps
-input hold (684)             -0.3 to +3.0 ps    -0.4 to +3.3 ps    -0.4 to +3.5 ps
-clock to output, late (244)  -1.0 to +0.5 ps    -0.7 to +0.5 ps    -0.7 to +0.3 ps
-clock to output, early (244) -0.7 to +0.3 ps    -0.6 to +0.3 ps    -0.3 to +0.3 ps
+input setup (686)            -2.9 to +0.2 ps    -3.2 to +0.4 ps    -3.9 to +0.3 ps
+input hold (684)             -0.3 to +2.5 ps    -0.4 to +2.8 ps    -0.4 to +3.4 ps
+clock to output, late (244)  -1.0 to +0.3 ps    -0.8 to +0.2 ps    -0.6 to +0.2 ps
+clock to output, early (244) -0.4 to +0.2 ps    -0.3 to +0.3 ps    -0.3 to +0.3 ps
 ============================ ================== ================== ==================
 
-The largest optimism is 3.5 ps, in hold at FF, within the check's 5 ps
+The largest optimism is 3.4 ps, in hold at FF, within the check's 5 ps
 bound. Written with those inputs timed as switching together, the layout
 tool's default, the SS model of run 39 was up to 21.2 ps pessimistic in
 hold at five descriptor inputs (``desc_data`` bits 11, 19, 30, 31 and 41),
@@ -118,18 +127,20 @@ beyond the check's bound of 20 ps, and release 1.0's models up to 16.3 ps
 The models give the earliest and latest clock arrival at the block's clock
 sinks as clock tree paths from each clock pin. The table gives their
 rising-edge values at an ideal transition on the pin, from the models of
-release 2.0 in ``views/`` (the layout of run 43, which run 44 built
-again). Release 1.0's models (run 18) gave 270 / 351 ps for ``clk`` at SS:
-the clock gates of release 2.0 add a level below the root for most
-registers.
+release 3.0 in ``views/`` (the layout of run 53), with release 2.0's (run
+43, built again in run 44) beside them. The tree of 3.0 reaches ``clk``'s
+registers earlier and over a wider spread than 2.0's, and ``ring_clk``'s
+later; a parent that balanced its tree to 2.0's arrivals balances it again
+to these. Release 1.0's models (run 18) gave 270 / 351 ps for ``clk`` at
+SS.
 
-=========== ========================= =============================
-Corner      ``clk``, earliest/latest  ``ring_clk``, earliest/latest
-=========== ========================= =============================
-SS          319 / 405 ps              79 / 86 ps
-TT          219 / 282 ps              56 / 61 ps
-FF          164 / 214 ps              43 / 47 ps
-=========== ========================= =============================
+=========== ========================= ============================= =========================
+Corner      ``clk``, earliest/latest  ``ring_clk``, earliest/latest 2.0: ``clk``; ``ring_clk``
+=========== ========================= ============================= =========================
+SS          264 / 378 ps              98 / 107 ps                   319 / 405; 79 / 86 ps
+TT          189 / 270 ps              71 / 77 ps                    219 / 282; 56 / 61 ps
+FF          147 / 213 ps              55 / 60 ps                    164 / 214; 43 / 47 ps
+=========== ========================= ============================= =========================
 
 2 Physical interface
 ====================
@@ -351,8 +362,9 @@ and test pins.
 Pins              Connection for each instance
 ================= ===========================================================
 ``clk``           the segment's core clock, 962 ps (1.04 GHz, 6.5 times the
-                  160 MHz sample rate); the two 6 GHz instances may share a
-                  source, and no phase relation is needed between instances
+                  160 MHz sample rate) or, in the faster grade, 893 ps
+                  (1.12 GHz, seven times); the two 6 GHz instances may share
+                  a source, and no phase relation is needed between instances
 ``rst_n``         active low, asynchronous, at least three ``clk`` cycles;
                   one instance can be reset alone
 ``ring_clk``      10 ns, asynchronous to every ``clk``; common to the
@@ -395,7 +407,8 @@ their requirements.
 ============== ==========================================================
 Port           Requirement
 ============== ==========================================================
-``clk``        962 ps in function, 10 ns in scan shift
+``clk``        962 ps (1.04 GHz grade) or 893 ps (1.12 GHz grade) in
+               function, 10 ns in scan shift
 ``ring_clk``   10 ns, asynchronous to ``clk``, no phase relation needed
 ``rst_n``      active low, asynchronous to ``clk``, low for at least
                three ``clk`` cycles
@@ -405,7 +418,8 @@ Port           Requirement
 
 Each reset passes a two-flop synchronizer of its own clock inside the block,
 so it may assert and release at any time. Inside the block an assertion
-reaches its synchronizer within one core period (962 ps). The constraints
+reaches its synchronizer within one core period of the grade (962 ps or
+893 ps), and every crossing is bounded by the same period in every mode. The constraints
 take 29 ps of setup and 8 ps of hold uncertainty on both clocks, 5% on-chip
 variation on cells and nets, and 10% on the SRAMs. Every crossing between the
 two domains is synchronized or held stable inside the block, so the parent
@@ -416,17 +430,19 @@ mean clock arrival at the block's registers. In the delivered SDC files each
 delay refers to the register clock pin nearest that mean
 (``-reference_pin``). Every input is driven by ``BUFx2_ASAP7_75t_R`` and
 every output is loaded with 5 fF. The division of each period is derived in
-the Yarra-TXFA specification, section 5.
+the Yarra-TXFA specification, section 5. At 1.12 GHz each chip-side delay
+is the 1.04 GHz one scaled by 893/962, so each interface keeps its share of
+the period.
 
-================= ======= ========== ============ ============ =============
-Interface         Edge    Clock      Input (max)  Output (max) Minimum
-================= ======= ========== ============ ============ =============
-``enc_*``         west    clk        433 ps       433 ps       0
-``desc_*``        north   clk        385 ps       385 ps       0
-``map_*``         east    clk        625 ps       625 ps       0
-``ring_in_*``,    north   ring_clk   5 ns         5 ns         0
+================= ======= ========== ================= ================= =========
+Interface         Edge    Clock      In and out, 962   In and out, 893   Minimum
+================= ======= ========== ================= ================= =========
+``enc_*``         west    clk        433 ps            402 ps            0
+``desc_*``        north   clk        385 ps            357 ps            0
+``map_*``         east    clk        625 ps            580 ps            0
+``ring_in_*``,    north   ring_clk   5 ns              5 ns              0
 ``ring_out_*``
-================= ======= ========== ============ ============ =============
+================= ======= ========== ================= ================= =========
 
 5 Test
 ======
@@ -464,8 +480,8 @@ ports are held low in function.
 
 In scan shift the scan ports take half the period as external delay, 5 ns in
 and 5 ns out, against the mean clock arrival of the chain's clock, with a
-minimum of 0. The functional constraints give them half the core period
-(481 ps). The SRAMs are not scanned and have no built-in self-test.
+minimum of 0. The functional constraints give them half the grade's core
+period (481 ps at 962 ps, 446.5 ps at 893 ps). The SRAMs are not scanned and have no built-in self-test.
 
 6 Sign-off scope
 ================
@@ -481,3 +497,36 @@ following are not judged by sign-off.
 * The chip's drop from its supply to the strap landings (section 2.4).
   Neither the strap join nor the landings have been checked in a parent
   layout.
+
+7 Release 3.0 for the chip
+==========================
+
+Release 3.0 replaces release 2.1 in the chip. The table gives what changes
+and what does not.
+
+======================== ======================================================
+Item                     Release 3.0 against release 2.1
+======================== ======================================================
+Function                 the same: release 2.1's bench and model, with
+                         ``STATUS.fill_late`` and ``CONTROL.late_stop``
+Read latency             the same: exactly four cycles on the bench, at most
+                         five by the datasheet
+Ports, pin places, pin   the same; the abstract ``views/txfa.lef`` is
+order, outline,          byte-identical to release 2.0's
+obstructions, supply
+straps and landings
+Scan                     the same 28 chains and ports; chain lengths follow
+                         the new layout (at most 400 flops)
+Constraints              new: one pair of mode files for each grade
+                         (``txfa_func.sdc`` and ``txfa_shift.sdc`` at 962 ps,
+                         ``txfa_fast_func.sdc`` and ``txfa_fast_shift.sdc``
+                         at 893 ps); the chip reads the pair of its grade
+Timing models            new, written from the 3.0 layout at SS, TT and FF;
+                         the same models serve both grades, since an arc does
+                         not depend on the period or the port budgets, and the
+                         model check times them under both grades'
+                         constraints
+Clock arrivals           new (section 1.2); a parent balances its tree again
+GDS, netlist, SPEF       new, from the 3.0 layout
+======================== ======================================================
+

@@ -16,7 +16,9 @@ bits into scaled constellation points with pilots, a write scheduler places
 them in a ping-ponged grid of four spatial streams of 2,048 tones, and the
 spatial mapper reads four tones a cycle from the other buffer. The block is
 one flat level on ASAP7 with a seven-layer metal stack (M1 to M7), clocked at
-1.04 GHz (962 ps), which is 6.5 times the segment's 160 MHz sample rate.
+1.04 GHz (962 ps), which is 6.5 times the segment's 160 MHz sample rate, or
+in the chip's faster grade at 1.12 GHz (893 ps), seven times the sample
+rate. Release 3.0 is one layout signed off at both grades (section 1.3).
 
 Ports, word formats, registers and the exact processing are given in the
 interface datasheet (doc/interface.rst). This document gives the structure,
@@ -41,18 +43,28 @@ column says.
 Target                                  Value                   Checked by
 ======================================= ======================= ====================
 Core clock ``clk``                      962 ps at SS, 0.63 V,   sign-off timing
-                                        100 C, OCV; hold at FF
+                                        100 C, OCV; hold at FF;
+                                        893 ps in the 1.12 GHz
+                                        grade (section 1.3)
 Ring clock ``ring_clk``                 10 ns, asynchronous     sign-off timing
 Modes                                   ``func``, ``shift``     sign-off timing
                                         (both clocks 10 ns)
 Uncertainty                             29 ps setup, 8 ps hold  sign-off sdc
 Encoder ports                           433 ps in and out       sign-off sdc
+                                        (402 ps at 893 ps)
 Descriptor port                         385 ps in and out       sign-off sdc
+                                        (357 ps at 893 ps)
 Ring ports                              5 ns in and out         sign-off sdc
 Mapper ports                            625 ps in and out       sign-off sdc
+                                        (580 ps at 893 ps)
+Crossings and asynchronous inputs       one core period of the  sign-off sdc
+                                        grade, every mode
 Read latency                            at most 5 cycles        bench figure
 Symbol fill                             at most 2,600 cycles    bench figure
-Outline                                 square, 52% utilization floorplan check
+Outline                                 square, 52% utilization floorplan check;
+                                        (1.0); cells at most    own layout check
+                                        8,370 um2 (3.0,
+                                        section 7)
 Layers                                  M1 to M7; straps on at  sign-off routing,
                                         most 15% of M6 and 25%  own layer checks
                                         of M7 tracks
@@ -61,6 +73,29 @@ Vt mix                                  SLVT at most 32%        own check
 Scan                                    chains of at most 400   floorplan check,
                                         flops                   scan shift run
 ======================================= ======================= ====================
+
+1.3 Speed grades
+----------------
+
+The chip has two speed grades. The 1.04 GHz grade runs ``clk`` at 962 ps,
+the 1.12 GHz grade at 893 ps, seven times the segment's 160 MHz sample
+rate. One layout of release 3.0 serves both, because a part that misses the
+fast grade is sold in the slow one: it is signed off at 893 ps under
+``txfa_fast`` and at 962 ps under ``txfa``, each with its own constraints
+(``constraints/txfa_fast_func.sdc`` and ``txfa_fast_shift.sdc``, and
+``txfa_func.sdc`` and ``txfa_shift.sdc``). The chip gives each interface the
+same share of the period in both grades, so every chip-side delay of the
+fast grade is the slow grade's scaled by 893/962 (section 5). Uncertainty
+(29 ps setup, 8 ps hold), ``ring_clk`` (10 ns), the ring ports (5 ns) and
+scan shift (10 ns) are the same in both. Every crossing and asynchronous
+input is bounded by the grade's own period in every mode, never by a fixed
+962 ps. The SRAM power for the IR drop analysis scales with the clock: 4.31
+and 1.62 mW for a grid and a descriptor SRAM at 893 ps, against 4.0 and
+1.5 mW.
+
+Function, ports, pin places and order, outline, abstract, read latency
+(exactly four cycles) and fill (at most 2,600 cycles) are those of release
+2.1 at both grades. The goals of release 3.0 are derived in section 7.2.
 
 2 Units
 =======
@@ -275,19 +310,31 @@ on the placed database with the new gates and the spare cells.
 Port delays count from the mean clock arrival at the port registers, and
 every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. The
 internal budget is the period less the external delay and the 29 ps setup
-uncertainty.
+uncertainty. At 893 ps every external delay is the 962 ps one times
+893/962, rounded to the picosecond, so the chip keeps its share of each
+period; the constraints take them from ``constraints/txfa_grade_962.sdc``
+and ``txfa_grade_893.sdc``.
 
-============= ======= ========== ============== ================
-Interface     Edge    Clock      Delay in/out   Internal budget
-============= ======= ========== ============== ================
-``enc_``      west    clk        433 ps         500 ps
-``desc_``     north   clk        385 ps         548 ps
-``ring_``     north   ring_clk   5 ns           4.97 ns
-``map_``      east    clk        625 ps         308 ps
-``scan_``     north   clk        shift mode     n/a
-============= ======= ========== ============== ================
+============= ======= ========== ============== ================ ============== ================
+Interface     Edge    Clock      Delay, 962 ps  Internal budget  Delay, 893 ps  Internal budget
+============= ======= ========== ============== ================ ============== ================
+``enc_``      west    clk        433 ps         500 ps           402 ps         462 ps
+``desc_``     north   clk        385 ps         548 ps           357 ps         507 ps
+``ring_``     north   ring_clk   5 ns           4.97 ns          5 ns           4.97 ns
+``map_``      east    clk        625 ps         308 ps           580 ps         284 ps
+``scan_``     north   clk        shift mode     n/a              shift mode     n/a
+============= ======= ========== ============== ================ ============== ================
 
-The 308 ps at the mapper ports leave no room for logic. The request
+A clock-gate enable driven from a port has less than the port's internal
+budget, because the gate's clock pin sees the edge before the mean port
+register and the gate's setup comes off as well: ``enc_valid`` to a lane
+gate has about 249 ps at 893 ps. The placed class list gives these enables
+a class of their own (``make path-classes``). They had +99.6 ps at the
+clock stage of the first 893 ps layout (run 49), and +67.9 ps after the
+tree and +69.3 ps on the final database of run 53, so their hold delay
+was left where release 2.0 put it.
+
+The 308 ps at the mapper ports (284 ps at 893 ps) leave no room for logic. The request
 registers sit 20 um from the east edge, level with their pins, and the
 response registers in the east strip, at most 39 um from the edge (13 um at
 the median), and only buffers lie between a pin and its flop. ``enc_ready`` and
@@ -462,6 +509,33 @@ the taps 269 um2, which with the macros fill 52.00% of a core of 263.52 um
 square (976 rows). The die adds 2.16 um on every side, so it is 267.84 um
 square, or 71,738 um2. The derivation is in runs/floorplan.rst.
 
+Release 3.0 keeps that outline, the macro places, the pins and their order,
+so that it drops into the chip in place of release 2.1, and its abstract is
+byte-identical to release 2.0's. Its cells must therefore fit the core that
+1.0 fixed at 52%, with the clock gates of release 2.0, the spare cells and
+the repair that 893 ps asks for. One area bound holds for both grades: the
+standard cells of the placed database after the scan swap, with the spare
+cells, take at most 52.5% of the core less the macros and the taps,
+
+    0.525 x 263.52 x 263.52 - 27,818.1 - 269.2 = 8,370 um2
+
+against 8,023 um2 at the 52% at which 1.0 fixed the outline. The half point
+gives the cells 347 um2 (4.3%) more than 1.0's rule on the same core. The bound replaces release 2.0's goal on the cell area less
+the spare cells (at most 8,548.6 um2 of sign-off's ``cell_area_um2`` less
+80.0 um2), which counts the cells of the routed layout, hold and tree
+buffers included, and fails a layout that meets 52.5%. The own layout check
+judges it (``area_bound`` in scripts/check_layout.tcl) from the flow's core
+size report and the layout's own spare cells. The layout of run 53 has
+8,132.8 um2 of cells after the scan swap (52.16%) and 76.9 um2 of spare
+cells, 8,209.7 um2 in all.
+
+The RTL of release 3.0 is frozen at commit ``189f10a``, which folds
+``CONTROL.late_stop`` into the RTL. No RTL change was made for the fast
+grade: placed at 893 ps, release 2.1's function missed by 22.9 ps, 2.6% of
+the period and within the 5% at which a freeze is declared, on 19 ends that
+are all in one product of the lane command (run 49, runs/release_3_0.rst),
+and layout closed it.
+
 7.1 Spare cells
 ---------------
 
@@ -491,74 +565,112 @@ TIELOx1         1     none
 TIEHIx1         1     none
 =============== ===== =========================================
 
-The core is divided into 7 by 8 tiles of 37.65 x 32.94 um. A tile holds a
-cluster where the cluster fits in its cell area, at the tile centre or
-else at the free spot nearest to it. The bounding box of each macro kind
-grown by the 1.08 um halo is kept out, which keeps the bank channels and
-the descriptor channel free of spares. 26 tiles qualify: 21 in the band
-north of the bank row and 5 in the east strip beside it. That gives 598
-spare cells, 1.0% of the 58,900 logic cells of the routed layout, which take
-80.0 um2. A goal on the cell area counts it less these 80.0 um2. Every point of the cell area lies within 37.2 um
-(Manhattan) of a cluster centre, which bounds the extra wire of an ECO. The
-global placement stage prints these figures and lists each cluster centre
-in its report ``spare_clusters.txt``.
+Release 3.0 places the clusters by the density of the placed cells, so
+that none stands where few cells are. The standard cells of the first
+global placement are summed by area into bins of 4 um. The core is divided
+into 7 by 8 tiles of 37.65 x 32.94 um, and the bounding box of each macro
+kind grown by the 1.08 um halo is kept out, which keeps the bank channels
+and the descriptor channel free of spares. The clusters start at the
+centres of the tiles that are not kept out and move by area-weighted
+k-means over the bins (at most 50 rounds), so that each serves about the
+same cell area. Each centre then moves to the nearest bin whose cell
+density, over a window of 20 um, is at least half the mean density of the
+cell area, and no two centres stand within 12 um of each other in both x
+and y. A cluster takes the
+free footprint nearest to its centre. The settings are ``spare_bin``,
+``spare_kmeans_rounds``, ``spare_window``, ``spare_density_floor`` and
+``spare_separation`` in flow/config.tcl.
+
+On the layout of run 53 the rule gives 25 clusters, 575 spare cells and
+76.9 um2, after 22 rounds. The density at each centre is at least 0.50 of
+the mean (0.134 against a mean of 0.267), and 15 of the 25 stand at 1.7
+times the mean or more, in the lane bands and just east of them. The global
+placement stage prints these figures and lists each cluster centre, its
+region and its density in its report ``spare_clusters.txt``. Every point of
+the cell area lies within 120.0 um (Manhattan) of a cluster centre, against
+37.2 um for release 2.0's rule of one cluster a tile. The far points lie in
+the east, where the cells are sparse: the east strip beside the bank row,
+with one cluster (``spare_00``) at its south end, and the request
+registers at the east edge, about 106 um from the nearest cluster. Of the
+54,096 cells of the first global placement outside the macro keep-outs,
+248 lie more than 40 um from a cluster centre (read from
+``3_1_global_place.def`` of run 53). An ECO there pays up to about 120 um of
+extra wire.
+
+Release 2.0 placed one cluster in each of 26 tiles that could hold one,
+and some of them stood where few cells are. Its spare flops were free of
+dont_touch, and repair resized five of them (98 SDFHx1, 4 SDFHx2 and 1
+SDFHx3 were left after its ECO). Release 3.0 keeps the flops from repair:
+they are set dont_touch after the scan stitch of global placement, freed
+only while the clock tree is built and the chains are stitched again in
+tree order, since the tree builder cannot connect a kept flop's clock pin,
+and kept again from there to the end. The flow's spare check after each
+stage from global placement to global routing stops on any spare cell that
+is not its listed cell, and found none in run 53.
 
 The cells are laid out in four rows at the chosen spot and held there
 through incremental global placement, and detailed placement then moves
-them only to nearby free sites. No cluster spans more than 5.6 x 2.2 um
-after global placement, and none more than 13.9 x 6.8 um in the routed
-layout, where repair and hold buffers have pushed them apart. A cluster
-inside a placement region (a lane, the response strip or the request strip)
-joins that region's group, so that legalization keeps it there.
+them only to nearby free sites. A cluster inside a placement region (a
+lane, the response strip or the request strip) joins that region's group,
+so that legalization keeps it there.
 
 Every gate input is tied to the cluster's ``TIELOx1`` or ``TIEHIx1``, gate
 by gate in turn, so that each tie cell takes about half the load, and every
 gate output is left open. Gates, tie cells and tie nets are set
 dont_touch, so that repair neither removes the gates nor rebuffers the
-ties. The flops are left free of dont_touch, because the tree builder cannot
-connect a kept flop's clock pin. Their clock pins join ``clk`` at its root
-before the tree is built, so that the tree balances them with the other
-sinks and an ECO needs no clock wiring. A check after each stage from global
-placement to global routing stops the flow if a cluster has lost a cell, a
-tie or dont_touch, or if a gate output has gained a load, and
-``make test-spare-check`` shows it stopping on each of these faults.
+ties. The spare flops' clock pins join ``clk`` at its root before the tree
+is built, so that the tree balances them with the other sinks and an ECO
+needs no clock wiring. A check after each stage from global placement to
+global routing stops the flow if a cluster has lost a cell, a tie or
+dont_touch, if a cell is not its listed cell, or if a gate output has
+gained a load, and ``make test-spare-check`` shows it stopping on such
+faults.
 
 The spare flops stand in the scan chains. In the chains they are tested by
 the shift test like any other flop, and an ECO that uses one needs no scan
 wiring, only a new ``D`` connection and loads on ``QN``, which also keeps
-driving the next ``SI``. Their 104 flops are spread over the chains by
-location and leave each chain within 400 flops (136 to 383 in tree order
-on the layout of run 44, 136 to 400 on that of run 38).
+driving the next ``SI``. Their 100 flops are spread over the chains by
+location and leave each chain within 400 flops (136 to 395 in tree order
+on the layout of run 53, 9,952 flops in all).
 
-Release 2.1 (``CONTROL.late_stop``) wires nine spare cells: the flop
-``spare_24_sdfh_0``, which becomes the register ``control_late_stop`` and
-keeps its name and chain place, and an AND2x2, a NAND2x1, an AO22x1, two
-NOR2x1 and an OR2x2 of cluster 24 and an OR2x2 and an AND2x2 of cluster 23.
-The table gives the spares that are left for later ECOs.
-
-=============== ===== =================================================
-Cell            Left  Note
-=============== ===== =================================================
-SDFH            103   98 SDFHx1, 4 SDFHx2 and 1 SDFHx3 after repair
-NAND2x1         51
-NOR2x1          50
-AND2x2          50
-OR2x2           50
-XOR2x1          26
-AOI21x1         26
-OAI21x1         26
-AO22x1          25
-INVx1           52
-INVx2           26
-BUFx2           52
-TIELOx1         26    each still drives its cluster's remaining inputs
-TIEHIx1         26
-=============== ===== =================================================
+Release 2.1 wired nine spare cells of the 2.0 layout for
+``CONTROL.late_stop``. In release 3.0 that function is RTL, so every spare
+cell of the 3.0 layout is free.
 
 .. figure:: spare_cells.png
 
-   Placed layout with the 26 spare clusters highlighted and numbered over
-   the placement density (``make spare-image``).
+   Placed layout of release 3.0 with the 25 spare clusters highlighted and
+   numbered over the placement density (``make spare-image``).
+
+7.2 Goals of release 3.0
+------------------------
+
+Beside the locked limits, sign-off of release 3.0 judges the goals below
+(``[[goal]]`` in signoff/txfa_fast.toml and signoff/txfa.toml), and the own
+checks judge the rest (Yarra-TXFA own checks). Both grades judge the same
+final layout.
+
+=============================== ============== ============== =======================================
+Goal                            ``txfa_fast``  ``txfa``       Derivation
+=============================== ============== ============== =======================================
+setup slack at SS, both modes   +10 ps or more +20 ps or more release 2.0's +20 ps at 962 ps; about
+                                                              1% of the period at 893 ps
+hold slack at FF, both modes    +5 ps or more  +5 ps or more  release 2.0's, the same at both grades
+power, workload at TT           88.2 mW        82.6 mW        2.0's 77.98 mW times 962/893, plus
+                                                              5%; the slow grade keeps 2.0's goal
+static IR drop, each rail, at   1.5%           1.5%           half the 3% limit, so that the chip
+the chip's landings                                           keeps the other half
+port skew                       44.6 ps        48.1 ps        5% of the period
+hold cells                      1,000          1,000          own check, as in 2.0
+SLVT share of logic cells       32%            32%            own check, the target of section 1.2
+scan chain length               400 flops      400 flops      own check and sign-off
+cells after the scan swap with  8,370 um2      8,370 um2      own check, section 7
+the spare cells
+=============================== ============== ============== =======================================
+
+The power goal of the fast grade is read on the workload run at 893 ps
+(``+period_ns=0.893``), and that of the slow grade at 962 ps, each with its
+grade's SRAM power for the IR drop analysis.
 
 8 Power grid and stack
 ======================
