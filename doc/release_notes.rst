@@ -1,12 +1,121 @@
 .. ===========================================================================
-.. release_notes.rst : releases 2.1, 2.0, 1.1 and 1.0 of txfa
+.. release_notes.rst : releases 3.0, 2.1, 2.0, 1.1 and 1.0 of txfa
 .. ===========================================================================
 
 ===============================
 Yarra-TXFA release notes
 ===============================
 
-1 Release 2.1
+1 Release 3.0
+=============
+
+Release 3.0 is release 2.1's function closed at 893 ps, the chip's
+1.12 GHz grade, on one layout that is signed off at 1.12 GHz
+(``txfa_fast``) and at 1.04 GHz (``txfa``). It takes release 2.1's place
+in the chip: the same ports, pin places, pin order, outline and abstract
+(byte-identical to release 2.0's), the same read latency of exactly four
+cycles, and the same function, ``STATUS.fill_late`` and
+``CONTROL.late_stop`` included, now in the RTL. A chip of either grade
+reads the constraints of its grade and the same timing models
+(Yarra-TXFA integration notes, section 7). Release 3.0 is the design of
+commit ``5748765``, with its RTL frozen at ``189f10a``. Run 53, ``make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from an empty build folder on
+a clean checkout of ``64dd2bb``, whose design files are those of
+``5748765`` but for the name of the flow's constraints in ``design.json``,
+gave SIGNOFF PASS for ``txfa_fast`` and for ``txfa`` with every goal and
+all seven own checks passing, and runs 54 and 55, ``signoff run
+signoff/txfa_fast.toml --release`` and ``signoff run signoff/txfa.toml
+--release`` on ``5748765``, gave SIGNOFF PASS under the release bars with
+nothing pending (runs/release_3_0.rst).
+
+1.1 Contents
+------------
+
+========================== ====================================================
+Item                       Where
+========================== ====================================================
+``CONTROL.late_stop`` in   ``rtl/txfa_regs.sv``; bench and model as locked
+the RTL                    (release 2.1's)
+constraints by grade and   ``constraints/txfa_grade_893.sdc``,
+mode                       ``txfa_grade_962.sdc``, ``txfa_common.sdc``,
+                           ``txfa_fast_func.sdc``, ``txfa_fast_shift.sdc``,
+                           ``txfa_func.sdc``, ``txfa_shift.sdc``;
+                           specification sections 1.3 and 5
+spare cells by cell        ``flow/spares.tcl``, ``flow/checks.tcl``;
+density, spare flops kept  specification section 7.1
+area bound                 ``scripts/check_layout.tcl``; specification
+                           section 7
+sign-off at both grades    ``signoff/txfa_fast.toml``, ``signoff/txfa.toml``,
+                           ``signoff/txfa_design.toml``; goals in the
+                           specification, section 7.2
+abstract, timing models    ``views/``; the abstract equals release 2.0's,
+                           the models are new; model check under both
+                           grades' constraints
+class lists                ``make path-classes`` (scripts/path_classes.tcl)
+review                     doc/design_review.rst, section 5
+record                     runs/release_3_0.rst
+========================== ====================================================
+
+1.2 Figures
+-----------
+
+The table gives release 3.0 at both grades, from run 53, beside release
+2.1 from run 47. Figures on paths through an SRAM, the SRAM power and the
+IR drop rest on the typical-only SRAM views and are estimates.
+
+==================================== ================== ================== ==================
+Figure                               3.0 at 893 ps      3.0 at 962 ps      2.1 (962 ps)
+==================================== ================== ================== ==================
+setup slack at SS, func and shift    +32.9 ps, +633.6   +75.2 ps, +702.6   +38.9 ps, +703 ps
+                                     ps                 ps
+hold slack at FF, func and shift     +8.0 ps            +8.0 ps            +7.6 ps
+skew at port registers               24.3 ps            24.3 ps            23.0 ps
+static IR drop, VDD and VSS, at the  1.29%, 1.34%       1.19%, 1.24%       1.19%, 1.24%
+landings
+power on the workload, TT            84.06 mW           78.05 mW           78.0 mW
+synthesized cells                    53,342             53,342             52,622
+placed cells                         58,956             58,956             58,560
+cells after the scan swap and        8,209.7 um2        8,209.7 um2        --
+spares (bound 8,370 um2)
+hold cells                           845                845                876
+SLVT share                           5.4%               5.4%               4.0%
+spare cells free                     575 (100 flops)    575 (100 flops)    589 (103 flops)
+chains                               136 to 395 flops   136 to 395 flops   136 to 383 flops
+router violations, DRC, LVS          0, 0, 7 of 7       0, 0, 7 of 7       0, 0, 7 of 7
+coverage, lines and branches         100%, 99.4%        100%, 99.4%        100%, 99.4%
+mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 20 of 20 30 of 30, 20 of 20
+fill (``ppdu``), read latency        2,565, 4 cycles    2,565, 4 cycles    2,565, 4 cycles
+==================================== ================== ================== ==================
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 2.1 (section 2.3) hold, with these changes.
+
+- ``CONTROL.late_stop`` is RTL, so every spare cell is free: 100 spare
+  flops and 475 spare gates and ties in 25 clusters (specification,
+  section 7.1). The spare flops are kept from repair, and none was
+  resized.
+- A spare cluster lies within 120.0 um of every point of the cell area,
+  against 37.2 um in release 2.0, since clusters now stand only where the
+  placed cells are dense; the sparse east of the core is the far side.
+- Hold at FF is +8.0 ps at both grades against the goal of +5 ps.
+- The clock arrivals of the timing models moved (integration notes,
+  section 1.2), so a parent balances its tree again.
+- The abstract lists ``VDD`` and ``VSS`` after the signal pins, as
+  release 2.0's does; release 2.1's listed them first.
+
+1.4 Rebuilding
+--------------
+
+From a clean checkout of the head, ``make`` builds release 3.0 to the GDS
+and the hand-off views, ``make signoff`` signs it off at both grades and
+runs the own checks once for the one layout, and ``signoff run
+signoff/txfa_fast.toml --release`` and ``signoff run signoff/txfa.toml
+--release`` apply the release bars. Releases 2.1 and 2.0 are rebuilt as
+section 2.4 gives.
+
+2 Release 2.1
 =============
 
 Release 2.1 adds ``CONTROL.late_stop`` (bit 1): while it and
@@ -23,7 +132,7 @@ every goal and own check of both passing, and run 48, ``signoff run
 signoff/txfa_eco.toml --release``, gave SIGNOFF PASS under the release
 bars.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 Release 2.1 keeps every item of release 2.0 and adds the items below.
@@ -48,7 +157,7 @@ The base bench also gained a case in run ``stalls`` (encoder words paced
 at the tone rate), which catches mutant 99 of the control draw, so release
 2.0 was signed off again with it in run 47.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The table gives release 2.1 and release 2.0, both from run 47, with the
@@ -78,10 +187,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 20 of 20
 ==================================== ================== ==================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-The limitations of release 2.0 (section 2.3) hold, with these changes.
+The limitations of release 2.0 (section 3.3) hold, with these changes.
 
 - Mutant 99 of the control draw is caught by run ``stalls``.
 - The abstract's pins are written with ``VDD`` and ``VSS`` first, since the
@@ -90,16 +199,17 @@ The limitations of release 2.0 (section 2.3) hold, with these changes.
 - Spares left for later ECOs: 103 flops and 486 gates and ties
   (specification, section 7.1).
 
-1.4 Rebuilding
+2.4 Rebuilding
 --------------
 
-From a clean checkout of the head, ``make`` builds release 2.0 (its final
-DEF is run 44's, MD5 ``ae0aac9c``) and release 2.1 on it
+From a worktree of commit ``2b841a5`` (``git worktree add ../txfa-2.x
+2b841a5``), ``make`` builds release 2.0 (its final DEF is run 44's, MD5
+``ae0aac9c``) and release 2.1 on it
 (``build/eco/results/6_final.def``, MD5 ``91f04e7c``), ``make signoff``
 signs off both and runs the own checks of each, and ``signoff run
 signoff/txfa_eco.toml --release`` applies the release bars to 2.1.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 is the next base of ``txfa``: release 1.1's function, with
@@ -111,9 +221,9 @@ of that commit, gave SIGNOFF PASS with every goal and every own check
 passing, and run 45, ``signoff run signoff/txfa.toml --release``, gave
 SIGNOFF PASS under the release bars (runs/release_2_0.rst). An earlier
 candidate, the design of ``194ef02`` (runs 39 to 41), signed off too but
-failed two own checks; the changes since are in section 2.3.
+failed two own checks; the changes since are in section 3.3.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 2.0 keeps release 1.1's function and interfaces and changes the
@@ -144,7 +254,7 @@ own checks                 ``make check-hold-cells`` (hold cells)
 The fill_late ECO of release 1.1 (its patches, stages, configuration and
 views) is not at the head; it stays at commit ``2a59ebf``.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 Release 2.0 from run 44 against release 1.1 from run 27. Figures on paths
@@ -173,10 +283,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 19 of 20 30 of 30, 20 of 20
 ==================================== ================== ==================
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
-The limitations of release 1.1 (section 3.3) hold, with these changes.
+The limitations of release 1.1 (section 4.3) hold, with these changes.
 
 - The lane sequencer's active command and its tone counters and bit
   pointers stay on the lane gate with no gate of their own, so that no
@@ -201,16 +311,16 @@ The limitations of release 1.1 (section 3.3) hold, with these changes.
 - The spare flops may be resized by repair (80.1 um2 of spare cells after
   repair against 80.0 as placed).
 
-2.4 Rebuilding
+3.4 Rebuilding
 --------------
 
-From a clean checkout of the head, ``make`` builds release 2.0 with
-release 2.1 on it, ``make signoff`` signs off both and runs the own checks
+From the same worktree of ``2b841a5``, ``make`` builds release 2.0 with
+release 2.1 on it (run 51 rebuilt both to their DEFs in 301 s), ``make signoff`` signs off both and runs the own checks
 of each, and ``signoff run signoff/txfa.toml --release`` applies the
-release bars to 2.0. Releases 1.1 and 1.0 are rebuilt as sections 3.4 and
-4.4 give.
+release bars to 2.0. Releases 1.1 and 1.0 are rebuilt as sections 4.4 and
+5.4 give.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 adds ``STATUS.fill_late`` (bit 7), which is set when a fill
@@ -225,7 +335,7 @@ for ``txfa_eco`` (release 1.1) with every own check passing on both
 netlists, and run 28, ``signoff run signoff/txfa_eco.toml --release``,
 gave SIGNOFF PASS under the release bars (runs/release_1_1.rst).
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.1 keeps every item of release 1.0 unchanged and adds the items
@@ -249,7 +359,7 @@ datasheet, specification   interface datasheet section 8.4, specification
 with its abstract and models, into ``build/eco/handoff/``. The abstract is
 equal to release 1.0's, since the pins and obstructions did not change.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of both releases in run 27 are given below. Figures on
@@ -277,10 +387,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 19 of 20
 ==================================== ================== ==================
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 4.3) hold, with these changes.
+The limitations of release 1.0 (section 5.3) hold, with these changes.
 
 - The IR drop of release 1.1 is judged at the chip's landings, at both die
   edges and at most 38.3 um apart along every M7 strap, which leaves the
@@ -291,7 +401,7 @@ The limitations of release 1.0 (section 4.3) hold, with these changes.
 - The ECO's repair stage found nothing to repair, so its path that adds
   delay buffers was not exercised.
 
-3.4 Rebuilding
+4.4 Rebuilding
 --------------
 
 In a worktree of commit ``2a59ebf`` (``git worktree add ../txfa-1.1
@@ -302,7 +412,7 @@ run signoff/txfa_eco.toml --release`` applies the release bars to 1.1.
 Release 1.1's sign-off configuration, patches and ECO stages are at that
 commit and not at the head.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``txfa`` to chip integration: the
@@ -314,7 +424,7 @@ checkout of ``0798368``, gave SIGNOFF PASS with every own check passing
 same checkout at ``bb90b65``, gave SIGNOFF PASS under the release bars
 (runs/release_1_0.rst).
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release holds the sources, the flow that rebuilds every view from them,
@@ -340,7 +450,7 @@ GDS, netlist, SPEF and the SDC of both modes are not kept in the
 repository. ``make handoff`` writes them, with the abstract and the models,
 into ``build/handoff/``.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of run 19 are given below. Run 20 gave the same, every
@@ -368,7 +478,7 @@ coverage, lines and branches         100%, 99.4%
 mutants caught, all and control      100%, 95%
 ==================================== ==================================
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
 - The SRAM Liberty is typical only and the kit has no SRAM layout. SRAM
@@ -390,13 +500,13 @@ mutants caught, all and control      100%, 95%
 - The scan shift simulation is two-state and without delays, so shift hold
   rests on sign-off timing.
 
-4.4 Rebuilding
+5.4 Rebuilding
 --------------
 
 The project needs the ASAP7 kit and flow under ``$FLOW_HOME``, the tools
 listed in tools/README.rst and the machine's sign-off command. Release
 1.0's database is rebuilt by ``make NUM_CORES=8`` in a worktree of
-release 1.1's commit (section 3.4), whose scripts build it unchanged. At
+release 1.1's commit (section 4.4), whose scripts build it unchanged. At
 commit ``bb90b65`` itself, from a clean checkout, with ``build/`` empty or
 absent:
 

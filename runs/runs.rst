@@ -93,6 +93,19 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
 47   7f57b45 ``signoff``      GDS, sign-off  +38.9    0        +7.6     0        0        36,691, 52.8%  ``release_2_1.rst``
                               of 2.0, 2.1
 48   25fcb0b ``--release``    sign-off       +38.9    0        +7.6     --       0        --             ``release_2_1.rst``
+49   189f10a ``finish``       GDS, sign-off  +25.8    0        +10.2    0        0        --             ``release_3_0.rst``
+                              part
+50   a4b6d0d ``all``          views, sign-   +32.9    0        +8.0     0        0        36,742, 52.9%  ``release_3_0.rst``
+                              off of 3.0
+51   2b841a5 ``all``          2.0 and 2.1    --       --       --       --       --       --             ``release_3_0.rst``
+                              rebuilt
+52   20e15dc ``--only``       sign-off part  --       --       --       --       --       --             ``release_3_0.rst``
+53   64dd2bb ``signoff``      GDS, sign-off  +32.9    0        +8.0     0        0        36,742, 52.9%  ``release_3_0.rst``
+                              at both grades
+54   5748765 ``--release``    sign-off,      +32.9    0        +8.0     --       0        --             ``release_3_0.rst``
+                              1.12 GHz
+55   5748765 ``--release``    sign-off,      +75.2    0        +8.0     --       0        --             ``release_3_0.rst``
+                              1.04 GHz
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -182,11 +195,12 @@ ECO routing, violations     an M1 short injected into the      ``eco: 1 router v
                             scratch session                    2_route_drc.rpt``
 =========================== ================================== ==============================================
 
-Release 3.0 runs so far
-=======================
+Release 3.0 runs
+================
 
-The runs of the 1.12 GHz grade that have been made are listed here; none
-is a whole sign-off yet.
+Runs 49 to 55 are those of release 3.0; their WNS is read at 893 ps but
+for run 55, which is the 1.04 GHz grade's sign-off (962 ps) of the same
+layout. The record is runs/release_3_0.rst.
 
 - Run 49, working tree of ``189f10a``: ``make finish NUM_CORES=8`` at
   893 ps (whole flow in about two minutes, DEF MD5 ``84a07727``), then
@@ -204,8 +218,19 @@ is a whole sign-off yet.
   +32.9 ps, hold +8.0 ps, port skew 24.3 ps.
 - Run 51, worktree of ``2b841a5``: ``make NUM_CORES=8`` rebuilt release
   2.0 (DEF MD5 ``ae0aac9c``) and release 2.1 (``91f04e7c``) in 301 s.
-- Run 52, the head with ``[power] workload = "test=workload
+- Run 52, ``20e15dc``, with ``[power] workload = "test=workload
   +period_ns=0.893"`` in ``signoff/txfa_fast.toml``: ``signoff run
   --only power,ir,goals`` on run 50's layout: power and ir pass (84.06 mW,
   IR drop 1.34%); goals had only the power figures, as ``--only`` leaves
   the other checks out.
+- Run 53, clean checkout of ``64dd2bb`` with an empty build folder: ``make
+  handoff NUM_CORES=8`` (DEF MD5 ``c2dac03d``, views equal to those
+  committed) and ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``:
+  SIGNOFF PASS ``txfa_fast`` (setup +32.9 ps, hold +8.0 ps, 84.06 mW) and
+  SIGNOFF PASS ``txfa`` (setup +75.2 ps, hold +8.0 ps, 78.05 mW), own
+  checks 7 passed, exit 0. ``make path-classes`` on its placed, clock and
+  final databases gave the after of the record.
+- Runs 54 and 55, commit ``5748765`` (run 53's record committed):
+  ``signoff run -j 7 signoff/txfa_fast.toml --release`` and the same for
+  ``signoff/txfa.toml``, side by side: SIGNOFF PASS at both grades, 30
+  checks passed each, record 18 of 18, figures equal to run 53's.
