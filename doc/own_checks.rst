@@ -40,6 +40,8 @@ check-reset-x        control outputs after a reset from     no unknown bit      
 check-layout         SLVT share of logic cells              at most 32%              layout database or DEF
 check-layout         M6 and M7 tracks covered by straps     at most 15% and 25%      layout database or DEF
 check-layout         utilization                            51.5% to 70%             layout database or DEF
+check-layout         cells after the scan swap with the     at most 8,370 um2        flow's core size report,
+                     spare cells (area bound)                                        layout database or DEF
 check-gds-layers     shapes on M8, M9, V7 and V8            none                     GDS, KLayout layer map
 check-bench-figures  largest read latency and symbol fill   5 and 2,600 cycles       every run log of the
                      over every bench run                                            sign-off bench
@@ -55,16 +57,14 @@ both a hold buffer by name and a delay cell by type, so that an input
 buffer that repair resized into a delay cell counts too. Release 1.1's
 set, which also judged its ECO netlist, stays with its commit.
 
-``make signoff`` runs every check after the sign-off runs, once for each
-release, and names each release's layout, so that neither takes the
-newest file by date. Release 2.0's run reads
-``build/pnr/results/6_final.odb``, its GDS and stitch report. Release
-2.1's run (``make eco-own-checks``) reads copies of the ECO's final
-database, DEF and GDS and of its stitch report in ``build/eco/checked``,
-the bench logs of its sign-off run (``build/signoff/txfa_eco/bench``) with
-the runs of its design file, the patched RTL and the views in
-``build/eco/handoff``. The scan check counts a spare flop whose ``D`` has
-left its tie as a register.
+``make signoff`` runs every check once after the sign-off runs of both
+grades, since both judge one layout, and names the layout, so that no
+check takes the newest file by date: ``build/pnr/results/6_final.odb``,
+its GDS and stitch report. The timing model check times the models under
+the functional constraints of each grade (``txfa_fast_func.sdc`` and
+``txfa_func.sdc``), at SS, TT and FF. Release 2.1's own checks of its ECO
+(``make eco-own-checks``) stay at commit ``2b841a5``. The scan check counts
+a spare flop whose ``D`` has left its tie as a register.
 
 2 Scan shift
 ============
@@ -149,6 +149,15 @@ over the core, with fill and decaps left out, as the core was sized. Its
 floor of 51.5% is that of the floorplan check. The ceiling of 70% bounds
 what the clock tree and repair may add to the placed 52%.
 
+The area bound of release 3.0 (Yarra-TXFA specification, section 7) takes
+the cell area after the scan swap from the flow's core size report
+(``CORE_SIZE_REPORT``, ``build/pnr/reports/core_size.txt``) and adds the
+area of the layout's own spare cells, known by their ``spare_`` names. It
+fails when the report has no line of the cells after the scan swap, when
+the layout has no spare cell, and when the sum exceeds 8,370 um2. On the
+layout of run 53 it reads 8,209.7 um2 (8,132.8 and 76.9 in 575 spare
+cells).
+
 The GDS check takes the layer numbers of M8, M9, V7 and V8 from the layer
 map of the kit's KLayout technology file and counts the shapes on every
 datatype of those layers through the whole hierarchy.
@@ -178,8 +187,10 @@ reaches a port without parasitics, because the net's driver or load lies in
 the parent. The check therefore writes a copy whose name map carries the
 instance path on every name but a port's, and reads that.
 
-Both sessions take the same constraints: ``clk`` at 962 ps and ``ring_clk``
-at 10 ns, propagated, ``scan_en`` and ``test_mode`` at 0, every input driven
+Both sessions take the same constraints, the functional ones of a grade
+(``MODEL_SDC``; ``make own-checks`` runs the check under
+``txfa_fast_func.sdc`` and again under ``txfa_func.sdc``): ``clk`` at
+893 ps or 962 ps and ``ring_clk`` at 10 ns, propagated, ``scan_en`` and ``test_mode`` at 0, every input driven
 by ``BUFx2_ASAP7_75t_R``, every output loaded with 5 fF, and a delay of 0
 outside the block on every port, against ``ring_clk`` for the ring ports
 and the last chain and against ``clk`` for the rest. The resets get no hold
@@ -202,9 +213,10 @@ had timed the two inputs of an AO32 cell that carry one port's signal as
 switching together, which hastens the early edge (41.1 ps through the cell
 against 59.8 ps in the static timer), while the static timer and sign-off
 take them one by one. The models have since been written with such inputs
-timed one by one (tools/README.rst, section 6), and on the layout of the
-release run they lie within -4.1 to +3.5 ps of flat timing at every
-corner.
+timed one by one (tools/README.rst, section 6). On release 2.0's layout
+they lay within -4.1 to +3.5 ps of flat timing at every corner, and on
+release 3.0's (run 53) within -3.9 to +3.4 ps under both grades'
+constraints, the same differences at both grades.
 A port path that is timed in one view and not in the other fails the check.
 ``make check-timing-model`` took 8.4 minutes on four threads, most of it in
 the three flat sessions.
@@ -228,11 +240,23 @@ Each check was run on inputs with one fault and failed as the table shows.
 ``make test-own-checks`` repeats them with the scripts in
 ``tests/own_checks/``. The layout faults are written from the layout under
 test and the scan faults are made in a copy of its netlist. The results in
-the table were taken on the placed layout. On the routed layout the same
-faults failed the same items. The hold cell faults are written by the
-test itself, but for the limit of 0 on the final DEF, and were taken on
-the final DEF of run 38 (13 of 13 as expected, ``make
-test-hold-cells-check``).
+the table were first taken on the placed layout of release 1.0, and on the
+routed layout the same faults failed the same items. The hold cell faults
+are written by the test itself, but for the limit of 0 on the final DEF.
+
+On release 3.0's routed layout (run 53), ``make test-own-checks`` gave
+``test-own-checks: 6 passed, 0 failed``: scan shift 4 of 4, four-state
+reset 2 of 2, layout 10 of 10, bench figures 12 of 12, timing model 2 of 2
+and hold cells 13 of 13, each fault failing its check and each clean input
+passing. The figures moved with the layout: the tied ``SE`` broke chain 10
+(370 flops), the SLVT swap gave 84.6% (the spare cells, which are
+dont_touch, keep their master), the extra M6 straps 95.2% of the tracks,
+the removed SRAMs 13.89% and the removed rows 154.43%. The two area-bound
+faults, a core size report 200 um2 larger (8,409.7 um2 against 8,370) and
+one without its line of the cells after the scan swap, failed
+``area_bound``. The timing model test ran the check under
+``txfa_func.sdc``; the model with both views read gave early clock to
+output 111.4 to 298.7 ps optimistic.
 
 ============== ================================================ ==================================================
 Check          Fault                                            Result
@@ -249,6 +273,8 @@ layout         every RVT cell swapped to its SLVT twin          SLVT 88.2%
 layout         a 3 um strap over each M6 strap                  94.8% of M6 tracks
 layout         the eight grid SRAMs removed                     utilization 13.3%
 layout         the upper half of the rows removed               utilization 152.6%
+layout         core size report 200 um2 larger (3.0)            area bound 8,409.7 um2 over 8,370
+layout         core size report without its line (3.0)          no 'cells after scan swap' line
 GDS layers     one M8 shape in a child cell                     2 M8 shapes
 GDS layers     one V7 pin shape (datatype 251) in a child cell  2 V7 shapes
 bench figures  fill 2,713 cycles in ``ppdu``                    2,713 over the limit
