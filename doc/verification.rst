@@ -310,7 +310,10 @@ now also read in mid-traffic, in ``malformed`` only.
 
 Release 2.1 adds ``CONTROL.late_stop`` (interface datasheet, sections 8.3 and
 8.4), and its testbench is the release 2.0 testbench with
-``eco/late_stop_bench.patch`` applied (``make eco-src``). The reference model
+``eco/late_stop_bench.patch`` applied (``make eco-src`` at commit
+``2b841a5``). Since release 3.0 that bench and its model are the head's
+``tb/`` and ``model/``, as locked, and run on the RTL with ``late_stop``
+folded in (``rtl/txfa_regs.sv``). The reference model
 holds the writable bits of ``CONTROL``, its reset value and the start
 condition of a fill. The testbench keeps the expected ``CONTROL``, which a
 core reset returns to 0x1. No run is added.
