@@ -624,7 +624,8 @@ needs no clock wiring. A check after each stage from global placement to
 global routing stops the flow if a cluster has lost a cell, a tie or
 dont_touch, if a cell is not its listed cell, or if a gate output has
 gained a load, and ``make test-spare-check`` shows it stopping on such
-faults.
+faults, among them a spare flop resized to ``SDFHx2`` and a spare flop
+without dont_touch (9 cases, on the placed layout of run 53).
 
 The spare flops stand in the scan chains. In the chains they are tested by
 the shift test like any other flop, and an ECO that uses one needs no scan

@@ -341,6 +341,13 @@ Their figures equal run 53's.
   the spare flops, which are dont_touch in release 3.0 and which the layout
   tool refuses to swap; it now leaves dont_touch cells at their master
   (commit ``64dd2bb``).
+- ``make test-spare-check`` on run 53's placed layout first stopped after
+  three of its cases: the case that moves a spare flop's ``D`` to the high
+  tie freed only the tie nets, and the layout tool refused to connect the
+  flop, which release 3.0 keeps dont_touch (ODB-0369). The test now frees
+  the flop for the change, and gained two cases for 3.0's rule, a spare
+  flop resized to ``SDFHx2`` and a spare flop without dont_touch: 9 passed,
+  0 failed, each fault stopping the check with its own line.
 - Hold at FF is +8.0 ps against the goal of +5 ps at both grades, a margin
   of 3 ps. A parent's flat timing may read hold inside a block a few
   picoseconds worse than the block alone; this was not checked in a

@@ -66,16 +66,33 @@ free spare_01_nor2_0 {}
 expect gate_not_kept "spare_01_nor2_0 is not dont_touch"
 keep spare_01_nor2_0 {}
 
-# A flop's D moves to the high tie
-free {} {spare_02_tielo spare_02_tiehi}
+# A flop's D moves to the high tie. Spare flops are kept from placement on
+# (release 3.0), so the flop is freed for the change as well.
+free spare_02_sdfh_0 {spare_02_tielo spare_02_tiehi}
 set pin [[$block findInst spare_02_sdfh_0] findITerm D]
 set net [$pin getNet]
 $pin connect [$block findNet spare_02_tiehi]
-keep {} {spare_02_tielo spare_02_tiehi}
+keep spare_02_sdfh_0 {spare_02_tielo spare_02_tiehi}
 expect flop_tied_high "spare_02_sdfh_0/D is not tied low"
-free {} {spare_02_tielo spare_02_tiehi}
+free spare_02_sdfh_0 {spare_02_tielo spare_02_tiehi}
 $pin connect $net
-keep {} {spare_02_tielo spare_02_tiehi}
+keep spare_02_sdfh_0 {spare_02_tielo spare_02_tiehi}
+
+# A spare flop is resized, as repair did in release 2.0 to unkept flops
+set inst [$block findInst spare_05_sdfh_0]
+set listed [$inst getMaster]
+free spare_05_sdfh_0 {}
+$inst swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_R]
+keep spare_05_sdfh_0 {}
+expect flop_resized "spare_05_sdfh_0 is SDFHx2_ASAP7_75t_R, resized from its listed cell"
+free spare_05_sdfh_0 {}
+$inst swapMaster $listed
+keep spare_05_sdfh_0 {}
+
+# A spare flop loses dont_touch
+free spare_06_sdfh_0 {}
+expect flop_not_kept "spare_06_sdfh_0 is not dont_touch"
+keep spare_06_sdfh_0 {}
 
 # A gate output drives a design flop's scan input
 free spare_03_inv_0 {}

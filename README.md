@@ -96,6 +96,7 @@ figures on SRAM paths, the SRAM power and the IR drop are estimates.
 | Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass, also on both netlists; 100% and 99.4%; 30 of 30 and 20 of 20 | the same | the same | bench, gatesim, coverage, mutants |
 | Equivalence | netlists equal to the RTL | equiv 6 of 6, rtl 7 of 7 | the same | the same | equiv, rtl |
 | Hand-off views | abstract and models as built | `views/` equal to the build; models within -3.9 to +3.4 ps of flat timing at SS, TT and FF under both grades' constraints | the same | within -4.5 to +3.9 ps | rebuilt, own check |
+| Own checks' fault tests | each check fails on a bad input | `make test-own-checks` on run 53's layout: 6 passed, 0 failed (scan 4, reset 2, layout 10 with both area-bound faults, bench figures 12, timing model 2, hold cells 13) | the same layout | -- | [doc/own_checks.rst](doc/own_checks.rst), section 8 |
 
 ## Open points and known weaknesses
 
@@ -143,7 +144,8 @@ The points below are known and written down where they belong.
   and its spare check stops on any spare cell off its listed cell. The
   spare clusters keep one keep-out box for each macro kind (Yarra-TXFA
   specification, section 7.1). The spare check's fault test (`make
-  test-spare-check`) is not part of CI.
+  test-spare-check`, 9 of 9 on run 53's placed layout, after its flop case
+  was taught to free the kept flop) is not part of CI.
 - `make own-checks` alone takes the newest layout by file date unless
   `OWN_LAYOUT` names one; `make signoff` names each release's layout. A
   rerun of global placement writes the stitch report again
@@ -236,7 +238,7 @@ against the RTL without the group gates (tools/README.rst, section 5).
 Older releases are rebuilt in worktrees, as the table of releases gives.
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
-checkout on four threads (release 2.1's five parts took 1,060 to 1,236 s).
+checkout on four threads (at commit `c43a31e`, from a clean clone with an empty HOME: 4 passed, 0 failed, 914 s).
 It runs four parts and goes on after a failure:
 
 1. the sign-off command's lock, design, bench, coverage and mutant checks;
