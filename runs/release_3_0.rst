@@ -87,7 +87,9 @@ multiply, or to ``held_polarity``. Repair after placement and after the
 tree closes them by sizing and flavour: none is under 0 ps after the
 tree. The lane mapper's pilot skip (``skip``, ``bits_q``) joins the
 list after the tree, when the clock arrivals are real, and the read port's
-request and response registers at the mapper ports stay above +16 ps.
+request and response registers at the mapper ports stay above +16 ps. No
+setup or hold violation was left on the routed database at either grade,
+so no ECO stage was run on it.
 
 The clock-gate enables are listed apart, by the kind of their start. Those
 from ports (``enc_valid`` to a lane gate, the worst) and those from

@@ -92,6 +92,7 @@ figures on SRAM paths, the SRAM power and the IR drop are estimates.
 | Vt mix | SLVT at most 32% | 5.4% of 58,956 logic cells | the same | 4.0% | own check |
 | Scan | chains of at most 400 flops | 28 chains of 136 to 395 flops, 9,952 flops with 100 spare flops; shift and reset after shift pass | the same | 136 to 383 | own check |
 | Spares | no spare flop resized; clusters where cells are dense | 25 clusters, 575 cells, each at 0.50 of the mean density or more; none off its listed cell | the same | 2.0's 26 clusters, spare flops resized | flow checks |
+| Clock gating | throughout, each gate open in reset | 123 gates, all tallied by the scan check, each shut until reset and open on each of its edges; four-state reset check passes; gated RTL proved equal to the ungated base both ways, register by register, with `CONTROL.late_stop` patched into the base (`make eqcheck-gating`, run 50 on the RTL of `189f10a`, 39 s) | the same | 2.0's 123 gates | own checks; [tools/README.rst](tools/README.rst) |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS 7 of 7 | the same | the same | routing, drc, lvs |
 | Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass, also on both netlists; 100% and 99.4%; 30 of 30 and 20 of 20 | the same | the same | bench, gatesim, coverage, mutants |
 | Equivalence | netlists equal to the RTL | equiv 6 of 6, rtl 7 of 7 | the same | the same | equiv, rtl |
