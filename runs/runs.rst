@@ -234,3 +234,9 @@ layout. The record is runs/release_3_0.rst.
   ``signoff run -j 7 signoff/txfa_fast.toml --release`` and the same for
   ``signoff/txfa.toml``, side by side: SIGNOFF PASS at both grades, 30
   checks passed each, record 18 of 18, figures equal to run 53's.
+- Run 56, ``780e0e7`` with the locked limits at ``cells = 50000``:
+  ``make synth NUM_CORES=8`` on an empty build folder (53,352 cells by
+  synthesis's count, FLOW-040), then ``signoff run -j 2 --only lock,size``
+  on ``signoff/txfa_fast.toml`` and on ``signoff/txfa.toml``: lock 2 of 2
+  and size 2 of 2 at both grades; ``synth_cells`` 53,342, of which 53,204
+  are counted against the bar of 75,000 (buffers and ties aside).

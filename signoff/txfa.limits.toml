@@ -3,9 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Twice the estimate of 50,000 cells, because synthesis settings alone move
-# the count by half
-cells = 100000
+# The specification's estimate of 50,000 cells; the size check allows 1.5 times it
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

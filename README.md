@@ -84,7 +84,7 @@ figures on SRAM paths, the SRAM power and the IR drop are estimates.
 | Late fill flag, late stop | `STATUS.fill_late`, `CONTROL.late_stop` | bench 16 of 16 items pass, 12 runs | the same | bench passes | bench |
 | Outline | die 71,738 to 71,739 um2 | 71,738.3 um2 (263.52 um core), release 2.0's; abstract byte-identical to 2.0's | the same layout | 71,738.3 um2 | goals, rebuilt |
 | Area bound | cells after the scan swap with spares at most 8,370 um2 | 8,209.7 um2 (8,132.8 and 76.9 in 575 spares); 52.16% after the scan swap, 52.91% final | the same layout | 2.0's goal then: cell area less spares 8,523.9 um2, at most 8,548.6 | own check |
-| Cells | planned 50,000 | 53,342 synthesized; 58,956 placed | the same | 52,622; 58,560 | size, placement |
+| Cells | planned 50,000; the size check allows 75,000 (1.5 times the plan) | 53,342 synthesized (53,204 without buffers and ties, size check passes, run 56); 58,956 placed | the same (size check passes, run 56) | 52,622; 58,560 | size, placement |
 | Power, workload at TT | goal 88.2 mW / 82.6 mW | 84.06 mW (workload at 893 ps) | 78.05 mW | 78.0 mW | power, goals |
 | Static IR drop | 3% per rail; goal 1.5% at the chip's landings | VDD 1.29%, VSS 1.34% (9.4 mV), SRAMs at 4.31 and 1.62 mW | VDD 1.19%, VSS 1.24% (8.7 mV) | VDD 1.19%, VSS 1.24% | ir, goals |
 | Hold cells | goal at most 1,000 | 845 (839 delay cells, 6 buffers) | the same layout | 876 | own check |
