@@ -4,7 +4,7 @@
 #
 # The chip gives each interface the same share of the period as at 962 ps,
 # so every budget is the 1.04 GHz grade's scaled by 893/962 and rounded
-# down to the ps. The mode files source one grade file ahead of
+# to the nearest ps. The mode files source one grade file ahead of
 # txfa_common.sdc.
 
 set grade_period 893

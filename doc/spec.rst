@@ -694,14 +694,14 @@ edge in place of 5.97 um. The descriptor SRAMs and the descriptor port
 logic draw most of their current from the supply landings on that edge
 through the top of each M7 strap, and the band shortens that path and
 doubles the M6 straps over the SRAMs (Yarra-TXFA integration notes, section
-2.4). The table gives the share of tracks that the straps take, by the
-floorplan check on the placed database.
+2.4). The table gives the share of tracks that the straps take, as the
+checks of run 53 measure it.
 
 ========= ========= ================ ===========
 Layer     Straps    Share of tracks  Limit
 ========= ========= ================ ===========
-M6        89        12.8%            15%
-M7        49        11.7%            25%
+M6        89        12.5%            15%
+M7        49        11.6%            25%
 ========= ========= ================ ===========
 
 9 Test

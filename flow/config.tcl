@@ -63,8 +63,9 @@ set pin_length           0.192
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Straps as width, pitch and offset in um. M6 straps take 12.8% of their
-# tracks and M7 straps 11.7%, under the 15% and 25% allowed.
+# Straps as width, pitch and offset in um. M6 straps take 12.5% of their
+# tracks and M7 straps 11.6% (sign-off routing check, run 53), under the 15%
+# and 25% allowed.
 set rail_width  0.018
 set m5_strap    {0.120 5.40 0.300}
 set m6_strap    {0.288 6.48 0.512}

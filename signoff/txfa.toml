@@ -23,7 +23,8 @@ output_ns = [0.0, 0.385]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
-# Scan ports in func: half the grade's core period of 962 ps, as in shift
+# Scan ports in func: half the grade's core period of 962 ps (in shift they
+# take half of the 10 ns shift period)
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]

@@ -27,7 +27,8 @@ output_ns = [0.0, 0.357]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
-# Scan ports in func: half the grade's core period of 893 ps, as in shift
+# Scan ports in func: half the grade's core period of 893 ps (in shift they
+# take half of the 10 ns shift period)
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
