@@ -246,7 +246,8 @@ request outside that window (before the first pulse, or after
 ``map_req_last`` and before the next pulse) is answered after four cycles
 with all 156 data bits zero and sets ``STATUS.early``, and its
 ``map_req_last`` releases nothing. A request at an edge at which the core is
-in reset is not answered.
+in reset is not answered, and neither is a request that a core reset meets
+before its answer is due.
 
 The fill buffer and the read buffer swap when every stream's fill is
 complete and the read buffer has been released (after reset the read side
@@ -372,8 +373,9 @@ Bits    Field        Meaning
 A request with ``hop`` = 0 is for this node, which takes it off the ring.
 Any other request leaves with ``hop`` one lower, and responses leave
 unchanged. The node answers each of its requests with one response flit
-that keeps the address. A read returns the register's value in ``data``, and
-a write returns its write data.
+that keeps the address and leaves with ``hop`` 0. A read returns the
+register's value in ``data``, and a write returns its write data. An error
+response carries the write data of a write and 0 of a read.
 
 8.2 Access rules
 ----------------
@@ -381,7 +383,9 @@ a write returns its write data.
 Every register lives in the core domain. The node holds one access at a
 time, which it passes to the core over a request and acknowledge handshake
 through two-flop synchronizers, and it sends the response in the first
-cycle in which no flit arrives. The cases below settle the outcome where
+cycle in which no flit arrives. The access is held from the ring edge that
+takes its request to the ring edge that sends its response, and a request
+arriving at the next edge is taken. The cases below settle the outcome where
 accesses meet.
 
 =================================================== ===========================
@@ -393,8 +397,11 @@ access while the core is in reset                   error response, no change
 core reset during an access, before the core has    error response, and a write
 acknowledged it                                     is not executed after the
                                                     reset
-core reset after the core has acknowledged, before  OK response; the write took
+core reset after the core has acknowledged, before  error response; a write took
 the ring has seen the acknowledge                   effect and the reset then
+                                                    restored the default
+core reset after the ring has seen the acknowledge  OK response; a write took
+                                                    effect and the reset then
                                                     restored the default
 request still high when a core reset ends           error response without
                                                     execution; the core takes a
@@ -437,9 +444,12 @@ Addr  Name              Type  Reset        Contents
                                            9:8 stream, 12:10 check code
 0x05  ``SYMBOLS``       RO    0            symbols filled since reset
 0x06  ``PPDUS``         RO    0            tables retired since reset
-0x07  ``FILL_CYCLES``   RO    0            largest fill time since reset
+0x07  ``FILL_CYCLES``   RO    0            bits 11:0 largest fill time since
+                                           reset, saturating at 4,095
 0x08  ``SCRATCH``       RW    0            32 bits, no function
 ===== ================= ===== ============ ======================================
+
+A read of an unused address (9 to 255) returns an error response with data 0.
 
 Fill time is counted from the cycle in which the fill buffer is free, with
 an active table, to the cycle in which its last word is written.
