@@ -125,8 +125,9 @@ set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock edge to hold against
 set_false_path -hold -from [get_ports rst_n]
 
-# ring_rst_n is asynchronous to ring_clk and only enters its reset_sync. The
-# bound makes an assertion reach the synchronizer within one core cycle.
+# ring_rst_n is asynchronous to both clocks and enters only the ring's
+# reset_sync and the bridge's two-flop synchronizer of it on clk. The bound
+# makes an assertion reach both within one core cycle.
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no clock edge to hold against
 set_false_path -hold -from [get_ports ring_rst_n]

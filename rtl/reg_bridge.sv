@@ -5,6 +5,7 @@
 module reg_bridge (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        ring_rst_n,
 
   // Handshake with the ring node
   input  logic        request,
@@ -49,6 +50,28 @@ module reg_bridge (
   );
 
   // ==========================================================================
+  // Ring reset
+  // ==========================================================================
+
+  // The ring reset pin, synchronized to clk and read as in reset while the
+  // core is. Until the ring node's own synchronized reset acts, the node can
+  // raise a request from its power-up state, with request fields that no
+  // reset has set. The ring reset lasts at least three ring cycles and acts
+  // within two, so while this shows the ring in reset the bridge waits and
+  // takes nothing, and it takes a new access only after the request has
+  // been seen low with the ring out of reset.
+  logic ring_released;
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_ring_release_sync (
+    .clk   (clk),
+    .reset (core_reset),
+    .d     (ring_rst_n),
+    .q     (ring_released)
+  );
+
+  // ==========================================================================
   // Reset guard
   // ==========================================================================
 
@@ -76,10 +99,10 @@ module reg_bridge (
   bridge_state_t state;
   logic          refuse;
 
-  assign refuse = (state == BRIDGE_RESET_WAIT) & request_seen & guard_done;
+  assign refuse = (state == BRIDGE_RESET_WAIT) & ring_released & request_seen & guard_done;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset || !ring_released) begin
       state <= BRIDGE_RESET_WAIT;
     end else begin
       case (state)
@@ -128,8 +151,8 @@ module reg_bridge (
       access_address <= '0;
       access_wdata   <= '0;
     end else begin
-      access_valid <= (state == BRIDGE_IDLE) & request_seen;
-      if ((state == BRIDGE_IDLE) && request_seen) begin
+      access_valid <= (state == BRIDGE_IDLE) & ring_released & request_seen;
+      if ((state == BRIDGE_IDLE) && ring_released && request_seen) begin
         access_write   <= request_write;
         access_address <= request_address;
         access_wdata   <= request_wdata;

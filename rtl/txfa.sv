@@ -508,6 +508,7 @@ module txfa #(
   reg_bridge u_reg_bridge (
     .clk             (clk),
     .core_reset      (core_reset),
+    .ring_rst_n      (ring_rst_n),
     .request         (bridge_request),
     .request_write   (bridge_write),
     .request_address (bridge_address),

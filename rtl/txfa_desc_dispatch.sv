@@ -67,7 +67,7 @@ module txfa_desc_dispatch #(
   logic                  check_valid;
   logic [1:0]            check_stream;
   logic [6:0]            check_index;
-  logic [44:0]           check_entry;
+  logic [50:0]           check_entry;
 
   logic [10:0]           entry_start;
   logic [2:0]            entry_ru;
@@ -75,6 +75,7 @@ module txfa_desc_dispatch #(
   logic [3:0]            entry_mask;
   logic [2:0]            entry_lane;
   logic [11:0]           entry_gain;
+  logic [5:0]            entry_index;
   logic [11:0]           entry_last_tone;
   logic                  in_mask;
   logic                  lane_ok;
@@ -158,7 +159,7 @@ module txfa_desc_dispatch #(
     if (fetch_valid) begin
       check_stream <= fetch_stream;
       check_index  <= fetch_index;
-      check_entry  <= table_read_data[44:0];
+      check_entry  <= table_read_data[50:0];
     end
   end
 
@@ -172,6 +173,7 @@ module txfa_desc_dispatch #(
   assign entry_mask  = check_entry[20:17];
   assign entry_lane  = check_entry[21 + 3*check_stream +: 3];
   assign entry_gain  = check_entry[44:33];
+  assign entry_index = check_entry[50:45];
 
   assign in_mask         = entry_mask[check_stream];
   assign entry_last_tone = {1'b0, entry_start} + 12'(ru_tones(entry_ru)) - 12'd1;
@@ -185,7 +187,8 @@ module txfa_desc_dispatch #(
     end
   end
 
-  assign legal_ok = (entry_ru <= RU_996) && (entry_mod <= MOD_QAM4096);
+  assign legal_ok = (entry_ru <= RU_996) && (entry_mod <= MOD_QAM4096)
+                    && (entry_index <= ru_index_last(entry_ru));
   assign range_ok = ~entry_last_tone[11];
   assign order_ok = ~last_valid[check_stream] || (entry_start > last_end[check_stream]);
 
@@ -216,13 +219,14 @@ module txfa_desc_dispatch #(
   end
 
   always_comb begin
-    command.discard    = (code != 3'd0);
-    command.start      = entry_start;
-    command.ru         = entry_ru;
-    command.modulation = entry_mod;
-    command.gain       = entry_gain;
-    command.nss        = stream_count;
-    command.iss        = stream_position;
+    command.discard     = (code != 3'd0);
+    command.start       = entry_start;
+    command.ru          = entry_ru;
+    command.pilot_shift = ru_pilot_shift(entry_ru, entry_index);
+    command.modulation  = entry_mod;
+    command.gain        = entry_gain;
+    command.nss         = stream_count;
+    command.iss         = stream_position;
   end
 
   // --------------------------------------------------------------------------

@@ -48,7 +48,6 @@ module txfa_grid_ctrl #(
   logic [11:0]       ppdu_symbol;
   logic              parity;
   logic [11:0]       fill_count;
-  logic [11:0]       last_write;
 
   logic [3:0]        stream_busy;
   logic [3:0]        stream_complete;
@@ -146,21 +145,16 @@ module txfa_grid_ctrl #(
   // Fill time
   // --------------------------------------------------------------------------
 
-  // Cycle 0 is the cycle in which the fill is started; the figure is the
-  // number of cycles up to and including the last write.
+  // Edges from the one at which the fill starts (start sampled) to the one
+  // at which it ends (finish sampled): the count is 1 after the start edge
+  // and k in the cycle before the k-th edge after it, saturating at 4,095.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       fill_count <= 12'd0;
-      last_write <= 12'd0;
-    end else begin
-      if (start) begin
-        fill_count <= 12'd1;
-      end else if (filling && (fill_count != 12'hfff)) begin
-        fill_count <= fill_count + 12'd1;
-      end
-      if (filling && (write_valid != 4'b0000)) begin
-        last_write <= fill_count;
-      end
+    end else if (start) begin
+      fill_count <= 12'd1;
+    end else if (filling && (fill_count != 12'hfff)) begin
+      fill_count <= fill_count + 12'd1;
     end
   end
 
@@ -179,7 +173,7 @@ module txfa_grid_ctrl #(
       ppdu_done         <= table_retire;
       fill_cycles_valid <= finish;
       if (finish) begin
-        fill_cycles <= (last_write == 12'hfff) ? 12'hfff : last_write + 12'd1;
+        fill_cycles <= fill_count;
       end
     end
   end

@@ -89,6 +89,7 @@ module txfa_lane
   logic [6:0]              held_offset_i;
   logic [6:0]              held_offset_q;
   logic [3:0]              held_pilot_last;
+  logic [1:0]              held_pilot_shift;
   logic [4:0]              held_distance;
   logic [5:0]              held_row_last;
   logic [4:0]              held_column_last;
@@ -119,6 +120,7 @@ module txfa_lane
     .held_offset_i    (held_offset_i),
     .held_offset_q    (held_offset_q),
     .held_pilot_last  (held_pilot_last),
+    .held_pilot_shift (held_pilot_shift),
     .held_distance    (held_distance),
     .held_row_last    (held_row_last),
     .held_column_last (held_column_last)
@@ -163,6 +165,7 @@ module txfa_lane
     .held_offset_i    (held_offset_i),
     .held_offset_q    (held_offset_q),
     .held_pilot_last  (held_pilot_last),
+    .held_pilot_shift (held_pilot_shift),
     .held_distance    (held_distance),
     .held_row_last    (held_row_last),
     .held_column_last (held_column_last),

@@ -31,6 +31,7 @@ module txfa_lane_command
   output logic [6:0]              held_offset_i,
   output logic [6:0]              held_offset_q,
   output logic [3:0]              held_pilot_last,
+  output logic [1:0]              held_pilot_shift,
   output logic [4:0]              held_distance,
   output logic [5:0]              held_row_last,
   output logic [4:0]              held_column_last
@@ -117,6 +118,7 @@ module txfa_lane_command
   assign held_offset_i    = {4'd0, stream_index} * {4'd0, held_half_bits};
   assign held_offset_q    = ({4'd0, stream_count} + {4'd0, stream_index}) * {4'd0, held_half_bits};
   assign held_pilot_last  = 4'(pilot_count(command.ru) - 5'd1);
+  assign held_pilot_shift = command.pilot_shift;
   assign held_distance    = mapper_distance(command.ru);
   assign held_row_last    = mapper_row(command.ru) - 6'd1;
   assign held_column_last = mapper_distance(command.ru) - 5'd1;

@@ -101,32 +101,51 @@ package txfa_lane_pkg;
     endcase
   endfunction
 
-  // Position of pilot m within the RU
+  // Position of pilot m within the lowest RU of its size in an 80 MHz
+  // subblock, given relative to the RU's first tone (IEEE Std 802.11be-2024,
+  // clause 36, pilot subcarriers of the 80 MHz tone plan). The 26- and
+  // 52-tone RUs take the pilots of the 26-tone set, the 106- to 484-tone
+  // RUs those of their own set, and the 996-tone RU has the subblock's five
+  // DC nulls removed.
   function automatic logic [INDEX_BITS-1:0] pilot_position(input logic [2:0] ru,
                                                            input logic [3:0] m);
     logic [INDEX_BITS-1:0] table_26  [2];
     logic [INDEX_BITS-1:0] table_52  [4];
+    logic [INDEX_BITS-1:0] table_106 [4];
     logic [INDEX_BITS-1:0] table_242 [8];
     logic [INDEX_BITS-1:0] table_484 [16];
     logic [INDEX_BITS-1:0] table_996 [16];
     table_26  = '{10'd5, 10'd19};
     table_52  = '{10'd5, 10'd19, 10'd31, 10'd45};
-    table_242 = '{10'd6, 10'd32, 10'd74, 10'd100, 10'd141, 10'd167, 10'd209, 10'd235};
+    table_106 = '{10'd5, 10'd31, 10'd73, 10'd99};
+    table_242 = '{10'd6, 10'd32, 10'd74, 10'd100, 10'd140, 10'd166, 10'd208, 10'd234};
     table_484 = '{10'd6,   10'd32,  10'd74,  10'd100, 10'd140, 10'd166, 10'd208, 10'd234,
-                  10'd249, 10'd275, 10'd317, 10'd343, 10'd383, 10'd409, 10'd451, 10'd477};
-    table_996 = '{10'd32,  10'd100, 10'd166, 10'd234, 10'd280, 10'd348, 10'd414, 10'd482,
-                  10'd513, 10'd581, 10'd647, 10'd715, 10'd761, 10'd829, 10'd895, 10'd963};
+                  10'd248, 10'd274, 10'd316, 10'd342, 10'd382, 10'd408, 10'd450, 10'd476};
+    table_996 = '{10'd32,  10'd100, 10'd166, 10'd234, 10'd274, 10'd342, 10'd408, 10'd476,
+                  10'd519, 10'd587, 10'd653, 10'd721, 10'd761, 10'd829, 10'd895, 10'd963};
     case (ru)
       RU_26:   return table_26[m[0]];
       RU_52:   return table_52[m[1:0]];
-      RU_106:  return table_242[{1'b0, m[1:0]}];
+      RU_106:  return table_106[m[1:0]];
       RU_242:  return table_242[m[2:0]];
       RU_484:  return table_484[m];
       default: return table_996[m];
     endcase
   endfunction
 
-  // Data subcarrier index at which pilot m is skipped (position - m), all ones if absent
+  // Position of pilot m in an RU with the given pilot shift
+  // (txfa_pkg::ru_pilot_shift)
+  function automatic logic [INDEX_BITS-1:0] pilot_place(input logic [2:0] ru,
+                                                        input logic [3:0] m,
+                                                        input logic [1:0] shift);
+    logic step;
+    step = (m == 4'd0) ? shift[0] : shift[1];
+    return pilot_position(ru, m) + INDEX_BITS'(step);
+  endfunction
+
+  // Data subcarrier index at which pilot m of the lowest RU is skipped
+  // (position - m), all ones if absent; a shifted pilot is skipped one
+  // index later
   function automatic logic [INDEX_BITS-1:0] pilot_threshold(input logic [2:0] ru,
                                                             input int          m);
     logic [INDEX_BITS-1:0] position;

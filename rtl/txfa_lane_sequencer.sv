@@ -28,6 +28,7 @@ module txfa_lane_sequencer
   input  logic [6:0]              held_offset_i,
   input  logic [6:0]              held_offset_q,
   input  logic [3:0]              held_pilot_last,
+  input  logic [1:0]              held_pilot_shift,
   input  logic [4:0]              held_distance,
   input  logic [5:0]              held_row_last,
   input  logic [4:0]              held_column_last,
@@ -73,6 +74,7 @@ module txfa_lane_sequencer
   logic                    polarity;
   logic [5:0]              width;
   logic [3:0]              pilot_last;
+  logic [1:0]              pilot_shift;
   logic [4:0]              distance;
   logic [5:0]              row_last;
   logic [4:0]              column_last;
@@ -186,6 +188,7 @@ module txfa_lane_sequencer
       polarity    <= held_polarity;
       width       <= held_width;
       pilot_last  <= held_pilot_last;
+      pilot_shift <= held_pilot_shift;
       distance    <= held_distance;
       row_last    <= held_row_last;
       column_last <= held_column_last;
@@ -296,13 +299,15 @@ module txfa_lane_sequencer
   assign issue_bits_q    = bits_q;
   assign issue_half_bits = issue_pilot ? 3'd1 : half_bits;
   assign issue_bpsk      = issue_pilot | bpsk;
-  assign issue_index     = issue_pilot ? pilot_position(ru, pilot_index) : subcarrier;
+  assign issue_index     = issue_pilot ? pilot_place(ru, pilot_index, pilot_shift) : subcarrier;
   assign issue_operand   = issue_pilot ? {gain, 15'd0} : scale;
   assign issue_start     = start;
   assign issue_parity    = parity;
 
-  // Skip flags against the thresholds of the one-hot RU size, ignored for pilots
+  // Skip flags against the thresholds of the one-hot RU size, ignored for
+  // pilots; a shifted pilot is skipped one data subcarrier later
   logic [INDEX_BITS-1:0] threshold [PILOTS_MAX];
+  logic                  shifted   [PILOTS_MAX];
 
   always_comb begin
     for (int m = 0; m < PILOTS_MAX; m++) begin
@@ -310,7 +315,8 @@ module txfa_lane_sequencer
       for (int r = 0; r < 6; r++) begin
         threshold[m] = threshold[m] | ({INDEX_BITS{ru_select[r]}} & pilot_threshold(3'(r), m));
       end
-      issue_skip[m] = (subcarrier >= threshold[m]);
+      shifted[m]    = (m == 0) ? pilot_shift[0] : pilot_shift[1];
+      issue_skip[m] = shifted[m] ? (subcarrier > threshold[m]) : (subcarrier >= threshold[m]);
     end
   end
 

@@ -38,11 +38,47 @@ package txfa_pkg;
     logic                 discard;
     logic [TONE_BITS-1:0] start;
     logic [2:0]           ru;
+    logic [1:0]           pilot_shift;
     logic [2:0]           modulation;
     logic [11:0]          gain;
     logic [2:0]           nss;
     logic [1:0]           iss;
   } lane_cmd_t;
+
+  // Last RU index of a size within an 80 MHz subblock (RU number less one)
+  function automatic logic [5:0] ru_index_last(input logic [2:0] ru);
+    case (ru)
+      RU_26:   return 6'd36;
+      RU_52:   return 6'd15;
+      RU_106:  return 6'd7;
+      RU_242:  return 6'd3;
+      RU_484:  return 6'd1;
+      default: return 6'd0;
+    endcase
+  endfunction
+
+  // Pilot shift of an RU from its index: bit 0 puts pilot 0, bit 1 every
+  // other pilot, one tone above its position in the lowest RU of the size
+  // (IEEE Std 802.11be-2024, clause 36, pilot subcarriers of the 80 MHz
+  // tone plan). RUs above the subblock's centre mirror those below it; of
+  // the 26-tone RUs, 5 and 14 and their mirrors 33 and 24 break the pattern
+  // of their half, and RU 19 straddles the centre.
+  function automatic logic [1:0] ru_pilot_shift(input logic [2:0] ru, input logic [5:0] index);
+    case (ru)
+      RU_26: begin
+        if (index == 6'd18)                         return 2'b01;
+        else if (index == 6'd4  || index == 6'd13)  return 2'b11;
+        else if (index == 6'd23 || index == 6'd32)  return 2'b00;
+        else if (index > 6'd18)                     return 2'b11;
+        else                                        return 2'b00;
+      end
+      RU_52:   return {2{index >= 6'd8}};
+      RU_106:  return {2{index >= 6'd4}};
+      RU_242:  return {2{index >= 6'd2}};
+      RU_484:  return {2{index >= 6'd1}};
+      default: return 2'b00;
+    endcase
+  endfunction
 
   // Tones in an RU
   function automatic int unsigned ru_tones(input logic [2:0] ru);

@@ -60,8 +60,8 @@ reason = "core reset pin, asynchronous to clk, enters only its two-flop synchron
 scheme = "reset"
 modes  = ["func"]
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset_sync.meta_stage"]
-reason = "ring reset pin, asynchronous to ring_clk, enters only its two-flop synchronizer"
+to     = ["u_ring_reset_sync.meta_stage", "u_reg_bridge.u_ring_release_sync.meta_stage"]
+reason = "ring reset pin, asynchronous to ring_clk and to clk, enters only its two-flop synchronizers: the ring's reset and the bridge's wait while the ring is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
