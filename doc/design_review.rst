@@ -187,3 +187,38 @@ R20  the constraints' fixed ``crossing_delay``     medium   the crossing bound i
      fast period of 893 ps                                  constraints/txfa_grade_893.sdc and each grade's limits
                                                             txfa_grade_962.sdc) in every mode
 ==== ============================================= ======== ================================== ========================
+
+6 Review of the release 3.1 plan
+================================
+
+The release 3.1 plan places spare clusters to cover the read path and adds
+the bench's last reset cases on the RTL of release 3.0. Release 3.0.1, a
+repair of three faults of 3.0's RTL, comes first and takes up none of these
+fixes, so each finding below stays open with its cover not yet run. Release
+3.0.1 uses 3.0's spare rule and bench scope, with the repair's own tests
+(runs/release_3_0_1.rst).
+
+==== ============================================= ======== ================================== ========================
+ID   Failing case                                  Severity Fix                                Cover
+==== ============================================= ======== ================================== ========================
+R21  a 50 um cover conflicts with the density      serious  a cover cluster needs five placed  not run: own reach check
+     floor in the bank channels, whose windows              logic cells within 10 um of its    on the final DEF and the
+     hold 0.009 to 0.015 of the mean density                centre in place of the floor;      spare report's cells by
+                                                            density clusters keep 3.0's floor  cluster
+R22  the cover is chosen on the first global       serious  cover at 40 um over every placed   not run: own reach check
+     placement and judged on the final DEF, where           cell and port pin on the first     and its fault case with
+     repair adds and moves cells                            placement, judged at 50 um on the  one cover cluster removed
+                                                            final DEF with each cell beyond
+                                                            listed
+R23  at most 32 clusters cannot hold a cover and   medium   the cover first, then density      not run: own area bound
+     3.0's density clusters                                 clusters, at most 40 in all        and the spare count
+R24  a ring reset during an access was planned to  medium   the plan follows section 8.2 of    not run: bench case of a
+     give an error response, where the datasheet            the interface datasheet: no        ring reset during a
+     and the RTL drop it without a response                 response, and a write that the     ``CONTROL`` write, with
+                                                            core took completes                read-back
+R25  a core reset after the core acknowledged and  medium   the interface datasheet, section   datasheet row corrected
+     before the ring saw it gives an error, where           8.2, now gives an error response   to the RTL; the bench
+     the datasheet promised an OK response                  for that row and a row of its own  case that hits the row
+                                                            for a reset after the ring saw the and checks the kind is
+                                                            acknowledge                        not run
+==== ============================================= ======== ================================== ========================

@@ -87,9 +87,12 @@ Each model is written in a session that has only its own corner loaded, in
 functional mode (``scan_en`` and ``test_mode`` at 0), with the block's
 propagated clock tree and its extracted parasitics. The input driving cell
 of the constraints is left out, so the parent's own drivers are counted
-once. ``scan_en`` and ``test_mode`` carry no timing arcs. ``rst_n`` and
-``ring_rst_n`` carry a setup arc only, that of the path to the first stage
-of their synchronizer. Path exceptions with ``-to`` or ``-through`` are left
+once. ``scan_en`` and ``test_mode`` carry no timing arcs. ``rst_n``
+carries a setup arc only, that of the path to the first stage of its
+synchronizer. ``ring_rst_n`` carries two setup arcs, against ``ring_clk``
+to the ring's reset synchronizer and against ``clk`` to the register
+bridge's synchronizer of it, which holds off ring accesses while the ring
+is in reset (interface datasheet, section 8.2). Path exceptions with ``-to`` or ``-through`` are left
 out, so the crossing bounds inside the block are not in the models.
 
 The setup and hold arcs hold the block's 5% on-chip variation (10% on the
@@ -417,7 +420,9 @@ Port           Requirement
 ============== ==========================================================
 
 Each reset passes a two-flop synchronizer of its own clock inside the block,
-so it may assert and release at any time. Inside the block an assertion
+so it may assert and release at any time, and ``ring_rst_n`` also passes one
+of ``clk``. The two resets need no order of release, and ``ring_clk`` may
+start before or after ``rst_n`` rises. Inside the block an assertion
 reaches its synchronizer within one core period of the grade (962 ps or
 893 ps), and every crossing is bounded by the same period in every mode. The constraints
 take 29 ps of setup and 8 ps of hold uncertainty on both clocks, 5% on-chip

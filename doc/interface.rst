@@ -163,12 +163,19 @@ Bits    Field          Meaning
 32:21   ``lane``       3 bits for each stream ``s`` at ``21+3s``: the lane that
                        maps the user's share of stream ``s``
 44:33   ``gain``       unsigned gain, 1,024 is unity
-63:45   reserved       0
+50:45   ``index``      the RU's place in its 80 MHz subblock: its RU number
+                       less one in the 80 MHz tone plan (IEEE Std
+                       802.11be-2024, clause 36, resource unit locations),
+                       counted from the subblock's lowest subcarrier; 0 to 36
+                       for 26 tones, 0 to 15 for 52, 0 to 7 for 106, 0 to 3
+                       for 242, 0 or 1 for 484 and 0 for 996
+63:51   reserved       0
 ======= ============== ======================================================
 
 An RU occupies tones ``start`` to ``start + size - 1`` of the grid. A
 2x996-tone RU is two entries, one for each 80 MHz subblock. The placement of
-grid tones on subcarriers, with the DC and guard nulls, is made downstream.
+grid tones on subcarriers, with the DC and guard nulls, is made downstream;
+the lane takes only the RU's pilot positions from ``index`` (section 6.3).
 
 3.2 Entry checks
 ----------------
@@ -183,7 +190,8 @@ Code   Check                                                  Lane's chunk
 ====== ====================================================== ===============
 1      ``lane`` for ``s`` is below ``LANES`` and the header    none is sent
        binds that lane to ``s``
-2      ``ru`` and ``mod`` are legal                           discarded
+2      ``ru`` and ``mod`` are legal, and ``index`` is at      discarded
+       most the last of the size (section 3.1)
 3      the last tone, ``start + size - 1``, is at most 2,047  discarded
 4      ``start`` lies above the last tone of the last         discarded
        accepted entry of stream ``s``
@@ -201,7 +209,7 @@ of the specification (section 6.2) holds for legal tables. The chunk of an
 entry dropped by checks 2 to 4 is still consumed at one word a cycle, in
 table order, so a table with drops can take longer. In run ``malformed`` of
 the testbench, a table whose two four-stream users are dropped on one
-stream fills in 2,708 cycles, with 2,711 cycles between pulses (figure
+stream fills in 2,709 cycles, with 2,711 cycles between pulses (figure
 ``drop_fill_cycles``).
 
 3.3 PPDU boundary
@@ -240,8 +248,7 @@ the four streams' words of the requested tone, sampled by the mapper at edge
 After both buffers' roles swap, ``map_sym_ready`` pulses high for one cycle.
 If the mapper samples the pulse at edge ``p``, it may request tones in any
 order and any number of times from edge ``p+1`` until and including its
-request with ``map_req_last``,
-which releases the symbol. Such a request returns the symbol's grid words. A
+request with ``map_req_last``, which releases the symbol. Such a request returns the symbol's grid words. A
 request outside that window (before the first pulse, or after
 ``map_req_last`` and before the next pulse) is answered after four cycles
 with all 156 data bits zero and sets ``STATUS.early``, and its
@@ -253,8 +260,8 @@ The fill buffer and the read buffer swap when every stream's fill is
 complete and the read buffer has been released (after reset the read side
 counts as released). A stream's fill is complete when its filler has passed
 tone 2,047, every accepted entry of the stream has been written, and every
-lane bound to the stream has finished its commands, discards included. Writes to
-a buffer begin at least four cycles after the last request that reads it.
+lane bound to the stream has finished its commands, discards included.
+Writes to a buffer begin at least four cycles after the last request that reads it.
 
 6 Lane processing
 =================
@@ -298,22 +305,54 @@ QPSK       2        23170
 ----------
 
 Pilot tones lie at fixed positions within the RU, given relative to its
-first tone. They are the pilot subcarriers of the HE and EHT tone plans
-(IEEE Std 802.11be-2024, clause 36, pilot subcarriers) with the DC nulls of
-the 242-, 484- and 996-tone RUs removed.
+first tone. They are the pilot subcarriers of the 80 MHz tone plan (IEEE Std
+802.11be-2024, clause 36, pilot subcarriers), which a 160 MHz segment uses in
+each of its two 80 MHz subblocks. The 26- and 52-tone RUs carry pilots of
+the 26-tone set, the 106-, 242- and 484-tone RUs pilots of their common set,
+and the 996-tone RU its own. The 996-tone RU is taken without the subblock's
+five DC nulls, and the 26-tone RU 19, which lies across them, as its 26
+tones. Pilot sets and RU locations are symmetric about the subblock's
+centre, so an RU above the centre has its pilots at the mirror images
+``size - 1 - r`` of the positions ``r`` of its mirror RU below the centre.
+
+The first table gives the positions in the RU of ``index`` 0, the lowest RU
+of its size in the subblock.
 
 ======= ===== ===== =============================================================
-RU      Nsd   Npil  Pilot positions
+RU      Nsd   Npil  Pilot positions at ``index`` 0
 ======= ===== ===== =============================================================
 26      24    2     5, 19
 52      48    4     5, 19, 31, 45
-106     102   4     6, 32, 74, 100
-242     234   8     6, 32, 74, 100, 141, 167, 209, 235
-484     468   16    6, 32, 74, 100, 140, 166, 208, 234, 249, 275, 317, 343,
-                    383, 409, 451, 477
-996     980   16    32, 100, 166, 234, 280, 348, 414, 482, 513, 581, 647, 715,
+106     102   4     5, 31, 73, 99
+242     234   8     6, 32, 74, 100, 140, 166, 208, 234
+484     468   16    6, 32, 74, 100, 140, 166, 208, 234, 248, 274, 316, 342,
+                    382, 408, 450, 476
+996     980   16    32, 100, 166, 234, 274, 342, 408, 476, 519, 587, 653, 721,
                     761, 829, 895, 963
 ======= ===== ===== =============================================================
+
+In the other RUs, some pilots lie one tone above these positions. The second
+table gives them by ``index`` (section 3.1); an index not listed for a size
+has the positions of the first table.
+
+======= ============================== ===================================
+RU      ``index``                      Pilot positions
+======= ============================== ===================================
+26      4, 13, 19 to 22, 24 to 31,     6, 20
+        33 to 36
+26      18 (RU 19, across the DC       6, 19
+        nulls)
+52      8 to 15                        6, 20, 32, 46
+106     4 to 7                         6, 32, 74, 100
+242     2, 3                           7, 33, 75, 101, 141, 167, 209, 235
+484     1                              7, 33, 75, 101, 141, 167, 209, 235,
+                                       249, 275, 317, 343, 383, 409, 451,
+                                       477
+======= ============================== ===================================
+
+Of the 26-tone RUs below the centre, RUs 5 and 14 (``index`` 4 and 13) have
+their pilots one tone above the others, and so their mirrors RUs 33 and 24
+(``index`` 32 and 23) have them one tone below the others of their half.
 
 Pilot ``m`` (0 for the lowest position) of symbol ``n`` of the PPDU takes
 the BPSK level ``p(n+4 mod 127) * psi(m)``, on I with Q = 0, where ``p`` is
@@ -328,7 +367,8 @@ Data tone ``k`` of the RU (0 to ``Nsd - 1``, in the order of the coded bits)
 is placed on data subcarrier ``t(k) = D * (k mod (Nsd/D)) + floor(k*D/Nsd)``,
 with ``D`` = 1, 3, 6, 9, 12 and 20 for RUs of 26, 52, 106, 242, 484 and 996
 tones (IEEE Std 802.11be-2024, clause 36, LDPC tone mapper). Data subcarrier
-``t`` is the ``t``-th position of the RU that is not a pilot.
+``t`` is the ``t``-th position of the RU that is not one of its pilot
+positions (section 6.3), so data follows the RU's own pilots.
 
 6.5 Gain and rounding
 ---------------------
@@ -416,7 +456,21 @@ flits arriving during a ring reset                  lost; ``ring_out_valid`` is
 access within five ring cycles after a core reset   may be answered with an error,
 ends                                                while the node still sees the
                                                     core in reset
+request raised by the node before its own reset     not executed; the core takes
+acts, at power-up                                   a new access only after it
+                                                    has seen the ring out of
+                                                    reset and the request low
 =================================================== ===========================
+
+The core samples ``ring_rst_n`` through a two-flop synchronizer of its own,
+which a core reset holds at ring in reset. While it shows the ring in reset,
+the core takes no access, refuses none and leaves its reset wait only when
+the ring is out of reset and the request is low. A ring reset lasts at least
+three ring cycles and acts in the ring node within two, so an access that
+the node raises from its power-up state, before its reset acts, is never
+executed. This holds for any power-up state, for either order of release of
+the two resets and for ``ring_clk`` starting before or after ``rst_n``
+rises, and every register leaves reset at its default.
 
 8.3 Registers
 -------------
@@ -451,8 +505,10 @@ Addr  Name              Type  Reset        Contents
 
 A read of an unused address (9 to 255) returns an error response with data 0.
 
-Fill time is counted from the cycle in which the fill buffer is free, with
-an active table, to the cycle in which its last word is written.
+Fill time is counted from the cycle in which the fill starts (section 8.4
+gives when a fill may start) to the cycle in which it ends, as the number of
+``clk`` cycles from the edge at which the block starts the fill to the edge
+at which it ends it.
 
 ``CONTROL.late_stop`` is cleared by a core reset and kept by a ring reset.
 Release 2.0 and earlier read bit 1 of ``CONTROL`` as 0 and ignore it on a
@@ -493,11 +549,15 @@ core reset alone                                    bit cleared, and held clear
 ring reset alone                                    no change
 =================================================== ===========================
 
-A legal table (section 3.2) whose encoders keep every lane supplied never
-sets the bit, since its fill time is at most 2,562 cycles (specification,
-section 6.2). A stalled encoder lengthens the fill of any table and can set
-it (run ``stalls`` of the testbench, ``FILL_CYCLES`` of 4,095), and so can a
-table with dropped entries (run ``malformed``, 2,708 cycles).
+A legal table (section 3.2) whose encoders keep every lane supplied with
+chunks of ``Ncbps`` bits never sets the bit, since its fill time is at most
+2,564 cycles (specification, section 6.2). A stalled encoder lengthens the
+fill of any table and can set it (run ``stalls`` of the testbench,
+``FILL_CYCLES`` of 4,095), and so can a table with dropped entries or a
+chunk longer than its ``Ncbps`` bits, whose words the lane consumes after
+its last write (run ``malformed``: 2,709 cycles with drops between a lane's
+writes, 2,703 with discards after them, 2,909 for a 2,900-word chunk
+dropped by check 3 and 2,933 for a 2,900-word chunk of a legal entry).
 
 In a simulation without delays, a register access passes both synchronizer
 stages of the core and is executed at the fourth core edge after the ring

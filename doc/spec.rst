@@ -366,7 +366,9 @@ cycles (980 tones x 48 bits / 64 per subblock, twice).
 
 The table gives the cycles that each step of a fill takes in the RTL, with
 cycle 0 the cycle in which the fill starts and every encoder ready with its
-next word. Each stream has its own pointer, lane commands and filler, and
+next word. The fill time runs from the edge at which the fill starts to the
+edge at which the block sees every stream's fill complete (interface
+datasheet, sections 5 and 8.3). Each stream has its own pointer, lane commands and filler, and
 the four pointers share the one read port of the active table.
 
 ======================================== =================================
@@ -387,6 +389,7 @@ filler, null tone                        1, when no lane writes the bank
 filler, step over an accepted range      1
 write register                           1
 bank                                     1 write a cycle, 2,048 a fill
+last write to the end of the fill        1
 ======================================== =================================
 
 6.2 Longest fill
@@ -415,12 +418,15 @@ Each entry below the limit shortens the walk by 4 cycles.
 RU size, modulation and pilots do not add to the wait. A lane spends one
 cycle on every tone, pilot or data, and pilots need no encoder bits. The
 streams of an entry and the lanes of a stream only decide how soon a pointer
-stalls. A table change at a PPDU boundary adds nothing, because the
+stalls. The place of an accepted RU adds one cycle, in which the filler
+steps over the RU's range without a write, unless the range ends at tone
+2,047, where the step falls in the filler's last cycle. A table change at a PPDU boundary adds nothing, because the
 committed table becomes active in the cycle in which the old one is retired,
 before the next fill starts.
 
 The worst case, a table of 127 entries that keeps all four pointers
-walking with stream 3 served only by the last entry, adds up as follows.
+walking with stream 3 served only by the last entry, whose RU lies inside
+the grid, adds up as follows.
 
 ================================================ ==========
 Part                                             Cycles
@@ -429,12 +435,14 @@ start to the first read of stream 3's pointer    5
 126 further reads, one every 4 cycles            504
 last read to the end of the walk                 4
 first null tone through the write register       1
+filler's step over the last entry's RU           1
 writes to bank 3                                 2,048
-fill time                                        2,562
+last write to the end of the fill                1
+fill time                                        2,564
 ================================================ ==========
 
-This is 38 cycles (1.5%) inside the limit. Run ``ppdu`` fills this table
-twice, the first time just after a table change, and reads 2,562 cycles in
+This is 36 cycles (1.4%) inside the limit. Run ``ppdu`` fills this table
+twice, the first time just after a table change, and reads 2,564 cycles in
 ``FILL_CYCLES``. The worst case rests on the argument above. Searches over
 random legal tables of 127 entries and a hill-climb over their layouts were
 run outside the bench and are not recorded. They found no slower fill, but
@@ -448,7 +456,7 @@ datasheet bounds no such chunk. For example, when two four-stream 484-tone
 users at 4096-QAM overlap a 996-tone user on its stream, that stream's lane
 discards 351 words for each of them between its own two 996-tone RUs and
 spends 996 + 351 + 351 + 996 = 2,694 cycles on the symbol. Run
-``malformed`` fills this table, reads 2,708 cycles in ``FILL_CYCLES`` and
+``malformed`` fills this table, reads 2,709 cycles in ``FILL_CYCLES`` and
 measures 2,711 cycles between pulses (figure ``drop_fill_cycles``), above
 the limit. An encoder that stalls lengthens the fill of any table in the
 same way.
@@ -460,9 +468,11 @@ The PHY sequencer plans its turnaround on the 2,600-cycle limit, and a table
 with drops or a stalled encoder can miss it without any sign at the ports.
 Release 1.1 therefore sets ``STATUS.fill_late`` when a fill ends whose fill
 time, as ``FILL_CYCLES`` counts it, is above 2,600 cycles (interface
-datasheet, section 8.4). The sequencer can read and clear it once a PPDU,
-and it tells which PPDU had a late symbol, which ``FILL_CYCLES``, the
-largest since reset, cannot. The 2,600 is a constant of the register block,
+datasheet, section 8.4). The fill time runs to the fill's end, so the lane
+work that follows a stream's last write, such as the discards of dropped
+entries or the words of a chunk past ``Ncbps``, counts as well. The
+sequencer can read and clear it once a PPDU, and it tells which PPDU had a
+late symbol, which ``FILL_CYCLES``, the largest since reset, cannot. The 2,600 is a constant of the register block,
 because the limit is the specification's and not a setting. The bit is a
 functional ECO on the routed layout of release 1.0 (runs/eco_fill_late.rst).
 
