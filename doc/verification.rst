@@ -116,7 +116,7 @@ over.
 
 Every read of ``FILL_CYCLES`` is checked against bounds measured at the
 ports. A fill cannot start before its table is committed, nor before the
-pulse of the symbol before, and its last write comes before its own pulse.
+pulse of the symbol before, and it ends before its own pulse.
 The value must therefore lie between 2,048 (once a symbol has been made
 readable since the core reset) and the longest interval from that earliest
 start to the pulse, taken over the symbols made readable. A fill that has not
@@ -167,8 +167,13 @@ Run             Drives                             Checks                       
                 masks with gaps, gains 0 to 4,095;                                    bank; a stream taken as
                 all eight lanes on stream 0; the                                      complete while a bound lane
                 rotated layout at shifts 0 and 1,                                     is busy; commands from each
-                each lane held in one symbol                                          stream to each lane under
-                                                                                      backpressure
+                each lane held in one symbol; then                                    stream to each lane under
+                an RU of every size on each side   class of every tone of those RUs   backpressure; pilots of every
+                of its subblock's centre, 26-tone  against the 80 MHz tone plan of    RU size on both sides of the
+                RUs 5, 14, 19, 24 and 33 among     IEEE Std 802.11be-2024, clause 36, subblock's centre
+                them, and entries with an index    typed into the testbench as
+                above the last of their size       subcarrier numbers; drops by
+                                                   check 2 for those indices
 ``stalls``      random gaps on every lane and on   every tone, read in random order   backpressure on every port;
                 the descriptor port, one encoder   with repeats; ``FILL_CYCLES`` in   an encoder that stops; an
                 stopped for 5,000 cycles, a slow   mid-traffic                        encoder word that arrives in
@@ -189,7 +194,15 @@ Run             Drives                             Checks                       
                 ``symbols`` = 0; then two symbols  fill figure
                 in which two four-stream 484-tone
                 users overlap a 996-tone user on
-                stream 0, encoders never stalled
+                stream 0, encoders never stalled;
+                then, each after a core reset      ``FILL_CYCLES`` equal to the fill  a fill made late by lane work
+                and with ``late_stop`` set, a      time taken from the pulses, bit 7  after the last write
+                one-symbol table whose lane 0      set, the next fill held until a
+                discards two dropped 484-tone      write of 1 to bit 7
+                chunks after its last write, a
+                2,900-word chunk of a 26-tone RU
+                dropped by check 3 and a 2,900-
+                word chunk of a legal one
 ``mapper``      requests before any table, some    zeros and ``STATUS.early``;        second review, the mapper
                 with ``map_req_last``; requests up no pulse while the symbol is held; telling symbols apart; a
                 to the first pulse; a symbol held  held reads return that symbol;     mapper that never releases
@@ -281,9 +294,11 @@ Run             Checks of ``fill_late``
 =============== ===============================================================
 every run       Bit 7 at every ``STATUS`` check, against ``FILL_CYCLES`` as
                 above. It reads 0 after every run of legal tables with running
-                encoders (``ppdu``, ``FILL_CYCLES`` of 2,562).
+                encoders (``ppdu``, ``FILL_CYCLES`` of 2,564).
 ``stalls``      Set by a legal table with an encoder stopped for 5,000 cycles.
-``malformed``   Set by the overlap's two fills of 2,708 cycles. A write of
+``malformed``   Set by the overlap's two fills of 2,709 cycles, and by fills
+                of 2,703, 2,909 and 2,933 cycles whose lane works past its
+                last write. A write of
                 0x7f leaves it and a write of 0x80 clears it. Reads executed
                 at offsets 0 and +1 from the set edge return the old and the
                 new ``SYMBOLS``, and a bit 7 of 0 and 1. A write of 0x80
@@ -407,9 +422,8 @@ Figure                   Measurement
 In ``workload`` the mapper reads the 2,048 tones of each symbol in the 2,048
 cycles after its pulse and releases it with the last one, and every table is
 committed and every chunk queued before it is needed. A fill can only end
-after 2,048 writes to each bank, so the interval between pulses is the fill
-time plus the cycles from its last write to the next pulse, and is an upper
-bound on the fill time. The run fails when either figure exceeds its limit,
+after 2,048 writes to each bank, and the pulse follows the fill's end, so
+the interval between pulses is an upper bound on the fill time. The run fails when either figure exceeds its limit,
 and also when ``FILL_CYCLES`` reads above 2,600.
 
 In ``ppdu`` the fill figure covers only the two symbols of the 127-entry
@@ -418,8 +432,9 @@ mapper reads as in ``workload``, the table is committed during the symbol
 before, and its users' chunks are queued from the start, so the interval is
 again an upper bound on the fill time. The run also fails when the interval
 exceeds ``FILL_CYCLES`` by more than 4 cycles, which shows that it measures
-the fill and not a wait for the mapper or a table. The run gives an interval
-of 2,565 cycles for a ``FILL_CYCLES`` of 2,562. The latency figure covers
+the fill and not a wait for the mapper or a table. The last entry's RU lies
+inside the grid, so the fill includes the filler's step over it. The run
+gives an interval of 2,566 cycles for a ``FILL_CYCLES`` of 2,564. The latency figure covers
 every request of the run.
 
 In ``malformed`` the drop figure covers the second symbol of a table in
@@ -428,7 +443,7 @@ stream 0 and are dropped there (specification, section 6.2). The mapper
 reads as in ``workload``, the table is active before that fill starts, and
 every chunk is queued from the start, so the same 4-cycle bound against
 ``FILL_CYCLES`` applies. The run gives an interval of 2,711 cycles
-for a ``FILL_CYCLES`` of 2,708. It prints no ``fill_cycles``, because the
+for a ``FILL_CYCLES`` of 2,709. It prints no ``fill_cycles``, because the
 limit holds for legal tables only.
 
 4 Limits

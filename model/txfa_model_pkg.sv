@@ -48,7 +48,7 @@ package txfa_model_pkg;
   endfunction
 
   function automatic bit [63:0] entry_word(int start, int ru, int modulation, int mask,
-                                           bit [11:0] lanes, int gain);
+                                           bit [11:0] lanes, int gain, int index = 0);
     bit [63:0] word;
     word        = '0;
     word[10:0]  = 11'(start);
@@ -57,6 +57,7 @@ package txfa_model_pkg;
     word[20:17] = 4'(mask);
     word[32:21] = lanes;
     word[44:33] = 12'(gain);
+    word[50:45] = 6'(index);
     return word;
   endfunction
 
@@ -107,6 +108,28 @@ package txfa_model_pkg;
       3:       return 234;
       4:       return 468;
       default: return 980;
+    endcase
+  endfunction
+
+  // RUs of a size in one 80 MHz subblock; index runs from 0 to one less
+  function automatic int ru_count(int ru);
+    case (ru)
+      0:       return 37;
+      1:       return 16;
+      2:       return 8;
+      3:       return 4;
+      4:       return 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int pilot_count(int ru);
+    case (ru)
+      0:       return 2;
+      1:       return 4;
+      2:       return 4;
+      3:       return 8;
+      default: return 16;
     endcase
   endfunction
 
@@ -191,6 +214,7 @@ package txfa_model_pkg;
     int        modulation[MAX_ENTRIES];
     int        mask[MAX_ENTRIES];
     int        gain[MAX_ENTRIES];
+    int        index[MAX_ENTRIES];
     int        lane[MAX_ENTRIES][STREAMS];
     int        code[MAX_ENTRIES][STREAMS];
     txfa_chunk chunk[int];
@@ -221,6 +245,7 @@ package txfa_model_pkg;
         modulation[e] = int'(w[16:14]);
         mask[e]       = int'(w[20:17]);
         gain[e]       = int'(w[44:33]);
+        index[e]      = int'(w[50:45]);
         for (int s = 0; s < STREAMS; s++)
           lane[e][s] = int'(w[21 + 3*s +: 3]);
       end
@@ -233,7 +258,7 @@ package txfa_model_pkg;
           if (mask[e][s]) begin
             if (lane[e][s] >= LANES || binding[lane[e][s]] != s)
               code[e][s] = 1;
-            else if (ru[e] > 5 || modulation[e] > 6)
+            else if (ru[e] > 5 || modulation[e] > 6 || index[e] >= ru_count(ru[e]))
               code[e][s] = 2;
             else if (start[e] + ru_size(ru[e]) - 1 > TONES - 1)
               code[e][s] = 3;
@@ -338,60 +363,86 @@ package txfa_model_pkg;
   // ==========================================================================
 
   class txfa_model;
-    int        pilot_count[6];
-    int        pilot_at[6][16];
-    int        data_at[6][980];
-    int        mapped_at[6][980];
+    int        pilot_at[6][37][16];
+    int        mapped_at[6][37][980];
     int        polarity[127];
     txfa_ppdu  ppdus[$];
     int        total_symbols;
 
+    // Pilot positions by RU size and index (interface datasheet, section 6.3)
     function new();
-      int pilots26[2];
-      int pilots52[4];
-      int pilots106[4];
-      int pilots242[8];
-      int pilots484[16];
-      int pilots996[16];
+      int       lowest26[2];
+      int       raised26[2];
+      int       centre26[2];
+      int       lowest52[4];
+      int       raised52[4];
+      int       lowest106[4];
+      int       raised106[4];
+      int       lowest242[8];
+      int       raised242[8];
+      int       lowest484[16];
+      int       raised484[16];
+      int       pilots996[16];
+      int       lowest[6][16];
+      int       raised[6][16];
+      int       data_at[980];
       bit [6:0] state;
-      pilots26  = '{5, 19};
-      pilots52  = '{5, 19, 31, 45};
-      pilots106 = '{6, 32, 74, 100};
-      pilots242 = '{6, 32, 74, 100, 141, 167, 209, 235};
-      pilots484 = '{6, 32, 74, 100, 140, 166, 208, 234, 249, 275, 317, 343, 383, 409, 451, 477};
-      pilots996 = '{32, 100, 166, 234, 280, 348, 414, 482, 513, 581, 647, 715, 761, 829, 895, 963};
-      pilot_count = '{2, 4, 4, 8, 16, 16};
+      lowest26  = '{5, 19};
+      raised26  = '{6, 20};
+      centre26  = '{6, 19};
+      lowest52  = '{5, 19, 31, 45};
+      raised52  = '{6, 20, 32, 46};
+      lowest106 = '{5, 31, 73, 99};
+      raised106 = '{6, 32, 74, 100};
+      lowest242 = '{6, 32, 74, 100, 140, 166, 208, 234};
+      raised242 = '{7, 33, 75, 101, 141, 167, 209, 235};
+      lowest484 = '{6, 32, 74, 100, 140, 166, 208, 234, 248, 274, 316, 342, 382, 408, 450, 476};
+      raised484 = '{7, 33, 75, 101, 141, 167, 209, 235, 249, 275, 317, 343, 383, 409, 451, 477};
+      pilots996 = '{32, 100, 166, 234, 274, 342, 408, 476, 519, 587, 653, 721, 761, 829, 895, 963};
       for (int m = 0; m < 16; m++) begin
-        pilot_at[0][m] = (m < 2) ? pilots26[m] : -1;
-        pilot_at[1][m] = (m < 4) ? pilots52[m] : -1;
-        pilot_at[2][m] = (m < 4) ? pilots106[m] : -1;
-        pilot_at[3][m] = (m < 8) ? pilots242[m] : -1;
-        pilot_at[4][m] = pilots484[m];
-        pilot_at[5][m] = pilots996[m];
+        lowest[0][m] = (m < 2) ? lowest26[m] : -1;
+        raised[0][m] = (m < 2) ? raised26[m] : -1;
+        lowest[1][m] = (m < 4) ? lowest52[m] : -1;
+        raised[1][m] = (m < 4) ? raised52[m] : -1;
+        lowest[2][m] = (m < 4) ? lowest106[m] : -1;
+        raised[2][m] = (m < 4) ? raised106[m] : -1;
+        lowest[3][m] = (m < 8) ? lowest242[m] : -1;
+        raised[3][m] = (m < 8) ? raised242[m] : -1;
+        lowest[4][m] = lowest484[m];
+        raised[4][m] = raised484[m];
+        lowest[5][m] = pilots996[m];
+        raised[5][m] = pilots996[m];
       end
+      for (int r = 0; r < 6; r++)
+        for (int i = 0; i < 37; i++)
+          for (int m = 0; m < 16; m++)
+            pilot_at[r][i][m] = raised_pilots(r, i) ? raised[r][m] : lowest[r][m];
+      for (int m = 0; m < 2; m++)
+        pilot_at[0][18][m] = centre26[m];
 
       // Data subcarriers and tone mapper
-      for (int r = 0; r < 6; r++) begin
-        int t;
-        int nsd;
-        int distance;
-        t = 0;
-        for (int position = 0; position < ru_size(r); position++) begin
-          bit pilot;
-          pilot = 0;
-          for (int m = 0; m < pilot_count[r]; m++)
-            if (pilot_at[r][m] == position)
-              pilot = 1;
-          if (!pilot) begin
-            data_at[r][t] = position;
-            t++;
+      for (int r = 0; r < 6; r++)
+        for (int i = 0; i < ru_count(r); i++) begin
+          int t;
+          int nsd;
+          int distance;
+          t = 0;
+          for (int position = 0; position < ru_size(r); position++) begin
+            bit pilot;
+            pilot = 0;
+            for (int m = 0; m < pilot_count(r); m++)
+              if (pilot_at[r][i][m] == position)
+                pilot = 1;
+            if (!pilot) begin
+              data_at[t] = position;
+              t++;
+            end
           end
+          nsd      = data_tones(r);
+          distance = mapper_distance(r);
+          for (int k = 0; k < nsd; k++)
+            mapped_at[r][i][k] = data_at[distance * (k % (nsd / distance)) + (k * distance) / nsd];
         end
-        nsd      = data_tones(r);
-        distance = mapper_distance(r);
-        for (int k = 0; k < nsd; k++)
-          mapped_at[r][k] = data_at[r][distance * (k % (nsd / distance)) + (k * distance) / nsd];
-      end
 
       // Pilot polarity: scrambler x^7 + x^4 + 1 from the all-ones state
       state = 7'h7f;
@@ -402,6 +453,18 @@ package txfa_model_pkg;
         polarity[n] = feedback ? -1 : 1;
       end
       total_symbols = 0;
+    endfunction
+
+    // Indices of the second table of section 6.3, whose pilots lie one tone above
+    function bit raised_pilots(int r, int i);
+      case (r)
+        0:       return i == 4 || i == 13 || (i >= 19 && i != 23 && i != 32);
+        1:       return i >= 8;
+        2:       return i >= 4;
+        3:       return i >= 2;
+        4:       return i >= 1;
+        default: return 0;
+      endcase
     endfunction
 
     function void reset();
@@ -442,8 +505,10 @@ package txfa_model_pkg;
       int        iss;
       int        half;
       int        norm;
+      int        i;
       txfa_chunk c;
       r      = p.ru[e];
+      i      = p.index[e];
       nbpscs = bits_per_tone(p.modulation[e]);
       block  = (nbpscs / 2 > 1) ? nbpscs / 2 : 1;
       nss    = p.streams_of(e);
@@ -481,12 +546,12 @@ package txfa_model_pkg;
           level_i = gray_level(gray_i, half);
           level_q = gray_level(gray_q, half);
         end
-        grid.word[s][p.start[e] + mapped_at[r][k]] =
+        grid.word[s][p.start[e] + mapped_at[r][i][k]] =
           grid_word(parity, CLASS_DATA, scale(level_i, norm, p.gain[e]), scale(level_q, norm, p.gain[e]));
       end
 
-      for (int m = 0; m < pilot_count[r]; m++)
-        grid.word[s][p.start[e] + pilot_at[r][m]] =
+      for (int m = 0; m < pilot_count(r); m++)
+        grid.word[s][p.start[e] + pilot_at[r][i][m]] =
           grid_word(parity, CLASS_PILOT, scale(pilot_level(n, m), UNITY_NORM, p.gain[e]),
                     scale(0, UNITY_NORM, p.gain[e]));
     endfunction

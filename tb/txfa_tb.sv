@@ -240,6 +240,7 @@ module txfa_tb;
     int          at_edge;
     bit          maybe;
     bit [155:0]  expect_word;
+    bit [7:0]    expect_class;
     bit [10:0]   tone;
     int          symbol;
   } pending_t;
@@ -319,6 +320,150 @@ module txfa_tb;
     control_expect = CONTROL_RESET;
     drop_candidates.delete();
     model.reset();
+  endfunction
+
+  // ==========================================================================
+  // 80 MHz tone plan (IEEE Std 802.11be-2024, clause 36)
+  // ==========================================================================
+
+  // Subcarriers relative to the subblock's centre. Each list holds the first subcarrier
+  // of the RUs below the centre; an RU above it is the mirror of one below.
+  localparam int PLAN_26_FIRST[18]  = '{-499, -473, -445, -419, -392, -365, -339, -311, -285, -257, -231,
+                                        -203, -177, -150, -123, -97, -69, -43};
+  localparam int PLAN_52_FIRST[8]   = '{-499, -445, -365, -311, -257, -203, -123, -69};
+  localparam int PLAN_106_FIRST[4]  = '{-499, -365, -257, -123};
+  localparam int PLAN_242_FIRST[2]  = '{-500, -258};
+  localparam int PLAN_484_FIRST[1]  = '{-500};
+
+  // Pilot subcarriers, both signs
+  localparam int PLAN_PILOTS_SMALL[37] = '{10, 24, 38, 50, 64, 78, 92, 104, 118, 130, 144, 158, 172, 184, 198,
+                                           212, 226, 238, 252, 266, 280, 292, 306, 320, 334, 346, 360, 372,
+                                           386, 400, 414, 426, 440, 454, 468, 480, 494};
+  localparam int PLAN_PILOTS_LARGE[16] = '{24, 50, 92, 118, 158, 184, 226, 252, 266, 292, 334, 360, 400, 426,
+                                           468, 494};
+  localparam int PLAN_PILOTS_996[8]    = '{24, 92, 158, 226, 266, 334, 400, 468};
+
+  typedef int int_queue_t[$];
+
+  // Subcarriers of RU number index + 1 of a size, and the nulls inside it
+  function automatic void plan_span(int ru, int index, output int first, output int last,
+                                    output int null_low, output int null_high);
+    int below_count;
+    int mirror;
+    null_low  = 1;
+    null_high = 0;
+    case (ru)
+      0:       below_count = 18;
+      1:       below_count = 8;
+      2:       below_count = 4;
+      3:       below_count = 2;
+      4:       below_count = 1;
+      default: below_count = 0;
+    endcase
+    if (ru == 5) begin
+      first     = -500;
+      last      = 500;
+      null_low  = -2;
+      null_high = 2;
+      return;
+    end
+    if (ru == 0 && index == 18) begin
+      first     = -16;
+      last      = 16;
+      null_low  = -3;
+      null_high = 3;
+      return;
+    end
+    mirror = (index < below_count) ? index : ru_count(ru) - 1 - index;
+    case (ru)
+      0:       first = PLAN_26_FIRST[mirror];
+      1:       first = PLAN_52_FIRST[mirror];
+      2:       first = PLAN_106_FIRST[mirror];
+      3:       first = PLAN_242_FIRST[mirror];
+      default: first = PLAN_484_FIRST[mirror];
+    endcase
+    last = first + ru_size(ru) - 1;
+    if (ru == 4)
+      last = -17;
+    if (index >= below_count) begin
+      mirror = first;
+      first  = -last;
+      last   = -mirror;
+    end
+  endfunction
+
+  function automatic bit plan_pilot(int ru, int k);
+    int magnitude;
+    magnitude = (k < 0) ? -k : k;
+    case (ru)
+      0, 1: foreach (PLAN_PILOTS_SMALL[i])
+              if (PLAN_PILOTS_SMALL[i] == magnitude)
+                return 1;
+      2, 3, 4: foreach (PLAN_PILOTS_LARGE[i])
+                 if (PLAN_PILOTS_LARGE[i] == magnitude)
+                   return 1;
+      default: foreach (PLAN_PILOTS_996[i])
+                 if (PLAN_PILOTS_996[i] == magnitude)
+                   return 1;
+    endcase
+    return 0;
+  endfunction
+
+  // Tones of the RU, from its first, that carry the standard's pilot subcarriers
+  function automatic int_queue_t plan_pilots(int ru, int index);
+    int_queue_t positions;
+    int         first;
+    int         last;
+    int         null_low;
+    int         null_high;
+    int         position;
+    plan_span(ru, index, first, last, null_low, null_high);
+    position = 0;
+    for (int k = first; k <= last; k++) begin
+      if (k >= null_low && k <= null_high)
+        continue;
+      if (plan_pilot(ru, k))
+        positions.push_back(position);
+      position++;
+    end
+    if (position != ru_size(ru))
+      error($sformatf("bench: RU %0d of %0d tones spans %0d tones in the tone plan", index + 1, ru_size(ru),
+                      position));
+    return positions;
+  endfunction
+
+  // Pilot tones of every RU and the class of every tone of the read symbol, from the tone plan
+  int       plan_pilot_at[6][37][16];
+  bit [1:0] plan_class[STREAMS][TONES];
+
+  function automatic void plan_build();
+    for (int r = 0; r < 6; r++)
+      for (int i = 0; i < ru_count(r); i++) begin
+        int_queue_t pilots;
+        pilots = plan_pilots(r, i);
+        for (int m = 0; m < 16; m++)
+          plan_pilot_at[r][i][m] = (m < pilots.size()) ? pilots[m] : -1;
+      end
+  endfunction
+
+  function automatic void plan_classes(int g);
+    txfa_ppdu p;
+    int       n;
+    for (int s = 0; s < STREAMS; s++)
+      for (int t = 0; t < TONES; t++)
+        plan_class[s][t] = CLASS_UNALLOCATED;
+    p = model.locate(g, n);
+    if (p == null)
+      return;
+    for (int e = 0; e < p.entry_count; e++)
+      for (int s = 0; s < STREAMS; s++)
+        if (p.mask[e][s] && p.code[e][s] == 0) begin
+          for (int t = 0; t < ru_size(p.ru[e]); t++)
+            plan_class[s][p.start[e] + t] = CLASS_DATA;
+          for (int m = 0; m < 16; m++)
+            if (plan_pilot_at[p.ru[e]][p.index[e]][m] >= 0)
+              plan_class[s][p.start[e] + plan_pilot_at[p.ru[e]][p.index[e]][m]] = CLASS_PILOT;
+        end
   endfunction
 
   // ==========================================================================
@@ -502,9 +647,20 @@ module txfa_tb;
                         cycle - head.at_edge, head.tone, head.at_edge));
       if ($isunknown(map_rsp_data))
         error($sformatf("unknown response data, tone %0d symbol %0d", head.tone, head.symbol));
-      else if (map_rsp_data !== head.expect_word)
-        report_word_mismatch(head, map_rsp_data);
+      else begin
+        if (head.symbol >= 0)
+          check_plan_class(head, map_rsp_data);
+        if (map_rsp_data !== head.expect_word)
+          report_word_mismatch(head, map_rsp_data);
+      end
     end
+  endfunction
+
+  function automatic void check_plan_class(pending_t head, bit [155:0] seen);
+    for (int s = 0; s < STREAMS; s++)
+      if (seen[39*s + 36 +: 2] != head.expect_class[2*s +: 2])
+        error($sformatf("symbol %0d stream %0d tone %0d: class %0d, the tone plan gives class %0d", head.symbol,
+                        s, head.tone, seen[39*s + 36 +: 2], head.expect_class[2*s +: 2]));
   endfunction
 
   function automatic void report_word_mismatch(pending_t head, bit [155:0] seen);
@@ -547,6 +703,7 @@ module txfa_tb;
         error($sformatf("symbol %0d made readable, but only %0d were sent", read_symbol,
                         model.total_symbols));
       read_grid   = model.symbol(read_symbol);
+      plan_classes(read_symbol);
       window_open = 1;
       window_edge = cycle;
       hold_count  = 0;
@@ -587,10 +744,13 @@ module txfa_tb;
     entry.maybe   = cycle >= core_fall && cycle < core_fall + 2;
     entry.tone    = item[10:0];
     entry.symbol  = -1;
-    entry.expect_word = '0;
+    entry.expect_word  = '0;
+    entry.expect_class = '0;
     if (window_open && window_edge < cycle) begin
       entry.expect_word = read_grid.response(item[10:0]);
       entry.symbol      = read_symbol;
+      for (int s = 0; s < STREAMS; s++)
+        entry.expect_class[2*s +: 2] = plan_class[s][item[10:0]];
       if (item[11]) begin
         window_open = 0;
         symbols_read++;
@@ -807,10 +967,10 @@ module txfa_tb;
   endfunction
 
   function automatic void layout_add(int start, int ru, int modulation, int mask,
-                                     int l0, int l1, int l2, int l3, int gain);
+                                     int l0, int l1, int l2, int l3, int gain, int index = 0);
     bit [11:0] lanes;
     lanes = lane_of_stream(0, l0) | lane_of_stream(1, l1) | lane_of_stream(2, l2) | lane_of_stream(3, l3);
-    layout.push_back(entry_word(start, ru, modulation, mask, lanes, gain));
+    layout.push_back(entry_word(start, ru, modulation, mask, lanes, gain, index));
   endfunction
 
   function automatic txfa_ppdu layout_finish(int symbols, int header_entries = -1);
@@ -830,9 +990,11 @@ module txfa_tb;
 
   // Chunk length policy for one entry and symbol
   function automatic int chunk_words(txfa_ppdu p, int n, int e, int pad_quarters, int extra_words,
-                                     int random_pct);
+                                     int random_pct, int fixed_words);
     int full;
     int words;
+    if (fixed_words > 0)
+      return fixed_words;
     if (p.ru[e] > 5 || p.modulation[e] > 6)
       return 1 + below(6);
     full  = (p.coded_bits(e) + 63) / 64;
@@ -861,7 +1023,7 @@ module txfa_tb;
 
   // The lane in hold_plan[n] stops in the middle of its last chunk of symbol n
   function automatic void submit(txfa_ppdu p, int pad_quarters = 4, int extra_words = 0,
-                                 int random_pct = 0);
+                                 int random_pct = 0, int fixed_words = 0);
     int first_symbol;
     first_symbol = model.total_symbols;
     model.add(p);
@@ -870,7 +1032,8 @@ module txfa_tb;
       status_expect[STATUS_TABLE_LONG] = 1;
     if (p.symbols_zero)
       status_expect[STATUS_SYMBOLS_ZERO] = 1;
-    if (!p.legal() || hold_plan.size() > 0 || encoders_stalled())
+    if (!p.legal() || hold_plan.size() > 0 || encoders_stalled() || extra_words > 0 || random_pct > 0 ||
+        fixed_words > 0)
       late_unsure = 1;
     if (p.any_drop()) begin
       drop_candidates.delete();
@@ -897,7 +1060,7 @@ module txfa_tb;
             used = 1;
         if (used) begin
           c     = new();
-          count = chunk_words(p, n, e, pad_quarters, extra_words, random_pct);
+          count = chunk_words(p, n, e, pad_quarters, extra_words, random_pct, fixed_words);
           for (int w = 0; w < count; w++)
             c.words.push_back(random64());
           p.set_chunk(n, e, c);
@@ -962,10 +1125,10 @@ module txfa_tb;
       layout_bind(s, s);
     layout_bind(4, 0);
     layout_bind(5, 1);
-    layout_add(0, 4, 6, 4'b1111, 0, 1, 2, 3, 1024);
-    layout_add(512, 4, 5, 4'b1111, 4, 5, 2, 3, 2000);
-    layout_add(1024, 4, 6, 4'b1111, 0, 1, 2, 3, 700);
-    layout_add(1536, 4, 4, 4'b1111, 4, 5, 2, 3, 4095);
+    layout_add(0, 4, 6, 4'b1111, 0, 1, 2, 3, 1024, 0);
+    layout_add(512, 4, 5, 4'b1111, 4, 5, 2, 3, 2000, 1);
+    layout_add(1024, 4, 6, 4'b1111, 0, 1, 2, 3, 700, 0);
+    layout_add(1536, 4, 4, 4'b1111, 4, 5, 2, 3, 4095, 1);
     return layout_finish(symbols);
   endfunction
 
@@ -975,7 +1138,7 @@ module txfa_tb;
     bind_standard();
     for (int u = 0; u < 32; u++)
       layout_add(8 + 63 * u, 1, u % 7, 4'b1111, lane_for(0, u % 2), lane_for(1, u % 2),
-                 lane_for(2, u % 2), lane_for(3, u % 2), 600 + 100 * (u % 30));
+                 lane_for(2, u % 2), lane_for(3, u % 2), 600 + 100 * (u % 30), u % 16);
     return layout_finish(symbols);
   endfunction
 
@@ -985,7 +1148,7 @@ module txfa_tb;
     for (int l = 0; l < LANES; l++)
       layout_bind(l, 0);
     for (int l = 0; l < LANES; l++)
-      layout_add(2 + 255 * l, 3, (l + 2) % 7, 4'b0001, l, 0, 0, 0, 700 + 300 * l);
+      layout_add(2 + 255 * l, 3, (l + 2) % 7, 4'b0001, l, 0, 0, 0, 700 + 300 * l, l % 4);
     return layout_finish(symbols);
   endfunction
 
@@ -1019,10 +1182,12 @@ module txfa_tb;
       int mask;
       int modulation;
       int start;
+      int index;
       int lanes[STREAMS];
       ru = below(max_ru + 1);
       if (position + ru_size(ru) > TONES)
         break;
+      index      = below(ru_count(ru));
       start      = position;
       nss        = 1 + below(4);
       mask       = random_mask(nss);
@@ -1030,16 +1195,17 @@ module txfa_tb;
       for (int s = 0; s < STREAMS; s++)
         lanes[s] = lane_for(s, below(2));
       if (fault_pct > 0 && chance(fault_pct)) begin
-        case (below(6))
+        case (below(7))
           0: lanes[below(STREAMS)] = below(LANES);
           1: lanes[0] = 2;
           2: ru = 6 + below(2);
           3: modulation = 7;
           4: start = (position > 40) ? position - 1 - below(30) : position;
+          5: index = ru_count(ru) + below(64 - ru_count(ru));
           default: start = TONES - 10;
         endcase
       end
-      layout_add(start, ru, modulation, mask, lanes[0], lanes[1], lanes[2], lanes[3], random_gain());
+      layout_add(start, ru, modulation, mask, lanes[0], lanes[1], lanes[2], lanes[3], random_gain(), index);
       position = position + ((ru <= 5) ? ru_size(ru) : 26) + below(4);
       if (layout.size() >= 60)
         break;
@@ -1057,25 +1223,27 @@ module txfa_tb;
     position = 3;
     for (int ru = 0; ru < 6; ru++) begin
       int alternate;
+      int index;
       alternate = ru % 2;
+      index     = (7 * variant + ru) % ru_count(ru);
       case (variant)
         0: for (int u = 0; u < STREAMS; u++)
              layout_add(position, ru, (ru + u) % 7, 1 << u, lane_for(0, alternate), lane_for(1, alternate),
-                        2, 3, gains[(ru + u) % 8]);
+                        2, 3, gains[(ru + u) % 8], (index + 5 * u) % ru_count(ru));
         1: begin
           int mask_a;
           mask_a = (ru % 2) ? 4'b0011 : 4'b0101;
           layout_add(position, ru, (ru + 4) % 7, mask_a, lane_for(0, alternate), lane_for(1, alternate),
-                     2, 3, gains[(ru + 4) % 8]);
+                     2, 3, gains[(ru + 4) % 8], index);
           layout_add(position, ru, (ru + 5) % 7, 4'b1111 & ~mask_a, lane_for(0, alternate),
-                     lane_for(1, alternate), 2, 3, gains[(ru + 5) % 8]);
+                     lane_for(1, alternate), 2, 3, gains[(ru + 5) % 8], ru_count(ru) - 1 - index);
         end
         2: layout_add(position, ru, (ru + 6) % 7, 4'b1111, lane_for(0, alternate), lane_for(1, alternate),
-                      2, 3, gains[(ru + 6) % 8]);
+                      2, 3, gains[(ru + 6) % 8], index);
         default: begin
           layout_add(position, ru, below(7), 4'b1011, lane_for(0, alternate), lane_for(1, alternate),
-                     2, 3, (ru == 0) ? 0 : random_gain());
-          layout_add(position, ru, below(7), 4'b0100, 0, 0, 2, 0, random_gain());
+                     2, 3, (ru == 0) ? 0 : random_gain(), below(ru_count(ru)));
+          layout_add(position, ru, below(7), 4'b0100, 0, 0, 2, 0, random_gain(), below(ru_count(ru)));
         end
       endcase
       position = position + ru_size(ru) + 1 + ru;
@@ -1113,6 +1281,7 @@ module txfa_tb;
   // every fourth entry, empty stream masks between them and a user on stream 3 in the last.
   // The pointers share the table port at 4 cycles an entry, and stream 3's filler waits for
   // the whole walk before its first null tone, which is the longest fill of a legal table.
+  // The last RU lies inside the grid, so the filler also steps over its range.
   function automatic txfa_ppdu layout_walk(int symbols);
     int users[STREAMS];
     int position;
@@ -1134,7 +1303,7 @@ module txfa_tb;
       else
         layout_add(position, 0, 0, 0, 0, 0, 0, 0, 1024);
     end
-    layout_add(TONES - 26, 0, 6, 4'b1000, 0, 0, 0, lane_for(3, 1), 2500);
+    layout_add(1000, 0, 6, 4'b1000, 0, 0, 0, lane_for(3, 1), 2500);
     return layout_finish(symbols);
   endfunction
 
@@ -1170,6 +1339,100 @@ module txfa_tb;
     layout_add(720, 3, 4, 4'b1000, l, l, l, l + 3, 512);
     layout_add(1000, 3, 2, 4'b0110, l, l + 1, l + 2, l, 1024);
     layout_add(1000, 3, 0, 4'b1001, l, l, l, l + 3, 2500);
+    return layout_finish(symbols);
+  endfunction
+
+  // Every RU of the tone plan at its index, one single-stream user each, packed one null
+  // tone apart on each stream. Stream 0 takes the 26-tone RUs and both 484-tone RUs,
+  // stream 1 the 52-tone RUs and the 996-tone RU, stream 2 the 106- and 242-tone RUs and
+  // the 26-tone RUs whose pilots break the pattern of their half, stream 3 the 996-tone
+  // RU and the 106- and 52-tone RUs again at other tones.
+  typedef struct packed {
+    int start;
+    int ru;
+    int index;
+    int stream;
+  } plan_entry_t;
+
+  plan_entry_t plan_entries[$];
+  int          plan_position[STREAMS];
+
+  function automatic void plan_place(int stream, int ru, int index);
+    plan_entry_t entry;
+    int          at;
+    if (plan_position[stream] + ru_size(ru) > TONES) begin
+      error($sformatf("bench: RU %0d of %0d tones does not fit on stream %0d", index + 1, ru_size(ru), stream));
+      return;
+    end
+    entry = '{plan_position[stream], ru, index, stream};
+    at    = plan_entries.size();
+    while (at > 0 && plan_entries[at - 1].start > entry.start)
+      at--;
+    plan_entries.insert(at, entry);
+    plan_position[stream] += ru_size(ru) + 1;
+  endfunction
+
+  function automatic txfa_ppdu layout_plan(int symbols);
+    int odd[5];
+    int count[STREAMS];
+    odd = '{4, 13, 18, 23, 32};
+    plan_entries.delete();
+    for (int s = 0; s < STREAMS; s++)
+      plan_position[s] = s;
+    for (int i = 0; i < 37; i++)
+      plan_place(0, 0, i);
+    for (int i = 0; i < 2; i++)
+      plan_place(0, 4, i);
+    for (int i = 0; i < 16; i++)
+      plan_place(1, 1, i);
+    plan_place(1, 5, 0);
+    for (int i = 0; i < 8; i++)
+      plan_place(2, 2, i);
+    for (int i = 0; i < 4; i++)
+      plan_place(2, 3, i);
+    foreach (odd[i])
+      plan_place(2, 0, odd[i]);
+    plan_place(3, 5, 0);
+    for (int i = 7; i >= 0; i--)
+      plan_place(3, 2, i);
+    plan_place(3, 1, 0);
+    plan_place(3, 1, 8);
+    plan_place(3, 1, 15);
+
+    layout_start();
+    bind_standard();
+    count = '{default: 0};
+    foreach (plan_entries[e]) begin
+      int s;
+      int lanes[STREAMS];
+      s        = plan_entries[e].stream;
+      lanes    = '{default: 0};
+      lanes[s] = lane_for(s, count[s] % 2);
+      layout_add(plan_entries[e].start, plan_entries[e].ru, below(7), 1 << s, lanes[0], lanes[1], lanes[2],
+                 lanes[3], random_gain(), plan_entries[e].index);
+      count[s]++;
+    end
+    return layout_finish(symbols);
+  endfunction
+
+  // Indices one past the last of each size and the largest, each followed on its stream
+  // by a legal RU whose chunk comes after the discarded one
+  function automatic txfa_ppdu layout_plan_drops(int symbols);
+    layout_start();
+    bind_standard();
+    layout_add(0, 0, 2, 4'b0001, 0, 0, 0, 0, 1024, 37);
+    layout_add(0, 1, 3, 4'b0010, 0, 1, 0, 0, 1024, 16);
+    layout_add(0, 2, 4, 4'b0100, 0, 0, 2, 0, 1024, 8);
+    layout_add(0, 3, 5, 4'b1000, 0, 0, 0, 3, 1024, 4);
+    layout_add(30, 0, 1, 4'b0001, 4, 0, 0, 0, 2000, 36);
+    layout_add(60, 1, 6, 4'b0010, 0, 5, 0, 0, 700, 15);
+    layout_add(120, 2, 0, 4'b0100, 0, 0, 6, 0, 3000, 7);
+    layout_add(250, 3, 2, 4'b1000, 0, 0, 0, 7, 1500, 3);
+    layout_add(600, 4, 1, 4'b0011, 0, 1, 0, 0, 1024, 2);
+    layout_add(600, 0, 4, 4'b0100, 0, 0, 2, 0, 1024, 63);
+    layout_add(1040, 5, 3, 4'b0011, 4, 5, 0, 0, 1024, 1);
+    layout_add(1040, 5, 2, 4'b1100, 0, 0, 2, 3, 900, 0);
+    layout_add(1100, 4, 5, 4'b0001, 0, 0, 0, 0, 1024, 63);
     return layout_finish(symbols);
   endfunction
 
@@ -1268,8 +1531,10 @@ module txfa_tb;
   endfunction
 
   // FILL_CYCLES lies between 2,048 (once a symbol has been made readable) and the
-  // longest span from a fill's earliest start to its pulse, or to the response for
-  // a fill that has not pulsed; it never falls between core resets.
+  // longest span from a fill's earliest start to the edge two before its pulse, or
+  // before the response for a fill that has not pulsed; it never falls between core
+  // resets. A fill ends at least two edges before its pulse, and its time is visible
+  // to a read executed two edges after its end (datasheet, sections 8.3 and 8.4).
   task automatic check_fill_cycles(output bit [31:0] value);
     int resets;
     int lower;
@@ -1285,12 +1550,12 @@ module txfa_tb;
     upper = 0;
     for (int g = 0; g < next_symbol; g++) begin
       start = fill_start_bound(g);
-      if (start >= 0 && symbol_edge[g] - start > upper)
-        upper = symbol_edge[g] - start;
+      if (start >= 0 && symbol_edge[g] - 2 - start > upper)
+        upper = symbol_edge[g] - 2 - start;
     end
     start = fill_start_bound(next_symbol);
-    if (start >= 0 && cycle - start > upper)
-      upper = cycle - start;
+    if (start >= 0 && cycle - 2 - start > upper)
+      upper = cycle - 2 - start;
     if (int'(value) < lower || int'(value) > upper)
       error($sformatf("FILL_CYCLES reads %0d, expected %0d to %0d after %0d symbols", value, lower, upper,
                       next_symbol));
@@ -1299,7 +1564,7 @@ module txfa_tb;
 
   // fill_late at a quiet point, from FILL_CYCLES as last read: set when a fill since the last
   // clear was late, -1 when a late fill before the clear hides that from FILL_CYCLES and a
-  // table with drops or a stalled encoder may have made another
+  // table with drops, a stalled encoder or a chunk longer than Ncbps may have made another
   function automatic int late_expect();
     if (fill_late(fill_seen) && !fill_late(late_base))
       return 1;
@@ -1412,12 +1677,27 @@ module txfa_tb;
         gray_level(6'b001, 3) != -5 || gray_level(6'b111, 3) != 3 || gray_level(6'b010, 3) != -1)
       error("model: Gray levels of 64-QAM");
 
-    // 52-tone mapper and pilot skip
-    if (model.mapped_at[1][0] != 0 || model.mapped_at[1][1] != 3 || model.mapped_at[1][16] != 1 ||
-        model.mapped_at[1][2] != 7)
+    // 52-tone mapper and pilot skip, below and above the centre
+    if (model.mapped_at[1][0][0] != 0 || model.mapped_at[1][0][1] != 3 || model.mapped_at[1][0][16] != 1 ||
+        model.mapped_at[1][0][2] != 7)
       error("model: 52-tone mapper");
-    if (model.mapped_at[5][1] != 20 || model.mapped_at[5][49] != 1)
+    if (model.mapped_at[1][15][2] != 7 || model.mapped_at[1][15][33] != 5 || model.mapped_at[1][15][18] != 8)
+      error("model: 52-tone mapper of RU 16");
+    if (model.mapped_at[5][0][1] != 20 || model.mapped_at[5][0][49] != 1)
       error("model: 996-tone mapper");
+
+    // Pilot positions of every RU against the tone plan
+    plan_build();
+    for (int r = 0; r < 6; r++)
+      for (int i = 0; i < ru_count(r); i++)
+        for (int m = 0; m < 16; m++) begin
+          if (m < pilot_count(r) && model.pilot_at[r][i][m] != plan_pilot_at[r][i][m])
+            error($sformatf("model: pilot %0d of RU %0d of %0d tones at %0d, the tone plan gives %0d", m, i + 1,
+                            ru_size(r), model.pilot_at[r][i][m], plan_pilot_at[r][i][m]));
+          if (m >= pilot_count(r) && plan_pilot_at[r][i][m] >= 0)
+            error($sformatf("model: %0d pilots in RU %0d of %0d tones, the tone plan gives more", pilot_count(r),
+                            i + 1, ru_size(r)));
+        end
 
     // 26-tone BPSK at gain 1024 from tone 100: bits 0 to 3 are 1,0,1,1 and 16 to 23 are ones.
     // Pilots of symbol 1 take p(5) = -1.
@@ -1444,6 +1724,36 @@ module txfa_tb;
       error("model: 26-tone pilots of symbol 1");
     if (g.word[0][126] != {1'b1, CLASS_UNALLOCATED, 36'd0} || g.word[1][100] != {1'b1, CLASS_UNALLOCATED, 36'd0})
       error("model: unallocated tones");
+
+    // The same RU as 26-tone RU 19, across the DC nulls: pilots at 6 and 19
+    layout_start();
+    layout_bind(0, 0);
+    layout_add(100, 0, 0, 4'b0001, 0, 0, 0, 0, 1024, 18);
+    p = layout_finish(2);
+    p.set_chunk(1, 0, c);
+    model.reset();
+    model.add(p);
+    g = model.symbol(1);
+    if (g.word[0][105] != {1'b1, CLASS_DATA, 18'd0, -18'sd32768} ||
+        g.word[0][107] != {1'b1, CLASS_DATA, 18'd0, -18'sd32768} ||
+        g.word[0][118] != {1'b1, CLASS_DATA, 18'd0, 18'd32768} ||
+        g.word[0][120] != {1'b1, CLASS_DATA, 18'd0, 18'd32768} ||
+        g.word[0][125] != {1'b1, CLASS_DATA, 18'd0, 18'd32768})
+      error("model: data of 26-tone RU 19");
+    if (g.word[0][106] != {1'b1, CLASS_PILOT, 18'd0, -18'sd32768} ||
+        g.word[0][119] != {1'b1, CLASS_PILOT, 18'd0, -18'sd32768})
+      error("model: pilots of 26-tone RU 19");
+
+    // Index past the last of its size fails check 2
+    layout_start();
+    layout_bind(0, 0);
+    layout_add(0, 0, 0, 4'b0001, 0, 0, 0, 0, 1024, 37);
+    layout_add(100, 5, 0, 4'b0001, 0, 0, 0, 0, 1024, 1);
+    layout_add(1100, 4, 0, 4'b0001, 0, 0, 0, 0, 1024, 1);
+    p = layout_finish(1);
+    if (p.code[0][0] != 2 || p.code[1][0] != 2 || p.code[2][0] != 0)
+      error($sformatf("model: check codes %0d, %0d and %0d for indices 37 of 26, 1 of 996 and 1 of 484 tones",
+                      p.code[0][0], p.code[1][0], p.code[2][0]));
     model.reset();
   endfunction
 
@@ -1907,6 +2217,8 @@ module txfa_tb;
     layout_add(100, 3, 4, 4'b0001, 4, 0, 0, 0, 2048);
     layout_add(300, 0, 0, 4'b0001, 4, 0, 0, 0, 3000);
     layout_add(325, 0, 1, 4'b0001, 0, 0, 0, 0, 1024);
+    layout_add(360, 1, 2, 4'b0001, 4, 0, 0, 0, 1024, 16);
+    layout_add(380, 0, 3, 4'b0010, 0, 5, 0, 0, 1024, 37);
     layout_add(500, 2, 5, 4'b1000, 0, 0, 0, 3, 1024);
     layout_add(400, 0, 1, 4'b1000, 0, 0, 0, 3, 1024);
     layout_add(700, 1, 6, 4'b1000, 0, 0, 0, 3, 1024);
@@ -1988,14 +2300,105 @@ module txfa_tb;
     settle(0);
     reg_expect(ADDR_DROP, (4 << 10) | (0 << 8) | 2);
 
-    // The pulse interval must be the fill itself, not a wait for the mapper
+    // The mapper has released the symbol before when the fill ends, so the fill runs from
+    // one pulse to the edge two before the next
     reg_read(ADDR_FILL_CYCLES, value);
-    if (fill_max < int'(value) || fill_max > int'(value) + 4)
+    if (fill_max != int'(value) + 2)
       error($sformatf("pulse interval %0d around the overlapping users, FILL_CYCLES %0d", fill_max, value));
     $display("FIGURE drop_fill_cycles %0d", fill_max);
     measure_fill = 0;
     run_late_flag();
     run_late_stop();
+  endtask
+
+  // Every RU of every size at its place in the subblock, then indices past the last
+  task automatic run_pilots();
+    submit(layout_plan(2));
+    settle(1);
+    submit(layout_plan_drops(2));
+    settle(0);
+  endtask
+
+  // Fill time from the edge that starts a fill to the edge that ends it (datasheet,
+  // section 8.4). The mapper releases each symbol at once, so fill g starts at the
+  // pulse of symbol g-1 and ends two edges before its own pulse.
+  function automatic int pulse_fill(int g);
+    return symbol_edge[g] - symbol_edge[g - 1] - 2;
+  endfunction
+
+  function automatic txfa_ppdu layout_empty(int symbols);
+    layout_start();
+    for (int s = 0; s < STREAMS; s++)
+      layout_bind(s, s);
+    return layout_finish(symbols);
+  endfunction
+
+  // Two empty symbols after a core reset, the late table, then an empty symbol whose
+  // fill late_stop must hold until fill_late is cleared
+  task automatic fill_case(string what, txfa_ppdu p, int fixed_words);
+    bit [31:0] value;
+    int        fill;
+    int        first;
+    core_reset(3);
+    wait (rst_n == 1'b1);
+    wait_cycles(20);
+    control_write(32'h3);
+    map_partial = 1;
+
+    // Every case holds the same empty table, whose release time differs from that
+    // of run malformed's tables, so it is learned again
+    release_time = 0;
+    first       = pulses;
+    submit(layout_empty(2));
+    submit(p, 4, 0, 0, fixed_words);
+    submit(layout_empty(1));
+
+    wait_pulses(first + 3, {what, ", the late symbol"});
+    fill = pulse_fill(2);
+    $display("note: %s: fill of %0d cycles, %0d between pulses", what, fill, fill + 2);
+    if (!fill_late(fill))
+      error($sformatf("bench: %s fills in %0d cycles, not above %0d", what, fill, FILL_LATE_LIMIT));
+    wait_symbols(model.total_symbols - 1, {what, ", the late symbol read"});
+    reg_read(ADDR_FILL_CYCLES, value);
+    if (int'(value) != fill)
+      error($sformatf("%s: FILL_CYCLES reads %0d, the fill takes %0d cycles", what, value, fill));
+    fill_seen = int'(value);
+    reg_expect(ADDR_STATUS, 32'(status_expect) | 32'h80);
+    status_expect[STATUS_FILL_LATE] = 1;
+
+    // late_stop holds the next fill until a W1C of fill_late; a fill that was not held
+    // has nothing to release
+    late_interval = fill + 2;
+    first         = pulses;
+    check_held(what);
+    if (pulses == first)
+      release_held(ADDR_STATUS, 32'h80, {what, ", fill released by a W1C of fill_late"});
+    map_partial = 0;
+    late_stop_idle();
+    settle(0);
+  endtask
+
+  // Lane work after the last write of a symbol: discards of dropped entries, and words past
+  // Ncbps up to enc_last
+  task automatic run_fill_time();
+    layout_start();
+    for (int s = 0; s < STREAMS; s++)
+      layout_bind(s, s);
+    layout_add(0, 5, 6, 4'b0001, 0, 0, 0, 0, 1024);
+    layout_add(996, 5, 6, 4'b0001, 0, 0, 0, 0, 1024);
+    layout_add(1500, 4, 6, 4'b1111, 0, 1, 2, 3, 1024, 1);
+    layout_add(1500, 4, 6, 4'b1111, 0, 1, 2, 3, 1024, 1);
+    fill_case("discards after the last write", layout_finish(1), 0);
+
+    layout_start();
+    layout_bind(0, 0);
+    layout_add(2040, 0, 1, 4'b0001, 0, 0, 0, 0, 1024, 36);
+    fill_case("a 2,900-word chunk dropped by check 3", layout_finish(1), 2900);
+
+    layout_start();
+    layout_bind(0, 0);
+    layout_add(2022, 0, 1, 4'b0001, 0, 0, 0, 0, 1024, 36);
+    fill_case("a 2,900-word chunk of a legal RU", layout_finish(1), 2900);
   endtask
 
   task automatic run_mapper();
@@ -2433,7 +2836,7 @@ module txfa_tb;
 
     // The pulse interval must be the fill itself, not a wait for the mapper or a table
     reg_read(ADDR_FILL_CYCLES, value);
-    if (fill_max < int'(value) || fill_max > int'(value) + 4)
+    if (fill_max != int'(value) + 2)
       error($sformatf("pulse interval %0d around the longest walk, FILL_CYCLES %0d", fill_max, value));
     $display("FIGURE fill_cycles %0d", fill_max);
     $display("FIGURE read_latency %0d", latency_max);
@@ -2479,9 +2882,17 @@ module txfa_tb;
       @(posedge ring_clk);
     case (test_name)
       "workload":       run_workload();
-      "modulations":    run_modulations();
+      "modulations": begin
+        run_modulations();
+        run_pilots();
+      end
       "stalls":         run_stalls();
-      "malformed":      run_malformed();
+      "malformed": begin
+        run_malformed();
+        run_fill_time();
+      end
+      "pilots":         run_pilots();
+      "fill_time":      run_fill_time();
       "mapper":         run_mapper();
       "core_reset":     run_core_reset();
       "ring_reset":     run_ring_reset();
