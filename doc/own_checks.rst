@@ -115,26 +115,97 @@ release 2.0 and was not changed.
 ==================
 
 The RTL runs in the four-state simulator from unknown registers, SRAM
-contents and data inputs, with every valid input low (``tests/reset/``).
-The clock gate model is generated from the Liberty function of
-``ICGx1_ASAP7_75t_L`` with one change: a gate whose latched enable is
-unknown passes no clock. A plain model would pass a clock whose edges go
-from 0 to X, which clears the registers behind a gate that the reset never
-opens. ``rst_n`` and ``ring_rst_n`` are low from time zero for three cycles
-of their clocks. From the edge at which each synchronizer releases, the
-outputs listed below are read for 200 core cycles and 20 ring cycles, and
-every bit must be known.
+contents and data inputs, with every valid input low
+(``tests/reset/reset_x_tb.sv``). The clock gate model is generated from the
+Liberty function of ``ICGx1_ASAP7_75t_L`` with one change: a gate whose
+latched enable is unknown passes no clock. A plain model would pass a clock
+whose edges go from 0 to X, which clears the registers behind a gate that
+the reset never opens.
+
+``scripts/check_reset_x.sh`` makes 21 runs of the bench, each named by a
+start (``+start``) and, for a power-up run, a request (``+power_up``). In
+every start ``rst_n`` and ``ring_rst_n`` are low from time zero. In a
+ring-first start ``rst_n`` rises three core cycles after the ring domain has
+left reset. In the core-first starts the core leaves reset at 4.3 ns, before
+the ring node is cleared at 27.5 ns or 65 ns.
+
+========================= ======================= ================== =======
+Start                     First ``ring_clk`` edge ``ring_rst_n`` low Traffic
+========================= ======================= ================== =======
+``prompt_release``        5 ns                    3 ring cycles      none
+``core_first_late_clock`` 45 ns                   3 ring cycles      yes
+``ring_first_late_clock`` 45 ns                   3 ring cycles      yes
+``core_first_late_reset`` 7.5 ns                  10 ring cycles     yes
+``ring_first_late_reset`` 7.5 ns                  10 ring cycles     yes
+========================= ======================= ================== =======
+
+From the edge at which each synchronizer releases to the end of the run, at
+least 200 core cycles and 20 ring cycles, the outputs below are read on the
+falling edge and every bit must be known.
 
 ========================= ========= ============
 Output                    Clock     Cycles read
 ========================= ========= ============
-``enc_ready``             clk       200
-``desc_ready``            clk       200
-``map_rsp_valid``         clk       200
-``map_sym_ready``         clk       200
-``scan_out``              clk       200
-``ring_out_valid``        ring_clk  20
+``enc_ready``             clk       200 or more
+``desc_ready``            clk       200 or more
+``map_rsp_valid``         clk       200 or more
+``map_sym_ready``         clk       200 or more
+``scan_out``              clk       200 or more
+``ring_out_valid``        ring_clk  20 or more
 ========================= ========= ============
+
+Traffic begins eight ring cycles after both domains have left reset, past
+the five in which the node may still refuse an access (Yarra-TXFA interface
+datasheet, section 8.2). Ring reads of ``CONTROL``, ``STATUS`` and
+``SCRATCH`` come first. Then, beside a write and a read of ``SCRATCH``, one
+table of one 26-tone BPSK user on lane 0 and stream 0 for one symbol is
+written, its encoder word sent, and after the ``map_sym_ready`` pulse tones
+0, 5, 19 and 2,047 are read, the last with ``map_req_last``. Reads of
+``SYMBOLS`` (1) and ``STATUS`` close the run. Every response must be OK,
+with hop 0, the address and the expected data. A run also fails on a
+response missing after 40 ring cycles, no pulse within 6,000 core cycles,
+unknown ``map_rsp_data``, a flit with no access, or a mapper request
+without its response.
+
+Each power-up run deposits, by force and release at time zero, a state
+that each flop can take at power-up: in the ring node ``held`` 1,
+``request`` 0, ``response_ready`` 0, ``warmup`` 2'b11, both synchronizers 0
+and ``request_write`` 1, with the address and data of the table below; both
+stages of ``u_ring_reset_sync`` 1, the reset not yet seen; both stages of
+the bridge's ``u_request_sync`` 0. All other state is unknown. Each deposit
+is read back before the first clock edge, and one that did not take fails
+the run. The node raises its request at the first ring edge, before its
+reset acts. A mapper request in the first core cycle out of reset sets
+``STATUS.early``, so that a clear of ``STATUS`` shows. The reads after
+both resets must return ``CONTROL`` 0x1, ``STATUS`` 0x10 and ``SCRATCH``
+0. The four requests run on the four starts with traffic, 16 runs.
+
+=============== ========== ============
+Request         Address    Write data
+=============== ========== ============
+``control``     0x02       0x0
+``late_stop``   0x02       0x3
+``status``      0x03       0xFF
+``scratch``     0x08       0x9E3779B9
+=============== ========== ============
+
+The RTL passes all 21 runs, in under 30 s. On the RTL of commit ``3b40510``,
+whose bridge does not wait for the ring reset, the 8 core-first power-up
+runs fail: the write executes at 11.1 ns or 48.6 ns, and ``CONTROL`` reads
+0x0 (no symbol is filled and ``SYMBOLS`` reads 0) or 0x3, ``STATUS`` 0x0 and
+``SCRATCH`` 0x9E3779B9. The other 13 runs pass there. In a ring-first start
+the node is cleared before the core leaves reset, so no request from its
+power-up state reaches the bridge. From unknown state alone the bridge of
+that RTL never takes the request either: while ``request_seen`` is unknown
+it leaves its reset wait only for its acknowledge state, since the simulator
+takes the else branch of an ``if`` whose condition is unknown. Only the
+power-up runs show an access taken from the node's power-up state.
+
+The fault test (section 8) first runs the check on the unchanged RTL, which
+must pass. With the three faults of the table it gave
+``reset_x_faults: 4 passed, 0 failed`` in under two minutes. With the state
+hold on the ring reset alone taken out of the bridge, the check passes,
+since the access strobe of the bridge waits for the ring reset as well.
 
 4 Layout
 ========
@@ -269,6 +340,8 @@ scan shift     one spare flop taken out of its chain, on the      1 spare flop i
                routed layout
 reset          lane clock-gate enable without ``core_reset``    ``enc_ready`` unknown from the first cycle
 reset          reset synchronizers that never assert            ``enc_ready`` unknown from the first cycle
+reset          the bridge's ``u_ring_release_sync`` fed 1, not  the 8 core-first power-up runs, ``CONTROL``
+               ``ring_rst_n``                                   read as 0x0 after the power-up write
 layout         every RVT cell swapped to its SLVT twin          SLVT 88.2%
 layout         a 3 um strap over each M6 strap                  94.8% of M6 tracks
 layout         the eight grid SRAMs removed                     utilization 13.3%
