@@ -1,12 +1,95 @@
 .. ===========================================================================
-.. release_notes.rst : releases 3.0, 2.1, 2.0, 1.1 and 1.0 of txfa
+.. release_notes.rst : releases 3.0.1 to 1.0 of txfa
 .. ===========================================================================
 
 ===============================
 Yarra-TXFA release notes
 ===============================
 
-1 Release 3.0
+1 Release 3.0.1
+===============
+
+Release 3.0.1 repairs three faults of release 3.0's RTL and takes 3.0's
+place in the chip at either grade, with the same ports, pin places, pin
+order, outline and abstract (byte-identical to release 2.0's) and a read
+latency of exactly four cycles. The RTL is frozen at commit ``1ea79f2``.
+Run 60, the steps of ``make signoff`` on a clean clone of ``90be27a`` with
+an empty build folder, gave SIGNOFF PASS txfa_fast and SIGNOFF PASS txfa (28 checks passed each; lock not applicable outside the project folder) with every goal, and the own checks 7 passed (runs/release_3_0_1.rst).
+
+1.1 Changes
+-----------
+
+========================== ====================================================
+Change                     What software and the chip see
+========================== ====================================================
+pilot positions            the pilots of each RU stand at the standard's
+                           subcarriers for its place in the 80 MHz subblock,
+                           which the entry's new field ``index`` (bits 50:45)
+                           gives; an index above the last RU of the size
+                           drops the entry by check 2 (interface datasheet,
+                           sections 3.1, 3.2 and 6.3). Tables written for
+                           release 3.0 read ``index`` 0, the lowest RU of
+                           each size
+fill time                  ``FILL_CYCLES`` and ``STATUS.fill_late`` count from
+                           the edge that starts a fill to the edge that ends
+                           it, so lane work after a stream's last write
+                           counts; the longest legal fill reads 2,564 cycles
+                           (interface datasheet, section 8.3; specification,
+                           section 6.2)
+power-up access            the core executes no access that the ring node
+                           raised before its own reset acted, for either
+                           order of release of the resets; ``ring_rst_n``
+                           also enters a synchronizer on ``clk``, and the
+                           timing models carry its setup arc against ``clk``
+                           (interface datasheet, section 8.2; integration
+                           notes, section 1.2)
+timing models              new, from the 3.0.1 layout; the abstract is
+                           unchanged
+========================== ====================================================
+
+1.2 Figures
+-----------
+
+The table gives release 3.0.1 from run 60 beside release 3.0 from run 53.
+
+==================================== ================== ================== ==================
+Figure                               3.0.1 at 893 ps    3.0.1 at 962 ps    3.0 at 893 ps
+==================================== ================== ================== ==================
+setup slack at SS, func and shift    +33.3 ps, +656.3   +63.5 ps, +725.3   +32.9 ps, +633.6
+hold slack at FF                     +10.2 ps           +10.2 ps           +8.0 ps
+skew at port registers               18.9 ps            18.9 ps            24.3 ps
+static IR drop at the landings       1.49%              1.38%              1.34%
+power on the workload, TT            84.50 mW           78.50 mW           84.06 mW
+synthesized cells                    54,395             54,395             53,342
+area after scan swap and spares      8,309.6 um2        8,309.6 um2        8,209.7 um2
+hold cells                           821                821                845
+mutants caught, all and control      29 of 30, 20 of 20 29 of 30, 20 of 20 30 of 30, 20 of 20
+longest legal fill (``ppdu``)        2,564 (2,566       2,564 (2,566       2,562 (2,565
+                                     between pulses)    between pulses)    between pulses)
+==================================== ================== ================== ==================
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 3.0 (section 2.3) hold, with these changes.
+
+- Hold at FF is +10.2 ps at both grades against the goal of +5 ps.
+- The four-state reset check's starts from unknown state do not fail on
+  release 3.0's RTL, since the simulator resolves an unknown state decode
+  to a refusal; its power-up runs with deposited ring node state are the
+  test of the repair (runs/release_3_0_1.rst, section 2.3).
+- The findings on the release 3.1 plan (design review, section 6) are not
+  taken up in 3.0.1.
+
+1.4 Rebuilding
+--------------
+
+From a clean checkout of the head, ``make`` builds release 3.0.1 to the GDS
+and the hand-off views, and ``make signoff`` signs it off at both grades and
+runs the own checks. Release 3.0 rebuilds from a worktree of ``5748765``
+with the same ``make``.
+
+2 Release 3.0
 =============
 
 Release 3.0 is release 2.1's function closed at 893 ps, the chip's
@@ -28,7 +111,7 @@ signoff/txfa_fast.toml --release`` and ``signoff run signoff/txfa.toml
 --release`` on ``5748765``, gave SIGNOFF PASS under the release bars with
 nothing pending (runs/release_3_0.rst).
 
-1.1 Contents
+2.1 Contents
 ------------
 
 ========================== ====================================================
@@ -56,7 +139,7 @@ review                     doc/design_review.rst, section 5
 record                     runs/release_3_0.rst
 ========================== ====================================================
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The table gives release 3.0 at both grades, from run 53, beside release
@@ -87,10 +170,10 @@ mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 20 of 20 30 of
 fill (``ppdu``), read latency        2,565, 4 cycles    2,565, 4 cycles    2,565, 4 cycles
 ==================================== ================== ================== ==================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-The limitations of release 2.1 (section 2.3) hold, with these changes.
+The limitations of release 2.1 (section 3.3) hold, with these changes.
 
 - ``CONTROL.late_stop`` is RTL, so every spare cell is free: 100 spare
   flops and 475 spare gates and ties in 25 clusters (specification,
@@ -105,7 +188,7 @@ The limitations of release 2.1 (section 2.3) hold, with these changes.
 - The abstract lists ``VDD`` and ``VSS`` after the signal pins, as
   release 2.0's does; release 2.1's listed them first.
 
-1.4 Rebuilding
+2.4 Rebuilding
 --------------
 
 From a clean checkout of the head, ``make`` builds release 3.0 to the GDS
@@ -113,9 +196,9 @@ and the hand-off views, ``make signoff`` signs it off at both grades and
 runs the own checks once for the one layout, and ``signoff run
 signoff/txfa_fast.toml --release`` and ``signoff run signoff/txfa.toml
 --release`` apply the release bars. Releases 2.1 and 2.0 are rebuilt as
-section 2.4 gives.
+section 3.4 gives.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 adds ``CONTROL.late_stop`` (bit 1): while it and
@@ -132,7 +215,7 @@ every goal and own check of both passing, and run 48, ``signoff run
 signoff/txfa_eco.toml --release``, gave SIGNOFF PASS under the release
 bars.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 2.1 keeps every item of release 2.0 and adds the items below.
@@ -157,7 +240,7 @@ The base bench also gained a case in run ``stalls`` (encoder words paced
 at the tone rate), which catches mutant 99 of the control draw, so release
 2.0 was signed off again with it in run 47.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The table gives release 2.1 and release 2.0, both from run 47, with the
@@ -187,10 +270,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 20 of 20
 ==================================== ================== ==================
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
-The limitations of release 2.0 (section 3.3) hold, with these changes.
+The limitations of release 2.0 (section 4.3) hold, with these changes.
 
 - Mutant 99 of the control draw is caught by run ``stalls``.
 - The abstract's pins are written with ``VDD`` and ``VSS`` first, since the
@@ -199,7 +282,7 @@ The limitations of release 2.0 (section 3.3) hold, with these changes.
 - Spares left for later ECOs: 103 flops and 486 gates and ties
   (specification, section 7.1).
 
-2.4 Rebuilding
+3.4 Rebuilding
 --------------
 
 From a worktree of commit ``2b841a5`` (``git worktree add ../txfa-2.x
@@ -209,7 +292,7 @@ From a worktree of commit ``2b841a5`` (``git worktree add ../txfa-2.x
 signs off both and runs the own checks of each, and ``signoff run
 signoff/txfa_eco.toml --release`` applies the release bars to 2.1.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 is the next base of ``txfa``: release 1.1's function, with
@@ -221,9 +304,9 @@ of that commit, gave SIGNOFF PASS with every goal and every own check
 passing, and run 45, ``signoff run signoff/txfa.toml --release``, gave
 SIGNOFF PASS under the release bars (runs/release_2_0.rst). An earlier
 candidate, the design of ``194ef02`` (runs 39 to 41), signed off too but
-failed two own checks; the changes since are in section 3.3.
+failed two own checks; the changes since are in section 4.3.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 2.0 keeps release 1.1's function and interfaces and changes the
@@ -254,7 +337,7 @@ own checks                 ``make check-hold-cells`` (hold cells)
 The fill_late ECO of release 1.1 (its patches, stages, configuration and
 views) is not at the head; it stays at commit ``2a59ebf``.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 Release 2.0 from run 44 against release 1.1 from run 27. Figures on paths
@@ -283,10 +366,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 19 of 20 30 of 30, 20 of 20
 ==================================== ================== ==================
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
-The limitations of release 1.1 (section 4.3) hold, with these changes.
+The limitations of release 1.1 (section 5.3) hold, with these changes.
 
 - The lane sequencer's active command and its tone counters and bit
   pointers stay on the lane gate with no gate of their own, so that no
@@ -311,16 +394,16 @@ The limitations of release 1.1 (section 4.3) hold, with these changes.
 - The spare flops may be resized by repair (80.1 um2 of spare cells after
   repair against 80.0 as placed).
 
-3.4 Rebuilding
+4.4 Rebuilding
 --------------
 
 From the same worktree of ``2b841a5``, ``make`` builds release 2.0 with
 release 2.1 on it (run 51 rebuilt both to their DEFs in 301 s), ``make signoff`` signs off both and runs the own checks
 of each, and ``signoff run signoff/txfa.toml --release`` applies the
-release bars to 2.0. Releases 1.1 and 1.0 are rebuilt as sections 4.4 and
-5.4 give.
+release bars to 2.0. Releases 1.1 and 1.0 are rebuilt as sections 5.4 and
+6.4 give.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 adds ``STATUS.fill_late`` (bit 7), which is set when a fill
@@ -335,7 +418,7 @@ for ``txfa_eco`` (release 1.1) with every own check passing on both
 netlists, and run 28, ``signoff run signoff/txfa_eco.toml --release``,
 gave SIGNOFF PASS under the release bars (runs/release_1_1.rst).
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.1 keeps every item of release 1.0 unchanged and adds the items
@@ -359,7 +442,7 @@ datasheet, specification   interface datasheet section 8.4, specification
 with its abstract and models, into ``build/eco/handoff/``. The abstract is
 equal to release 1.0's, since the pins and obstructions did not change.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of both releases in run 27 are given below. Figures on
@@ -387,10 +470,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 19 of 20
 ==================================== ================== ==================
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 5.3) hold, with these changes.
+The limitations of release 1.0 (section 6.3) hold, with these changes.
 
 - The IR drop of release 1.1 is judged at the chip's landings, at both die
   edges and at most 38.3 um apart along every M7 strap, which leaves the
@@ -401,7 +484,7 @@ The limitations of release 1.0 (section 5.3) hold, with these changes.
 - The ECO's repair stage found nothing to repair, so its path that adds
   delay buffers was not exercised.
 
-4.4 Rebuilding
+5.4 Rebuilding
 --------------
 
 In a worktree of commit ``2a59ebf`` (``git worktree add ../txfa-1.1
@@ -412,7 +495,7 @@ run signoff/txfa_eco.toml --release`` applies the release bars to 1.1.
 Release 1.1's sign-off configuration, patches and ECO stages are at that
 commit and not at the head.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``txfa`` to chip integration: the
@@ -424,7 +507,7 @@ checkout of ``0798368``, gave SIGNOFF PASS with every own check passing
 same checkout at ``bb90b65``, gave SIGNOFF PASS under the release bars
 (runs/release_1_0.rst).
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release holds the sources, the flow that rebuilds every view from them,
@@ -450,7 +533,7 @@ GDS, netlist, SPEF and the SDC of both modes are not kept in the
 repository. ``make handoff`` writes them, with the abstract and the models,
 into ``build/handoff/``.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main figures of run 19 are given below. Run 20 gave the same, every
@@ -478,7 +561,7 @@ coverage, lines and branches         100%, 99.4%
 mutants caught, all and control      100%, 95%
 ==================================== ==================================
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
 - The SRAM Liberty is typical only and the kit has no SRAM layout. SRAM
@@ -500,7 +583,7 @@ mutants caught, all and control      100%, 95%
 - The scan shift simulation is two-state and without delays, so shift hold
   rests on sign-off timing.
 
-5.4 Rebuilding
+6.4 Rebuilding
 --------------
 
 The project needs the ASAP7 kit and flow under ``$FLOW_HOME``, the tools

@@ -29,10 +29,11 @@ Every run is selected by ``+test=NAME`` and ``+seed=N`` and ends with the line
 The package ``txfa_model_pkg`` holds the model. A table object decodes the
 words written on the descriptor port (header, entry count, the 128-word
 limit, ``symbols`` = 0) and runs the four entry checks for each stream in
-table order. The testbench stores the coded bits of every entry in every
+table order, check 2 including the entry's ``index``. The testbench stores the coded bits of every entry in every
 symbol as a chunk. From those the model builds the expected grid of any
 symbol since core reset: the stream parser, the Gray-coded constellation, the
-pilots with their polarity, the LDPC tone mapper, gain with rounding and
+pilots with their polarity at the positions of the RU's size and ``index``
+(interface datasheet, section 6.3), the LDPC tone mapper, gain with rounding and
 saturation, the null tones, and the parity bit. The model also gives the
 lanes that take each chunk (data or discard), the ``STATUS`` drop bits and
 the ``DROP`` value of the last drop of each stream.
@@ -40,7 +41,10 @@ the ``DROP`` value of the last drop of each stream.
 At time 0 every run checks the model against values worked out by hand: the
 first 16 pilot polarity values, two rounding ties (QPSK at gain 256, 256-QAM
 at gain 512), saturation at 4096-QAM, the 64-QAM Gray levels, samples of the
-52- and 996-tone mappers, and a 26-tone BPSK RU with its two pilots.
+52- and 996-tone mappers (52-tone RUs 1 and 16), a 26-tone BPSK RU with its
+two pilots as RU 1 and as RU 19, and check code 2 for indices 37 of 26 tones
+and 1 of 996 tones. It also checks the pilot positions of every RU of every
+size against the tone plan (section 1.5).
 
 1.2 Stimulus
 ------------
@@ -49,7 +53,9 @@ Tables are built by layout functions and written as one burst each. For
 every table the testbench draws the coded bits of each chunk and queues them
 on each lane that the table binds to the entry's stream, in table order, so
 the encoder traffic follows the datasheet's chunk rules. The chunk length is
-normally the words that hold ``Ncbps`` bits. A run can shorten the chunks of
+normally the words that hold ``Ncbps`` bits. Random tables draw a legal
+``index`` for each RU, and a table with malformed entries sometimes one above
+the last of the size. A run can shorten the chunks of
 a PPDU's last symbol to a padding factor of 1/4, 2/4 or 3/4, lengthen the
 other chunks, or vary lengths at random. The chunk of an entry with an
 illegal RU size or modulation has 1 to 6 words.
@@ -105,6 +111,9 @@ passing flits               a request with ``hop`` > 0 leaves one ring cycle
                             unchanged; nothing displaces them
 node responses              every response of the node answers a request of
                             this node, one each, with its address
+tone classes                every response inside the read window carries, on
+                            each stream, the class that the tone plan gives
+                            (section 1.5)
 =========================== ===================================================
 
 At the end of each run, when every symbol sent has been read and the block
@@ -115,13 +124,21 @@ with drops), ``SYMBOLS``, ``PPDUS`` and ``FILL_CYCLES``, checks that
 over.
 
 Every read of ``FILL_CYCLES`` is checked against bounds measured at the
-ports. A fill cannot start before its table is committed, nor before the
-pulse of the symbol before, and it ends before its own pulse.
-The value must therefore lie between 2,048 (once a symbol has been made
-readable since the core reset) and the longest interval from that earliest
-start to the pulse, taken over the symbols made readable. A fill that has not
-yet pulsed counts up to the edge at which the response arrives. The value
-never falls below an earlier reading between two core resets.
+ports. Fill time runs from the edge that starts a fill to the edge that ends
+it (interface datasheet, section 8.4). A fill cannot start before its table
+is committed, nor before the pulse of the symbol before, and it ends at least
+two edges before its own pulse. The value must therefore lie between 2,048
+(once a symbol has been made readable since the core reset) and the longest
+interval from that earliest start to the edge two before the pulse, taken
+over the symbols made readable. A fill that has not yet pulsed counts up to
+two edges before the response. The value never falls below an earlier
+reading between two core resets.
+
+Where the mapper has released the symbol before when a fill ends, and the
+table is active and the fill enabled at the pulse of the symbol before, the
+fill starts at that pulse and ends two edges before its own. The fill time is
+then the interval between the pulses less 2, and the testbench checks
+``FILL_CYCLES`` against that exact value in runs ``malformed`` and ``ppdu``.
 
 1.4 Reset edges
 ---------------
@@ -142,6 +159,20 @@ from ``r+2``          running         requests answered, flits handled
 
 Checks begin at edge 2 of the first reset, since the block may start from
 any state.
+
+1.5 Tone plan
+-------------
+
+The testbench carries the 80 MHz tone plan of IEEE Std 802.11be-2024, clause
+36, as the standard gives it: the first subcarrier of each RU below the
+subblock's centre, the mirror rule for the RUs above it, the DC nulls -2 to 2
+inside the 996-tone RU and -3 to 3 inside 26-tone RU 19, and the pilot
+subcarrier sets of the 26- and 52-tone, the 106- to 484-tone and the
+996-tone RUs. Subcarrier ``k`` of an RU lies on grid tone ``start`` plus the
+number of the RU's subcarriers below ``k``, nulls skipped. From these numbers
+alone, and not from the datasheet's offset tables, the testbench gives each
+tone of the read symbol its class: 2 at a pilot subcarrier of an accepted
+entry, 1 at its other tones, and 0 elsewhere.
 
 2 Runs
 ======
@@ -184,25 +215,27 @@ Run             Drives                             Checks                       
                 lanes 0 to 3 and then 4 to 7
 ``malformed``   a table with each check code (lane zero tones and class 0 for every   R6; second review, a dropped
                 bound to no stream or to another,  dropped entry, ``DROP`` after each entry that leaves its chunk on
-                illegal RU and modulation, last    table, ``STATUS`` drop bits,       the lane; second review, an
-                tone above 2,047, overlap by one   ``table_long``, ``symbols_zero``;  entry inside an accepted RU
-                tone, out of order, an entry after later chunks on the lane of a      after a dropped one, and an RU
-                a dropped one inside the accepted  discard land right; the next       that would wrap past tone
-                one), an empty table, a header     symbol completes; the overlap's    2,047; the fill of a table
-                longer than its entries, a         pulse interval at most 4 cycles    with drops
-                128-word table, a 131-word table,  above ``FILL_CYCLES``; the drop
-                ``symbols`` = 0; then two symbols  fill figure
+                illegal RU and modulation, index   table, ``STATUS`` drop bits,       the lane; second review, an
+                above the last of its size, last   ``table_long``, ``symbols_zero``;  entry inside an accepted RU
+                tone above 2,047, overlap by one   later chunks on the lane of a      after a dropped one, and an RU
+                tone, out of order, an entry after discard land right; the next       that would wrap past tone
+                a dropped one inside the accepted  symbol completes; the overlap's    2,047; the fill of a table
+                one), an empty table, a header     pulse interval exactly 2 cycles    with drops
+                longer than its entries, a         above ``FILL_CYCLES``; the drop
+                128-word table, a 131-word table,  fill figure
+                ``symbols`` = 0; then two symbols
                 in which two four-stream 484-tone
                 users overlap a 996-tone user on
                 stream 0, encoders never stalled;
                 then, each after a core reset      ``FILL_CYCLES`` equal to the fill  a fill made late by lane work
-                and with ``late_stop`` set, a      time taken from the pulses, bit 7  after the last write
-                one-symbol table whose lane 0      set, the next fill held until a
-                discards two dropped 484-tone      write of 1 to bit 7
-                chunks after its last write, a
-                2,900-word chunk of a 26-tone RU
-                dropped by check 3 and a 2,900-
-                word chunk of a legal one
+                and with ``late_stop`` set, the    time taken from the pulses, bit 7  after the last write
+                mapper releasing each symbol at    set, the next fill held until a
+                once, a one-symbol table whose     write of 1 to bit 7
+                lane 0 discards two dropped
+                484-tone chunks after its last
+                write, a 2,900-word chunk of a
+                26-tone RU dropped by check 3 and
+                a 2,900-word chunk of a legal one
 ``mapper``      requests before any table, some    zeros and ``STATUS.early``;        second review, the mapper
                 with ``map_req_last``; requests up no pulse while the symbol is held; telling symbols apart; a
                 to the first pulse; a symbol held  held reads return that symbol;     mapper that never releases
@@ -240,7 +273,7 @@ Run             Drives                             Checks                       
                 both are full; then two symbols of ``desc_ready`` low until symbol 9  the longest fill of a legal
                 a table of 127 entries that keeps  of the first starts; every tone of table, just after a table
                 all four pointers walking: 31      the 127-entry table; its pulse     change and within a PPDU
-                single-stream users on streams 0   intervals at most 4 cycles above
+                single-stream users on streams 0   intervals exactly 2 cycles above
                 to 2, one on stream 3 in the last  ``FILL_CYCLES``; fill and latency
                 entry, empty masks in between;     figures against 2,600 and 5;
                 encoders never stalled             ``FILL_CYCLES`` at most 2,600
@@ -266,10 +299,11 @@ is legal. At every point where the testbench checks ``STATUS`` the block has
 stopped, and bit 7 is judged against ``FILL_CYCLES``. Until the bit is first
 cleared after a core reset it must read 1 exactly when ``FILL_CYCLES`` is
 above 2,600. After a clear it must read 1 when ``FILL_CYCLES`` has passed
-2,600 since, and 0 when only legal tables with running encoders have filled
-since. In any other case it is not judged. The flag is taken from
-``FILL_CYCLES`` and not from the legality of a table, because a legal table
-whose encoder stops fills for longer than 2,600 cycles. Run ``stalls`` reads
+2,600 since, and 0 when only legal tables with running encoders and
+chunks of ``Ncbps`` bits have filled since. In any other case it is not
+judged. The flag is taken from ``FILL_CYCLES`` and not from the legality of a
+table, because a legal table whose encoder stops, or whose chunk runs far past
+``Ncbps``, fills for longer than 2,600 cycles. Run ``stalls`` reads
 a ``FILL_CYCLES`` of 4,095 and expects the bit set.
 
 The set edge is checked in run ``malformed`` with one-symbol tables of the
@@ -423,26 +457,29 @@ In ``workload`` the mapper reads the 2,048 tones of each symbol in the 2,048
 cycles after its pulse and releases it with the last one, and every table is
 committed and every chunk queued before it is needed. A fill can only end
 after 2,048 writes to each bank, and the pulse follows the fill's end, so
-the interval between pulses is an upper bound on the fill time. The run fails when either figure exceeds its limit,
-and also when ``FILL_CYCLES`` reads above 2,600.
+the interval between pulses is an upper bound on the fill time. The run fails
+when either figure exceeds its limit, and also when ``FILL_CYCLES`` reads
+above 2,600. The run gives an interval of 2,088 cycles for a ``FILL_CYCLES``
+of 2,086.
 
 In ``ppdu`` the fill figure covers only the two symbols of the 127-entry
 table, the longest fill of a legal table (specification, section 6). The
 mapper reads as in ``workload``, the table is committed during the symbol
 before, and its users' chunks are queued from the start, so the interval is
-again an upper bound on the fill time. The run also fails when the interval
-exceeds ``FILL_CYCLES`` by more than 4 cycles, which shows that it measures
-the fill and not a wait for the mapper or a table. The last entry's RU lies
-inside the grid, so the fill includes the filler's step over it. The run
-gives an interval of 2,566 cycles for a ``FILL_CYCLES`` of 2,564. The latency figure covers
-every request of the run.
+again an upper bound on the fill time. The fill ends after the mapper has
+released the symbol before, so the run also fails unless the interval is
+``FILL_CYCLES`` plus 2 (section 1.3), which shows that it measures the fill
+and not a wait for the mapper or a table. The last entry's RU lies inside the
+grid, so the fill includes the filler's step over it. The run gives an
+interval of 2,566 cycles for a ``FILL_CYCLES`` of 2,564. The latency figure
+covers every request of the run.
 
 In ``malformed`` the drop figure covers the second symbol of a table in
 which two four-stream 484-tone users at 4096-QAM overlap a 996-tone user on
 stream 0 and are dropped there (specification, section 6.2). The mapper
 reads as in ``workload``, the table is active before that fill starts, and
-every chunk is queued from the start, so the same 4-cycle bound against
-``FILL_CYCLES`` applies. The run gives an interval of 2,711 cycles
+every chunk is queued from the start, so the interval must again be
+``FILL_CYCLES`` plus 2. The run gives an interval of 2,711 cycles
 for a ``FILL_CYCLES`` of 2,709. It prints no ``fill_cycles``, because the
 limit holds for legal tables only.
 

@@ -240,3 +240,19 @@ layout. The record is runs/release_3_0.rst.
   on ``signoff/txfa_fast.toml`` and on ``signoff/txfa.toml``: lock 2 of 2
   and size 2 of 2 at both grades; ``synth_cells`` 53,342, of which 53,204
   are counted against the bar of 75,000 (buffers and ties aside).
+
+Release 3.0.1 runs
+==================
+
+Runs 57 to 61 are those of release 3.0.1 (runs/release_3_0_1.rst).
+
+- Run 60, clean clone of ``90be27a``, empty build folder: ``make handoff
+  NUM_CORES=8`` (DEF MD5 ``661f9526``, views equal to those committed),
+  ``signoff run -j 7 --record`` at both grades side by side and ``make
+  own-checks``: SIGNOFF PASS ``txfa_fast`` (setup +33.3 ps, hold +10.2 ps,
+  84.50 mW, IR 1.49%) and SIGNOFF PASS ``txfa`` (setup +63.5 ps, 78.50 mW,
+  IR 1.38%), own checks 7 passed. Mutants 29 of 30: mutant 20 (the bridge's
+  ring-release synchronizer stuck at 1 in its reset branch) survived.
+- CI on a clean clone of ``90be27a`` with an empty HOME: 4 passed, 0
+  failed, 1,356 s.
+

@@ -1,33 +1,33 @@
 name,figure,value
 txfa,bench_drop_fill_cycles,2711
-txfa,bench_fill_cycles,2101
+txfa,bench_fill_cycles,2088
 txfa,bench_read_latency,4
-txfa,cell_area_um2,8655.26
+txfa,cell_area_um2,8746.85
 txfa,core_area_um2,69442.8
 txfa,die_area_um2,71738.3
-txfa,excepted_endpoints,316
+txfa,excepted_endpoints,324
 txfa,exceptions,12
-txfa,hold_slack_ns,0.008037
+txfa,hold_slack_ns,0.01019
 txfa,max_delays_ns,0.962
 txfa,period_ns,0.962
-txfa,power_mw,78.0467
-txfa,setup_slack_ns,0.075202
-txfa,synth_cells,53342
-txfa,timed_endpoints,41456
-txfa,wire_length_um,382112
+txfa,power_mw,78.4952
+txfa,setup_slack_ns,0.0635
+txfa,synth_cells,54395
+txfa,timed_endpoints,41600
+txfa,wire_length_um,384913
 txfa_fast,bench_drop_fill_cycles,2711
-txfa_fast,bench_fill_cycles,2101
+txfa_fast,bench_fill_cycles,2088
 txfa_fast,bench_read_latency,4
-txfa_fast,cell_area_um2,8655.26
+txfa_fast,cell_area_um2,8746.85
 txfa_fast,core_area_um2,69442.8
 txfa_fast,die_area_um2,71738.3
-txfa_fast,excepted_endpoints,316
+txfa_fast,excepted_endpoints,324
 txfa_fast,exceptions,12
-txfa_fast,hold_slack_ns,0.008037
+txfa_fast,hold_slack_ns,0.01019
 txfa_fast,max_delays_ns,0.893
 txfa_fast,period_ns,0.893
-txfa_fast,power_mw,84.0563
-txfa_fast,setup_slack_ns,0.032935
-txfa_fast,synth_cells,53342
-txfa_fast,timed_endpoints,41456
-txfa_fast,wire_length_um,382112
+txfa_fast,power_mw,84.5006
+txfa_fast,setup_slack_ns,0.033287
+txfa_fast,synth_cells,54395
+txfa_fast,timed_endpoints,41600
+txfa_fast,wire_length_um,384913

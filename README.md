@@ -1,5 +1,21 @@
 # Yarra-TXFA
 
+**Release 3.0.1** repairs three faults of release 3.0's RTL and is a new
+layout of the repaired RTL with 3.0's outline, pins, pin order and abstract
+(byte-identical), signed off again at both grades with 3.0's goals. Pilots
+now stand at the positions of the standard's 80 MHz tone plan for the RU's
+place in its subblock, which the new entry field `index` (bits 50:45) gives;
+the fill time behind `FILL_CYCLES` and `STATUS.fill_late` runs to the end
+of the fill, so lane work after a stream's last write is counted; and the
+register bridge waits while `ring_rst_n` is low, so the core executes no
+access that the ring node raised before its own reset acted
+([doc/interface.rst](doc/interface.rst), sections 3.1, 6.3, 8.2 to 8.4).
+The RTL is frozen at commit `1ea79f2`. Run 60 (a clean clone of `90be27a`
+with an empty build folder: `make handoff NUM_CORES=8`, both grades'
+`signoff run -j 7 --record` side by side, and `make own-checks` on the
+built layout, the steps of `make signoff`) gave SIGNOFF PASS txfa_fast and SIGNOFF PASS txfa (28 checks passed each; lock not applicable outside the project folder) with every goal, and the own checks 7 passed. The record
+is [runs/release_3_0_1.rst](runs/release_3_0_1.rst).
+
 **Release 3.0** is the chip's 1.12 GHz speed grade: release 2.1's function
 closed at 893 ps on one layout that is signed off at 1.12 GHz
 (`signoff/txfa_fast.toml`) and at 1.04 GHz (`signoff/txfa.toml`), so that
@@ -47,7 +63,8 @@ on ASAP7 on a seven-layer stack (M1 to M7) and signed off at 1.12 GHz
 
 | Release | Commit | Runs | Rebuild |
 |---|---|---|---|
-| 3.0 | `5748765` (RTL freeze `189f10a`) | 53, 54, 55 ([runs/release_3_0.rst](runs/release_3_0.rst)) | `make NUM_CORES=8` from a clean checkout: `build/pnr/results/6_final.def`, MD5 `c2dac03db6a978ec39fdc5e5f5ba8243` (run 53) |
+| 3.0.1 | `90be27a` (RTL freeze `1ea79f2`) | 56 to 61 ([runs/release_3_0_1.rst](runs/release_3_0_1.rst)) | `make NUM_CORES=8` from a clean checkout: `build/pnr/results/6_final.def`, MD5 `661f952664bd00df7e7fd6d62415f80f` (runs 57, 58 and 60) |
+| 3.0 | `5748765` (RTL freeze `189f10a`) | 53, 54, 55 ([runs/release_3_0.rst](runs/release_3_0.rst)) | `git worktree add ../txfa-3.0 5748765 && cd ../txfa-3.0 && make NUM_CORES=8`: `build/pnr/results/6_final.def`, MD5 `c2dac03db6a978ec39fdc5e5f5ba8243` (run 53; not rebuilt since) |
 | 2.1 | `7f57b45` | 47, 48 ([runs/release_2_1.rst](runs/release_2_1.rst)) | `git worktree add ../txfa-2.x 2b841a5 && cd ../txfa-2.x && make NUM_CORES=8` builds 2.0 and then 2.1 on it: `build/eco/results/6_final.def`, MD5 `91f04e7c696225e424d4fbc22c58a7d4` (run 47, rebuilt in run 51 in 301 s) |
 | 2.0 | `525ff9d` (RTL freeze `13336c4`) | 44, 45, 47 ([runs/release_2_0.rst](runs/release_2_0.rst)) | the same `make` in 2.1's worktree: `build/pnr/results/6_final.def`, MD5 `ae0aac9cf6c7af0b76ef83d6e0f2d6a6` (run 44, rebuilt in runs 47 and 51) |
 | 1.1 | `2a59ebf` | 27, 28 ([runs/release_1_1.rst](runs/release_1_1.rst)) | `git worktree add ../txfa-1.1 2a59ebf && cd ../txfa-1.1 && make NUM_CORES=8`: the ECO's DEF `build/eco/results/6_final.def`, MD5 `0f8636b74831d3d409f2086bc15db2c5` (run 27, rebuilt in runs 39 and 44, and beside run 47 in 545 s) |
