@@ -438,10 +438,12 @@ write to ``CONTROL``, are not run.
 3 Figures
 =========
 
-The ``workload`` and ``ppdu`` runs print the first two figures below, and
-the sign-off takes the largest value of each over the runs. The
-``malformed`` run prints the third, for a table with drops, to which the
-fill limit does not apply. The table defines them.
+The ``workload`` and ``ppdu`` runs print the first two figures below. The
+sign-off takes each figure from run ``workload`` (``bench_fill_cycles``, 2,088
+cycles) and gives the smallest and largest over the runs as
+``bench_min_fill_cycles`` and ``bench_max_fill_cycles`` (2,566, from
+``ppdu``). The ``malformed`` run prints the third, for a table with drops,
+to which the fill limit does not apply. The table defines them.
 
 ======================== ========================================================
 Figure                   Measurement
@@ -524,3 +526,11 @@ The testbench does not check the following.
   ``fill_late`` is set.
 * Check code 1 for a lane index of ``LANES`` or more, which the 3-bit lane
   field cannot express at eight lanes.
+* Mutant 20 of the sign-off's full draw, which resets the first stage of the
+  register bridge's ring release synchronizer (``rtl/sync_2ff.sv``, instance
+  ``u_ring_release_sync``) to 1. It changes the synchronized ring release
+  only in the two cycles after a core reset, while the bridge's 32-cycle
+  reset guard holds it in its reset wait, and by reasoning on the RTL no port
+  can show it; this was not proved. With it
+  the sign-off gives lines 100% (808 of 808), branches 99.4% (354 of 356)
+  and mutants 29 of 30 and 20 of 20.
