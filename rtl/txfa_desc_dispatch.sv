@@ -188,7 +188,7 @@ module txfa_desc_dispatch #(
   end
 
   assign legal_ok = (entry_ru <= RU_996) && (entry_mod <= MOD_QAM4096)
-                    && (entry_index <= ru_index_last(entry_ru));
+                    && ru_index_valid(entry_ru, entry_index);
   assign range_ok = ~entry_last_tone[11];
   assign order_ok = ~last_valid[check_stream] || (entry_start > last_end[check_stream]);
 

@@ -103,7 +103,7 @@ package txfa_lane_pkg;
 
   // Position of pilot m within the lowest RU of its size in an 80 MHz
   // subblock, given relative to the RU's first tone (IEEE Std 802.11be-2024,
-  // clause 36, pilot subcarriers of the 80 MHz tone plan). The 26- and
+  // clause 36, pilot subcarriers of the 80 MHz EHT tone plan). The 26- and
   // 52-tone RUs take the pilots of the 26-tone set, the 106- to 484-tone
   // RUs those of their own set, and the 996-tone RU has the subblock's five
   // DC nulls removed.
@@ -120,9 +120,9 @@ package txfa_lane_pkg;
     table_106 = '{10'd5, 10'd31, 10'd73, 10'd99};
     table_242 = '{10'd6, 10'd32, 10'd74, 10'd100, 10'd140, 10'd166, 10'd208, 10'd234};
     table_484 = '{10'd6,   10'd32,  10'd74,  10'd100, 10'd140, 10'd166, 10'd208, 10'd234,
-                  10'd248, 10'd274, 10'd316, 10'd342, 10'd382, 10'd408, 10'd450, 10'd476};
-    table_996 = '{10'd32,  10'd100, 10'd166, 10'd234, 10'd274, 10'd342, 10'd408, 10'd476,
-                  10'd519, 10'd587, 10'd653, 10'd721, 10'd761, 10'd829, 10'd895, 10'd963};
+                  10'd249, 10'd275, 10'd317, 10'd343, 10'd383, 10'd409, 10'd451, 10'd477};
+    table_996 = '{10'd32,  10'd100, 10'd166, 10'd234, 10'd280, 10'd348, 10'd414, 10'd482,
+                  10'd513, 10'd581, 10'd647, 10'd715, 10'd761, 10'd829, 10'd895, 10'd963};
     case (ru)
       RU_26:   return table_26[m[0]];
       RU_52:   return table_52[m[1:0]];

@@ -59,25 +59,31 @@ package txfa_pkg;
 
   // Pilot shift of an RU from its index: bit 0 puts pilot 0, bit 1 every
   // other pilot, one tone above its position in the lowest RU of the size
-  // (IEEE Std 802.11be-2024, clause 36, pilot subcarriers of the 80 MHz
-  // tone plan). RUs above the subblock's centre mirror those below it; of
-  // the 26-tone RUs, 5 and 14 and their mirrors 33 and 24 break the pattern
-  // of their half, and RU 19 straddles the centre.
+  // (IEEE Std 802.11be-2024, clause 36, pilot subcarriers of the 80 MHz EHT
+  // tone plan). RUs above the subblock's centre mirror those below it, so
+  // the shift of index i there is the inverse of that of the last index less
+  // i. The 26-tone RU of index 18 is not in the plan; entry check 2 drops it
+  // (ru_index_valid). The 484- and 996-tone RUs take no shift.
   function automatic logic [1:0] ru_pilot_shift(input logic [2:0] ru, input logic [5:0] index);
+    logic [5:0] below;
+    logic       raised;
     case (ru)
       RU_26: begin
-        if (index == 6'd18)                         return 2'b01;
-        else if (index == 6'd4  || index == 6'd13)  return 2'b11;
-        else if (index == 6'd23 || index == 6'd32)  return 2'b00;
-        else if (index > 6'd18)                     return 2'b11;
-        else                                        return 2'b00;
+        below  = (index > 6'd18) ? 6'd36 - index : index;
+        raised = (below == 6'd4) || (below >= 6'd9 && below != 6'd13);
+        return {2{raised ^ (index > 6'd18)}};
       end
-      RU_52:   return {2{index >= 6'd8}};
-      RU_106:  return {2{index >= 6'd4}};
-      RU_242:  return {2{index >= 6'd2}};
-      RU_484:  return {2{index >= 6'd1}};
+      RU_52:   return {2{index[2]}};
+      RU_106:  return {2{index[1]}};
+      RU_242:  return {2{index[0]}};
       default: return 2'b00;
     endcase
+  endfunction
+
+  // An index that names an RU of the plan: at most the last of its size, and
+  // not the 26-tone index 18, which the 80 MHz EHT tone plan leaves undefined
+  function automatic logic ru_index_valid(input logic [2:0] ru, input logic [5:0] index);
+    return (index <= ru_index_last(ru)) && !(ru == RU_26 && index == 6'd18);
   endfunction
 
   // Tones in an RU
