@@ -167,8 +167,8 @@ Bits    Field          Meaning
                        less one in the 80 MHz tone plan (IEEE Std
                        802.11be-2024, clause 36, resource unit locations),
                        counted from the subblock's lowest subcarrier; 0 to 36
-                       for 26 tones, 0 to 15 for 52, 0 to 7 for 106, 0 to 3
-                       for 242, 0 or 1 for 484 and 0 for 996
+                       except 18 for 26 tones, 0 to 15 for 52, 0 to 7 for
+                       106, 0 to 3 for 242, 0 or 1 for 484 and 0 for 996
 63:51   reserved       0
 ======= ============== ======================================================
 
@@ -176,6 +176,13 @@ An RU occupies tones ``start`` to ``start + size - 1`` of the grid. A
 2x996-tone RU is two entries, one for each 80 MHz subblock. The placement of
 grid tones on subcarriers, with the DC and guard nulls, is made downstream;
 the lane takes only the RU's pilot positions from ``index`` (section 6.3).
+The tone plan defines no 26-tone RU 19, so an entry with RU size 26 and
+``index`` 18 is dropped by check 2 (section 3.2), as is an entry whose
+``index`` lies above the last of its size.
+
+Only the ``lane`` fields of the streams in an entry's mask are read, and the
+fields of the other streams are ignored. The header's ``binding`` bits of a
+lane at or above ``LANES`` are ignored as well.
 
 3.2 Entry checks
 ----------------
@@ -190,8 +197,9 @@ Code   Check                                                  Lane's chunk
 ====== ====================================================== ===============
 1      ``lane`` for ``s`` is below ``LANES`` and the header    none is sent
        binds that lane to ``s``
-2      ``ru`` and ``mod`` are legal, and ``index`` is at      discarded
-       most the last of the size (section 3.1)
+2      ``ru`` and ``mod`` are legal, and ``index`` names an   discarded
+       RU of the tone plan (at most the last of its size,
+       and not 18 for 26 tones, section 3.1)
 3      the last tone, ``start + size - 1``, is at most 2,047  discarded
 4      ``start`` lies above the last tone of the last         discarded
        accepted entry of stream ``s``
@@ -230,7 +238,8 @@ PPDU.
 The coded bits of one entry on one stream in one symbol form a chunk. A
 chunk starts on a new word and its last word carries ``enc_last``. For each
 symbol of a PPDU, the encoder sends lane ``L`` one chunk for each entry, in
-table order, that names ``L`` for a stream that the header binds ``L`` to.
+table order, that names ``L`` for a stream of its mask that the header binds
+``L`` to.
 Every lane of a user receives the user's whole coded stream of the symbol.
 
 A lane uses the first ``Ncbps = Nsd * Nbpscs * Nss`` bits of a chunk. A chunk
@@ -305,15 +314,19 @@ QPSK       2        23170
 ----------
 
 Pilot tones lie at fixed positions within the RU, given relative to its
-first tone. They are the pilot subcarriers of the 80 MHz tone plan (IEEE Std
-802.11be-2024, clause 36, pilot subcarriers), which a 160 MHz segment uses in
-each of its two 80 MHz subblocks. The 26- and 52-tone RUs carry pilots of
-the 26-tone set, the 106-, 242- and 484-tone RUs pilots of their common set,
-and the 996-tone RU its own. The 996-tone RU is taken without the subblock's
-five DC nulls, and the 26-tone RU 19, which lies across them, as its 26
-tones. Pilot sets and RU locations are symmetric about the subblock's
-centre, so an RU above the centre has its pilots at the mirror images
-``size - 1 - r`` of the positions ``r`` of its mirror RU below the centre.
+first tone. They are the pilot subcarriers of the 80 MHz EHT tone plan (IEEE
+Std 802.11be-2024, clause 36, pilot subcarriers), which a 160 MHz segment
+uses in each of its two 80 MHz subblocks. Each 40 MHz half of the subblock
+holds the 26- to 484-tone RUs of the 40 MHz tone plan, shifted by 256
+subcarriers, and the 26-tone RU 19 at the subblock's centre is not defined.
+The 26- and 52-tone RUs carry pilots of the 26-tone set, the 106-, 242- and
+484-tone RUs pilots of their common set, and the 996-tone RU its own.
+Positions count the RU's tones from its first with the nulls inside it
+skipped, which are the five nulls between the two 242-tone halves of a
+484-tone RU and the subblock's five DC nulls in the 996-tone RU. Pilot sets
+and RU locations are symmetric about the subblock's centre, so an RU above
+the centre has its pilots at the mirror images ``size - 1 - r`` of the
+positions ``r`` of its mirror RU below the centre.
 
 The first table gives the positions in the RU of ``index`` 0, the lowest RU
 of its size in the subblock.
@@ -325,34 +338,33 @@ RU      Nsd   Npil  Pilot positions at ``index`` 0
 52      48    4     5, 19, 31, 45
 106     102   4     5, 31, 73, 99
 242     234   8     6, 32, 74, 100, 140, 166, 208, 234
-484     468   16    6, 32, 74, 100, 140, 166, 208, 234, 248, 274, 316, 342,
-                    382, 408, 450, 476
-996     980   16    32, 100, 166, 234, 274, 342, 408, 476, 519, 587, 653, 721,
+484     468   16    6, 32, 74, 100, 140, 166, 208, 234, 249, 275, 317, 343,
+                    383, 409, 451, 477
+996     980   16    32, 100, 166, 234, 280, 348, 414, 482, 513, 581, 647, 715,
                     761, 829, 895, 963
 ======= ===== ===== =============================================================
 
-In the other RUs, some pilots lie one tone above these positions. The second
-table gives them by ``index`` (section 3.1); an index not listed for a size
-has the positions of the first table.
+In the other RUs of 26 to 242 tones, the pilots lie either at these
+positions or each one tone above them. The second table gives, by ``index``
+(section 3.1), the RUs whose pilots lie one tone above. An index not listed
+for a size has the positions of the first table (the 26-tone ``index`` 18
+names no RU, section 3.1).
 
 ======= ============================== ===================================
 RU      ``index``                      Pilot positions
 ======= ============================== ===================================
-26      4, 13, 19 to 22, 24 to 31,     6, 20
-        33 to 36
-26      18 (RU 19, across the DC       6, 19
-        nulls)
-52      8 to 15                        6, 20, 32, 46
-106     4 to 7                         6, 32, 74, 100
-242     2, 3                           7, 33, 75, 101, 141, 167, 209, 235
-484     1                              7, 33, 75, 101, 141, 167, 209, 235,
-                                       249, 275, 317, 343, 383, 409, 451,
-                                       477
+26      4, 9 to 12, 14 to 17, 23,      6, 20
+        28 to 31, 33 to 36
+52      4 to 7, 12 to 15               6, 20, 32, 46
+106     2, 3, 6, 7                     6, 32, 74, 100
+242     1, 3                           7, 33, 75, 101, 141, 167, 209, 235
 ======= ============================== ===================================
 
-Of the 26-tone RUs below the centre, RUs 5 and 14 (``index`` 4 and 13) have
-their pilots one tone above the others, and so their mirrors RUs 33 and 24
-(``index`` 32 and 23) have them one tone below the others of their half.
+For the 26- to 242-tone RUs, the mirror images of the positions of the first
+table are those positions one tone above, and an RU above the centre is
+listed when its mirror RU below the centre is not. The 484- and 996-tone
+position sets are their own mirror images, and both 484-tone RUs have the
+positions of the first table.
 
 Pilot ``m`` (0 for the lowest position) of symbol ``n`` of the PPDU takes
 the BPSK level ``p(n+4 mod 127) * psi(m)``, on I with Q = 0, where ``p`` is
@@ -493,9 +505,11 @@ Addr  Name              Type  Reset        Contents
                                            ``early``, 5 ``table_long``, 6
                                            ``symbols_zero``, 7 ``fill_late``
                                            (release 1.1)
-0x04  ``DROP``          RO    0            last drop: bits 6:0 entry index
-                                           (0 for table word 1),
-                                           9:8 stream, 12:10 check code
+0x04  ``DROP``          RO    0            the last drop in time (the
+                                           checks of the four pointers run
+                                           one at a time): bits 6:0 entry
+                                           index (0 for table word 1), 9:8
+                                           stream, 12:10 check code
 0x05  ``SYMBOLS``       RO    0            symbols filled since reset
 0x06  ``PPDUS``         RO    0            tables retired since reset
 0x07  ``FILL_CYCLES``   RO    0            bits 11:0 largest fill time since
@@ -504,6 +518,26 @@ Addr  Name              Type  Reset        Contents
 ===== ================= ===== ============ ======================================
 
 A read of an unused address (9 to 255) returns an error response with data 0.
+
+Each cause sets its ``STATUS`` bit at the edge given in the table below. A
+write of 1 to a bit clears it at the edge at which the write is executed,
+unless a cause sets the bit at the same edge. The set then wins, and the bit
+is 1.
+
+============================ ==================================================
+``STATUS`` bit               Set at
+============================ ==================================================
+3:0 ``drop``, bit ``s``      the edge at which ``DROP`` records the drop on
+                             stream ``s``, during the fill that drops the
+                             entry and before the fill ends
+4 ``early``                  the second edge after the edge that samples a
+                             request outside the read window (section 5)
+5 ``table_long``             the edge after the one that takes the 129th word
+                             of a burst, and after each later word of it
+6 ``symbols_zero``           the edge after the one that takes a header with
+                             ``symbols`` 0
+7 ``fill_late``              the edge after a late fill ends (section 8.4)
+============================ ==================================================
 
 Fill time is counted from the cycle in which the fill starts (section 8.4
 gives when a fill may start) to the cycle in which it ends, as the number of
@@ -540,8 +574,8 @@ when the fill ends                                  mapper samples the symbol's
                                                     ``p - 1`` in section 5)
 a fill time of 2,600 or less                        no change
 write of 1 to bit 7                                 bit cleared
-write of 1 to bit 7 at the edge at which the bit    bit set: the set wins
-is set
+write of 1 to bit 7 at the edge at which the bit    bit set: the set wins, as
+is set                                              for every bit (section 8.3)
 write of 0 to bit 7                                 no change
 core reset alone                                    bit cleared, and held clear
                                                     for as long as the reset

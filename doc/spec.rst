@@ -21,17 +21,21 @@ in the chip's faster grade at 1.12 GHz (893 ps), seven times the sample
 rate. Release 3.0 is one layout signed off at both grades (section 1.3).
 
 Ports, word formats, registers and the exact processing are given in the
-interface datasheet (doc/interface.rst). This document gives the structure,
-the memories, the clocking and the physical plan.
+Yarra-TXFA interface datasheet. This document gives the structure, the
+memories, the clocking and the physical plan.
 
 1.1 Standards followed
 ----------------------
 
 The lane follows IEEE Std 802.11be-2024, clause 36 (EHT PHY), in its
-subclauses on the stream parser, constellation mapping, pilot subcarriers
-and the LDPC tone mapper, and IEEE Std 802.11-2020, clause 17, for the pilot
-polarity sequence. The values that a test needs are typed into the
-interface datasheet, section 6.
+subclauses on the stream parser, constellation mapping and the LDPC tone
+mapper, and IEEE Std 802.11-2020, clause 17, for the pilot polarity
+sequence. Its pilots lie on the pilot subcarriers of the 80 MHz EHT tone
+plan of clause 36, which the segment uses in each of its two 80 MHz
+subblocks, for RUs of 26 to 996 tones. The plan has no 26-tone RU 19, and
+the dispatcher drops an entry that names it (interface datasheet, section
+3.2). The values that a test needs are typed into the interface datasheet,
+sections 3 and 6.
 
 1.2 Targets
 -----------
