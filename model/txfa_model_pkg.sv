@@ -123,6 +123,12 @@ package txfa_model_pkg;
     endcase
   endfunction
 
+  // RUs of the 80 MHz EHT tone plan (IEEE Std 802.11be-2024, clause 36): every index
+  // below the count but the 26-tone index 18, which names no RU
+  function automatic bit ru_defined(int ru, int index);
+    return ru >= 0 && ru <= 5 && index >= 0 && index < ru_count(ru) && !(ru == 0 && index == 18);
+  endfunction
+
   function automatic int pilot_count(int ru);
     case (ru)
       0:       return 2;
@@ -258,7 +264,7 @@ package txfa_model_pkg;
           if (mask[e][s]) begin
             if (lane[e][s] >= LANES || binding[lane[e][s]] != s)
               code[e][s] = 1;
-            else if (ru[e] > 5 || modulation[e] > 6 || index[e] >= ru_count(ru[e]))
+            else if (ru[e] > 5 || modulation[e] > 6 || !ru_defined(ru[e], index[e]))
               code[e][s] = 2;
             else if (start[e] + ru_size(ru[e]) - 1 > TONES - 1)
               code[e][s] = 3;
@@ -369,19 +375,19 @@ package txfa_model_pkg;
     txfa_ppdu  ppdus[$];
     int        total_symbols;
 
-    // Pilot positions by RU size and index (interface datasheet, section 6.3)
+    // Pilot positions by RU size and index, counted from the RU's first tone with the
+    // nulls inside it skipped (80 MHz EHT tone plan, IEEE Std 802.11be-2024, clause 36).
+    // The 26-tone index 18 names no RU and has no pilots.
     function new();
       int       lowest26[2];
       int       raised26[2];
-      int       centre26[2];
       int       lowest52[4];
       int       raised52[4];
       int       lowest106[4];
       int       raised106[4];
       int       lowest242[8];
       int       raised242[8];
-      int       lowest484[16];
-      int       raised484[16];
+      int       pilots484[16];
       int       pilots996[16];
       int       lowest[6][16];
       int       raised[6][16];
@@ -389,16 +395,14 @@ package txfa_model_pkg;
       bit [6:0] state;
       lowest26  = '{5, 19};
       raised26  = '{6, 20};
-      centre26  = '{6, 19};
       lowest52  = '{5, 19, 31, 45};
       raised52  = '{6, 20, 32, 46};
       lowest106 = '{5, 31, 73, 99};
       raised106 = '{6, 32, 74, 100};
       lowest242 = '{6, 32, 74, 100, 140, 166, 208, 234};
       raised242 = '{7, 33, 75, 101, 141, 167, 209, 235};
-      lowest484 = '{6, 32, 74, 100, 140, 166, 208, 234, 248, 274, 316, 342, 382, 408, 450, 476};
-      raised484 = '{7, 33, 75, 101, 141, 167, 209, 235, 249, 275, 317, 343, 383, 409, 451, 477};
-      pilots996 = '{32, 100, 166, 234, 274, 342, 408, 476, 519, 587, 653, 721, 761, 829, 895, 963};
+      pilots484 = '{6, 32, 74, 100, 140, 166, 208, 234, 249, 275, 317, 343, 383, 409, 451, 477};
+      pilots996 = '{32, 100, 166, 234, 280, 348, 414, 482, 513, 581, 647, 715, 761, 829, 895, 963};
       for (int m = 0; m < 16; m++) begin
         lowest[0][m] = (m < 2) ? lowest26[m] : -1;
         raised[0][m] = (m < 2) ? raised26[m] : -1;
@@ -408,17 +412,15 @@ package txfa_model_pkg;
         raised[2][m] = (m < 4) ? raised106[m] : -1;
         lowest[3][m] = (m < 8) ? lowest242[m] : -1;
         raised[3][m] = (m < 8) ? raised242[m] : -1;
-        lowest[4][m] = lowest484[m];
-        raised[4][m] = raised484[m];
+        lowest[4][m] = pilots484[m];
+        raised[4][m] = pilots484[m];
         lowest[5][m] = pilots996[m];
         raised[5][m] = pilots996[m];
       end
       for (int r = 0; r < 6; r++)
         for (int i = 0; i < 37; i++)
           for (int m = 0; m < 16; m++)
-            pilot_at[r][i][m] = raised_pilots(r, i) ? raised[r][m] : lowest[r][m];
-      for (int m = 0; m < 2; m++)
-        pilot_at[0][18][m] = centre26[m];
+            pilot_at[r][i][m] = !ru_defined(r, i) ? -1 : raised_pilots(r, i) ? raised[r][m] : lowest[r][m];
 
       // Data subcarriers and tone mapper
       for (int r = 0; r < 6; r++)
@@ -426,6 +428,8 @@ package txfa_model_pkg;
           int t;
           int nsd;
           int distance;
+          if (!ru_defined(r, i))
+            continue;
           t = 0;
           for (int position = 0; position < ru_size(r); position++) begin
             bit pilot;
@@ -455,14 +459,17 @@ package txfa_model_pkg;
       total_symbols = 0;
     endfunction
 
-    // Indices of the second table of section 6.3, whose pilots lie one tone above
+    // Indices whose pilots lie one tone above those of the lowest RU of their size: the
+    // 26-tone RUs 5, 10 to 13, 15 to 18, 24, 29 to 32 and 34 to 37, and the 52-, 106- and
+    // 242-tone RUs of the second and fourth 20 MHz of the subblock; none of 484 and 996
+    // tones, whose lists hold both halves
     function bit raised_pilots(int r, int i);
       case (r)
-        0:       return i == 4 || i == 13 || (i >= 19 && i != 23 && i != 32);
-        1:       return i >= 8;
-        2:       return i >= 4;
-        3:       return i >= 2;
-        4:       return i >= 1;
+        0:       return i == 4 || (i >= 9 && i <= 12) || (i >= 14 && i <= 17) || i == 23 ||
+                        (i >= 28 && i <= 31) || i >= 33;
+        1:       return (i & 4) != 0;
+        2:       return (i & 2) != 0;
+        3:       return (i & 1) != 0;
         default: return 0;
       endcase
     endfunction

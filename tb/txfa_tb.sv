@@ -267,6 +267,15 @@ module txfa_tb;
   int        fill_max        = 0;
   int        latency_max     = 0;
 
+  // A table whose symbols lie from tally_first to before tally_end has its wrong tones
+  // counted by entry rather than reported one by one, so that every RU of the table is
+  // judged before the error limit ends the run; tally_report gives the flagged RUs.
+  txfa_ppdu  tally_ppdu      = null;
+  int        tally_first     = 0;
+  int        tally_end       = 0;
+  int        tally_tones[int];
+  string     tally_text[int];
+
   // Expected register state
   bit [7:0]  status_expect   = '0;
   int        drop_candidates[$];
@@ -326,32 +335,42 @@ module txfa_tb;
   // 80 MHz tone plan (IEEE Std 802.11be-2024, clause 36)
   // ==========================================================================
 
-  // Subcarriers relative to the subblock's centre. Each list holds the first subcarrier
-  // of the RUs below the centre; an RU above it is the mirror of one below.
-  localparam int PLAN_26_FIRST[18]  = '{-499, -473, -445, -419, -392, -365, -339, -311, -285, -257, -231,
-                                        -203, -177, -150, -123, -97, -69, -43};
-  localparam int PLAN_52_FIRST[8]   = '{-499, -445, -365, -311, -257, -203, -123, -69};
-  localparam int PLAN_106_FIRST[4]  = '{-499, -365, -257, -123};
-  localparam int PLAN_242_FIRST[2]  = '{-500, -258};
+  // Subcarriers relative to the subblock's centre. Each 40 MHz half holds the 40 MHz
+  // layout shifted by 256 subcarriers. Each list holds the first subcarrier of the RUs
+  // below the centre; an RU above it is the mirror of one below, subcarrier k to -k. The
+  // 26-tone RU 19 (index 18) is not defined.
+  localparam int PLAN_26_FIRST[18]  = '{-499, -473, -445, -419, -392, -365, -339, -311, -285, -252, -226,
+                                        -198, -172, -145, -118, -92, -64, -38};
+  localparam int PLAN_52_FIRST[8]   = '{-499, -445, -365, -311, -252, -198, -118, -64};
+  localparam int PLAN_106_FIRST[4]  = '{-499, -365, -252, -118};
+  localparam int PLAN_242_FIRST[2]  = '{-500, -253};
   localparam int PLAN_484_FIRST[1]  = '{-500};
 
   // Pilot subcarriers, both signs
-  localparam int PLAN_PILOTS_SMALL[37] = '{10, 24, 38, 50, 64, 78, 92, 104, 118, 130, 144, 158, 172, 184, 198,
-                                           212, 226, 238, 252, 266, 280, 292, 306, 320, 334, 346, 360, 372,
-                                           386, 400, 414, 426, 440, 454, 468, 480, 494};
-  localparam int PLAN_PILOTS_LARGE[16] = '{24, 50, 92, 118, 158, 184, 226, 252, 266, 292, 334, 360, 400, 426,
+  localparam int PLAN_PILOTS_SMALL[36] = '{18, 32, 44, 58, 72, 86, 98, 112, 126, 140, 152, 166, 178, 192, 206,
+                                           220, 232, 246, 266, 280, 292, 306, 320, 334, 346, 360, 372, 386,
+                                           400, 414, 426, 440, 454, 468, 480, 494};
+  localparam int PLAN_PILOTS_LARGE[16] = '{18, 44, 86, 112, 152, 178, 220, 246, 266, 292, 334, 360, 400, 426,
                                            468, 494};
-  localparam int PLAN_PILOTS_996[8]    = '{24, 92, 158, 226, 266, 334, 400, 468};
+  localparam int PLAN_PILOTS_996[8]    = '{18, 86, 152, 220, 266, 334, 400, 468};
+
+  // 26-tone RUs (index) whose pilots no 52-tone RU holds
+  localparam int PLAN_26_ALONE[4] = '{4, 13, 23, 32};
 
   typedef int int_queue_t[$];
 
-  // Subcarriers of RU number index + 1 of a size, and the nulls inside it
-  function automatic void plan_span(int ru, int index, output int first, output int last,
-                                    output int null_low, output int null_high);
+  // Subcarriers of RU number index + 1 of a size, and the nulls inside it (none when
+  // null_low > null_high); 0 when the tone plan has no such RU
+  function automatic bit plan_span(int ru, int index, output int first, output int last,
+                                   output int null_low, output int null_high);
     int below_count;
     int mirror;
+    first     = 0;
+    last      = -1;
     null_low  = 1;
     null_high = 0;
+    if (ru < 0 || ru > 5 || index < 0 || index >= ru_count(ru) || (ru == 0 && index == 18))
+      return 0;
     case (ru)
       0:       below_count = 18;
       1:       below_count = 8;
@@ -365,14 +384,7 @@ module txfa_tb;
       last      = 500;
       null_low  = -2;
       null_high = 2;
-      return;
-    end
-    if (ru == 0 && index == 18) begin
-      first     = -16;
-      last      = 16;
-      null_low  = -3;
-      null_high = 3;
-      return;
+      return 1;
     end
     mirror = (index < below_count) ? index : ru_count(ru) - 1 - index;
     case (ru)
@@ -383,13 +395,28 @@ module txfa_tb;
       default: first = PLAN_484_FIRST[mirror];
     endcase
     last = first + ru_size(ru) - 1;
-    if (ru == 4)
-      last = -17;
-    if (index >= below_count) begin
-      mirror = first;
-      first  = -last;
-      last   = -mirror;
+    if (ru == 4) begin
+      last      = -12;
+      null_low  = -258;
+      null_high = -254;
     end
+    if (index >= below_count) begin
+      mirror    = first;
+      first     = -last;
+      last      = -mirror;
+      mirror    = null_low;
+      null_low  = -null_high;
+      null_high = -mirror;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit plan_defined(int ru, int index);
+    int first;
+    int last;
+    int null_low;
+    int null_high;
+    return plan_span(ru, index, first, last, null_low, null_high);
   endfunction
 
   function automatic bit plan_pilot(int ru, int k);
@@ -409,7 +436,8 @@ module txfa_tb;
     return 0;
   endfunction
 
-  // Tones of the RU, from its first, that carry the standard's pilot subcarriers
+  // Tones of the RU, from its first, that carry the standard's pilot subcarriers; none
+  // for an RU that the tone plan does not define
   function automatic int_queue_t plan_pilots(int ru, int index);
     int_queue_t positions;
     int         first;
@@ -417,7 +445,8 @@ module txfa_tb;
     int         null_low;
     int         null_high;
     int         position;
-    plan_span(ru, index, first, last, null_low, null_high);
+    if (!plan_span(ru, index, first, last, null_low, null_high))
+      return positions;
     position = 0;
     for (int k = first; k <= last; k++) begin
       if (k >= null_low && k <= null_high)
@@ -429,7 +458,44 @@ module txfa_tb;
     if (position != ru_size(ru))
       error($sformatf("bench: RU %0d of %0d tones spans %0d tones in the tone plan", index + 1, ru_size(ru),
                       position));
+    if (positions.size() != pilot_count(ru))
+      error($sformatf("bench: RU %0d of %0d tones holds %0d pilots in the tone plan, not %0d", index + 1,
+                      ru_size(ru), positions.size(), pilot_count(ru)));
     return positions;
+  endfunction
+
+  // Every pilot subcarrier of a size's set lies in exactly one RU of that size, but the
+  // pilots of the 26-tone RUs in PLAN_26_ALONE, which no 52-tone RU holds
+  function automatic void plan_check_once();
+    int held[1001];
+    int alone[1001];
+    int first;
+    int last;
+    int null_low;
+    int null_high;
+    alone = '{default: 0};
+    foreach (PLAN_26_ALONE[a])
+      if (plan_span(0, PLAN_26_ALONE[a], first, last, null_low, null_high))
+        for (int k = first; k <= last; k++)
+          if (plan_pilot(0, k))
+            alone[k + 500] = 1;
+    for (int r = 0; r < 6; r++) begin
+      held = '{default: 0};
+      for (int i = 0; i < ru_count(r); i++)
+        if (plan_span(r, i, first, last, null_low, null_high))
+          for (int k = first; k <= last; k++)
+            if (!(k >= null_low && k <= null_high) && plan_pilot(r, k))
+              held[k + 500]++;
+      for (int k = -500; k <= 500; k++) begin
+        int want;
+        if (!plan_pilot(r, k))
+          continue;
+        want = (r == 1 && alone[k + 500]) ? 0 : 1;
+        if (held[k + 500] != want)
+          error($sformatf("bench: pilot subcarrier %0d lies in %0d RUs of %0d tones in the tone plan, not %0d", k,
+                          held[k + 500], ru_size(r), want));
+      end
+    end
   endfunction
 
   // Pilot tones of every RU and the class of every tone of the read symbol, from the tone plan
@@ -440,10 +506,13 @@ module txfa_tb;
     for (int r = 0; r < 6; r++)
       for (int i = 0; i < ru_count(r); i++) begin
         int_queue_t pilots;
-        pilots = plan_pilots(r, i);
+        pilots.delete();
+        if (plan_defined(r, i))
+          pilots = plan_pilots(r, i);
         for (int m = 0; m < 16; m++)
           plan_pilot_at[r][i][m] = (m < pilots.size()) ? pilots[m] : -1;
       end
+    plan_check_once();
   endfunction
 
   function automatic void plan_classes(int g);
@@ -647,6 +716,8 @@ module txfa_tb;
                         cycle - head.at_edge, head.tone, head.at_edge));
       if ($isunknown(map_rsp_data))
         error($sformatf("unknown response data, tone %0d symbol %0d", head.tone, head.symbol));
+      else if (head.symbol >= tally_first && head.symbol < tally_end)
+        tally_response(head, map_rsp_data);
       else begin
         if (head.symbol >= 0)
           check_plan_class(head, map_rsp_data);
@@ -654,6 +725,120 @@ module txfa_tb;
           report_word_mismatch(head, map_rsp_data);
       end
     end
+  endfunction
+
+  function automatic void tally_start(txfa_ppdu p);
+    tally_ppdu  = p;
+    tally_first = model.total_symbols;
+    tally_end   = model.total_symbols + p.symbols;
+    tally_tones.delete();
+    tally_text.delete();
+  endfunction
+
+  // Entry of the tally table that holds tone t on stream s, or -1
+  function automatic int tally_entry(int s, int t);
+    for (int e = 0; e < tally_ppdu.entry_count; e++)
+      if (tally_ppdu.mask[e][s] && tally_ppdu.ru[e] <= 5 && t >= tally_ppdu.start[e] &&
+          t < tally_ppdu.start[e] + ru_size(tally_ppdu.ru[e]))
+        return e;
+    return -1;
+  endfunction
+
+  function automatic void tally_response(pending_t head, bit [155:0] seen);
+    for (int s = 0; s < STREAMS; s++) begin
+      bit [38:0] want;
+      bit [38:0] got;
+      bit [1:0]  plan_wants;
+      string     text;
+      int        e;
+      want       = head.expect_word[39*s +: 39];
+      got        = seen[39*s +: 39];
+      plan_wants = head.expect_class[2*s +: 2];
+      if (got == want && got[37:36] == plan_wants)
+        continue;
+      text = $sformatf("symbol %0d stream %0d tone %0d: want p%0d c%0d i%0d q%0d (tone plan c%0d)", head.symbol,
+                       s, head.tone, want[38], want[37:36], $signed(want[17:0]), $signed(want[35:18]), plan_wants);
+      text = $sformatf("%s got p%0d c%0d i%0d q%0d", text, got[38], got[37:36], $signed(got[17:0]),
+                       $signed(got[35:18]));
+      e = tally_entry(s, head.tone);
+      if (e < 0) begin
+        error(text);
+        continue;
+      end
+      if (!tally_tones.exists(e)) begin
+        tally_tones[e] = 0;
+        tally_text[e]  = text;
+      end
+      tally_tones[e]++;
+    end
+  endfunction
+
+  // Indices as ranges, such as 9-17, 19-27
+  function automatic string index_ranges(int indices[$]);
+    string text;
+    int    k;
+    indices.sort();
+    text = "";
+    k    = 0;
+    while (k < indices.size()) begin
+      int j;
+      j = k;
+      while (j + 1 < indices.size() && indices[j + 1] == indices[j] + 1)
+        j++;
+      if (text != "")
+        text = $sformatf("%s, ", text);
+      if (j > k)
+        text = $sformatf("%s%0d-%0d", text, indices[k], indices[j]);
+      else
+        text = $sformatf("%s%0d", text, indices[k]);
+      k = j + 1;
+    end
+    return text;
+  endfunction
+
+  function automatic bit tally_dropped(int e);
+    for (int s = 0; s < STREAMS; s++)
+      if (tally_ppdu.mask[e][s] && tally_ppdu.code[e][s] != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // One line for each flagged RU, and one error that lists them by size and index
+  function automatic void tally_report(string what);
+    string summary;
+    int    flagged;
+    int    wrong[$];
+    if (tally_ppdu == null)
+      return;
+    summary = "";
+    flagged = 0;
+    for (int r = 0; r < 6; r++)
+      for (int dropped = 0; dropped < 2; dropped++) begin
+        int indices[$];
+        for (int e = 0; e < tally_ppdu.entry_count; e++)
+          if (tally_tones.exists(e) && tally_ppdu.ru[e] == r && tally_dropped(e) == dropped)
+            indices.push_back(tally_ppdu.index[e]);
+        if (indices.size() == 0)
+          continue;
+        flagged += indices.size();
+        if (summary != "")
+          summary = $sformatf("%s; ", summary);
+        summary = $sformatf("%s%0d-tone %s", summary, ru_size(r), index_ranges(indices));
+        if (dropped)
+          summary = $sformatf("%s (the model drops it with check 2)", summary);
+      end
+    for (int e = 0; e < tally_ppdu.entry_count; e++)
+      if (tally_tones.exists(e))
+        $display("note: %s: RU of %0d tones index %0d (entry %0d, first tone %0d): %0d wrong reads, first %s",
+                 what, ru_size(tally_ppdu.ru[e]), tally_ppdu.index[e], e, tally_ppdu.start[e], tally_tones[e],
+                 tally_text[e]);
+    if (flagged > 0)
+      error($sformatf("%s: %0d of %0d RUs read back wrong: %s", what, flagged, tally_ppdu.entry_count, summary));
+    else
+      $display("note: %s: all %0d RUs read back as the model gives", what, tally_ppdu.entry_count);
+    tally_ppdu  = null;
+    tally_first = 0;
+    tally_end   = 0;
   endfunction
 
   function automatic void check_plan_class(pending_t head, bit [155:0] seen);
@@ -1170,7 +1355,14 @@ module txfa_tb;
       layout_bind(l, l % STREAMS);
   endfunction
 
-  // Random small RUs, one user each; faults adds malformed entries
+  // Index of a layout whose RUs are all legal: the 26-tone index 18 names no RU of the tone
+  // plan, so index 19 stands in for it. No random draw, so the layout's other draws stay.
+  function automatic int legal_index(int ru, int index);
+    return (ru == 0 && index == 18) ? 19 : index;
+  endfunction
+
+  // Random small RUs, one user each; faults adds malformed entries, and without faults a
+  // drawn 26-tone index 18 becomes 19
   function automatic txfa_ppdu layout_ofdma(int symbols, int max_ru, int fault_pct);
     int position;
     layout_start();
@@ -1188,6 +1380,8 @@ module txfa_tb;
       if (position + ru_size(ru) > TONES)
         break;
       index      = below(ru_count(ru));
+      if (fault_pct == 0)
+        index = legal_index(ru, index);
       start      = position;
       nss        = 1 + below(4);
       mask       = random_mask(nss);
@@ -1225,25 +1419,26 @@ module txfa_tb;
       int alternate;
       int index;
       alternate = ru % 2;
-      index     = (7 * variant + ru) % ru_count(ru);
+      index     = legal_index(ru, (7 * variant + ru) % ru_count(ru));
       case (variant)
         0: for (int u = 0; u < STREAMS; u++)
              layout_add(position, ru, (ru + u) % 7, 1 << u, lane_for(0, alternate), lane_for(1, alternate),
-                        2, 3, gains[(ru + u) % 8], (index + 5 * u) % ru_count(ru));
+                        2, 3, gains[(ru + u) % 8], legal_index(ru, (index + 5 * u) % ru_count(ru)));
         1: begin
           int mask_a;
           mask_a = (ru % 2) ? 4'b0011 : 4'b0101;
           layout_add(position, ru, (ru + 4) % 7, mask_a, lane_for(0, alternate), lane_for(1, alternate),
                      2, 3, gains[(ru + 4) % 8], index);
           layout_add(position, ru, (ru + 5) % 7, 4'b1111 & ~mask_a, lane_for(0, alternate),
-                     lane_for(1, alternate), 2, 3, gains[(ru + 5) % 8], ru_count(ru) - 1 - index);
+                     lane_for(1, alternate), 2, 3, gains[(ru + 5) % 8], legal_index(ru, ru_count(ru) - 1 - index));
         end
         2: layout_add(position, ru, (ru + 6) % 7, 4'b1111, lane_for(0, alternate), lane_for(1, alternate),
                       2, 3, gains[(ru + 6) % 8], index);
         default: begin
           layout_add(position, ru, below(7), 4'b1011, lane_for(0, alternate), lane_for(1, alternate),
-                     2, 3, (ru == 0) ? 0 : random_gain(), below(ru_count(ru)));
-          layout_add(position, ru, below(7), 4'b0100, 0, 0, 2, 0, random_gain(), below(ru_count(ru)));
+                     2, 3, (ru == 0) ? 0 : random_gain(), legal_index(ru, below(ru_count(ru))));
+          layout_add(position, ru, below(7), 4'b0100, 0, 0, 2, 0, random_gain(),
+                     legal_index(ru, below(ru_count(ru))));
         end
       endcase
       position = position + ru_size(ru) + 1 + ru;
@@ -1342,11 +1537,13 @@ module txfa_tb;
     return layout_finish(symbols);
   endfunction
 
-  // Every RU of the tone plan at its index, one single-stream user each, packed one null
-  // tone apart on each stream. Stream 0 takes the 26-tone RUs and both 484-tone RUs,
-  // stream 1 the 52-tone RUs and the 996-tone RU, stream 2 the 106- and 242-tone RUs and
-  // the 26-tone RUs whose pilots break the pattern of their half, stream 3 the 996-tone
-  // RU and the 106- and 52-tone RUs again at other tones.
+  // Every RU of every size at every index from 0 to the last of its size, one
+  // single-stream user each: 68 users in one table, among them the 26-tone index 18, which
+  // names no RU of the tone plan and is dropped with check 2. Largest first, each RU goes
+  // to the stream whose tones are least used so far, one to three null tones after the
+  // RU before it; the table lists the entries in order of their first tones, and each
+  // stream alternates its two lanes. Modulations run from BPSK to 4096-QAM by size and
+  // index.
   typedef struct packed {
     int start;
     int ru;
@@ -1357,7 +1554,7 @@ module txfa_tb;
   plan_entry_t plan_entries[$];
   int          plan_position[STREAMS];
 
-  function automatic void plan_place(int stream, int ru, int index);
+  function automatic void plan_place(int stream, int ru, int index, int gap);
     plan_entry_t entry;
     int          at;
     if (plan_position[stream] + ru_size(ru) > TONES) begin
@@ -1369,35 +1566,24 @@ module txfa_tb;
     while (at > 0 && plan_entries[at - 1].start > entry.start)
       at--;
     plan_entries.insert(at, entry);
-    plan_position[stream] += ru_size(ru) + 1;
+    plan_position[stream] += ru_size(ru) + gap;
   endfunction
 
   function automatic txfa_ppdu layout_plan(int symbols);
-    int odd[5];
     int count[STREAMS];
-    odd = '{4, 13, 18, 23, 32};
     plan_entries.delete();
-    for (int s = 0; s < STREAMS; s++)
-      plan_position[s] = s;
-    for (int i = 0; i < 37; i++)
-      plan_place(0, 0, i);
-    for (int i = 0; i < 2; i++)
-      plan_place(0, 4, i);
-    for (int i = 0; i < 16; i++)
-      plan_place(1, 1, i);
-    plan_place(1, 5, 0);
-    for (int i = 0; i < 8; i++)
-      plan_place(2, 2, i);
-    for (int i = 0; i < 4; i++)
-      plan_place(2, 3, i);
-    foreach (odd[i])
-      plan_place(2, 0, odd[i]);
-    plan_place(3, 5, 0);
-    for (int i = 7; i >= 0; i--)
-      plan_place(3, 2, i);
-    plan_place(3, 1, 0);
-    plan_place(3, 1, 8);
-    plan_place(3, 1, 15);
+    plan_position = '{default: 0};
+    for (int r = 5; r >= 0; r--)
+      for (int i = 0; i < ru_count(r); i++) begin
+        int s;
+        s = 0;
+        for (int t = 1; t < STREAMS; t++)
+          if (plan_position[t] < plan_position[s])
+            s = t;
+        plan_place(s, r, i, 1 + (plan_entries.size() % 3));
+      end
+    if (plan_entries.size() != 68)
+      error($sformatf("bench: the tone plan table holds %0d users, not 68", plan_entries.size()));
 
     layout_start();
     bind_standard();
@@ -1408,8 +1594,8 @@ module txfa_tb;
       s        = plan_entries[e].stream;
       lanes    = '{default: 0};
       lanes[s] = lane_for(s, count[s] % 2);
-      layout_add(plan_entries[e].start, plan_entries[e].ru, below(7), 1 << s, lanes[0], lanes[1], lanes[2],
-                 lanes[3], random_gain(), plan_entries[e].index);
+      layout_add(plan_entries[e].start, plan_entries[e].ru, (plan_entries[e].ru + plan_entries[e].index) % 7,
+                 1 << s, lanes[0], lanes[1], lanes[2], lanes[3], random_gain(), plan_entries[e].index);
       count[s]++;
     end
     return layout_finish(symbols);
@@ -1686,7 +1872,8 @@ module txfa_tb;
     if (model.mapped_at[5][0][1] != 20 || model.mapped_at[5][0][49] != 1)
       error("model: 996-tone mapper");
 
-    // Pilot positions of every RU against the tone plan
+    // Pilot positions of every RU of the tone plan against the model's table, and check 2
+    // for exactly the indices that name no RU of the plan
     plan_build();
     for (int r = 0; r < 6; r++)
       for (int i = 0; i < ru_count(r); i++)
@@ -1698,6 +1885,18 @@ module txfa_tb;
             error($sformatf("model: %0d pilots in RU %0d of %0d tones, the tone plan gives more", pilot_count(r),
                             i + 1, ru_size(r)));
         end
+    for (int r = 0; r < 6; r++)
+      for (int i = 0; i < 64; i++) begin
+        layout_start();
+        layout_bind(0, 0);
+        layout_add(0, r, 0, 4'b0001, 0, 0, 0, 0, 1024, i);
+        p = layout_finish(1);
+        if (plan_defined(r, i) && p.code[0][0] == 2)
+          error($sformatf("model: check code 2 for index %0d of %0d tones, an RU of the tone plan", i, ru_size(r)));
+        if (!plan_defined(r, i) && p.code[0][0] != 2)
+          error($sformatf("model: check code %0d for index %0d of %0d tones, which names no RU of the tone plan",
+                          p.code[0][0], i, ru_size(r)));
+      end
 
     // 26-tone BPSK at gain 1024 from tone 100: bits 0 to 3 are 1,0,1,1 and 16 to 23 are ones.
     // Pilots of symbol 1 take p(5) = -1.
@@ -1725,7 +1924,7 @@ module txfa_tb;
     if (g.word[0][126] != {1'b1, CLASS_UNALLOCATED, 36'd0} || g.word[1][100] != {1'b1, CLASS_UNALLOCATED, 36'd0})
       error("model: unallocated tones");
 
-    // The same RU as 26-tone RU 19, across the DC nulls: pilots at 6 and 19
+    // The 26-tone index 18 names no RU: check 2, and its tones stay unallocated
     layout_start();
     layout_bind(0, 0);
     layout_add(100, 0, 0, 4'b0001, 0, 0, 0, 0, 1024, 18);
@@ -1734,15 +1933,13 @@ module txfa_tb;
     model.reset();
     model.add(p);
     g = model.symbol(1);
-    if (g.word[0][105] != {1'b1, CLASS_DATA, 18'd0, -18'sd32768} ||
-        g.word[0][107] != {1'b1, CLASS_DATA, 18'd0, -18'sd32768} ||
-        g.word[0][118] != {1'b1, CLASS_DATA, 18'd0, 18'd32768} ||
-        g.word[0][120] != {1'b1, CLASS_DATA, 18'd0, 18'd32768} ||
-        g.word[0][125] != {1'b1, CLASS_DATA, 18'd0, 18'd32768})
-      error("model: data of 26-tone RU 19");
-    if (g.word[0][106] != {1'b1, CLASS_PILOT, 18'd0, -18'sd32768} ||
-        g.word[0][119] != {1'b1, CLASS_PILOT, 18'd0, -18'sd32768})
-      error("model: pilots of 26-tone RU 19");
+    if (p.code[0][0] != 2)
+      error($sformatf("model: check code %0d for the 26-tone index 18", p.code[0][0]));
+    for (int t = 100; t < 126; t++)
+      if (g.word[0][t] != {1'b1, CLASS_UNALLOCATED, 36'd0}) begin
+        error($sformatf("model: tone %0d of the dropped 26-tone index 18 is allocated", t));
+        break;
+      end
 
     // Index past the last of its size fails check 2
     layout_start();
@@ -2122,6 +2319,8 @@ module txfa_tb;
 
   task automatic run_modulations();
     bit [31:0] value;
+    int        first;
+    first = pulses;
     submit(layout_sizes(0, 2));
     submit(layout_sizes(1, 2));
     submit(layout_sizes(2, 2));
@@ -2129,9 +2328,9 @@ module txfa_tb;
     submit(layout_one_stream(1));
     submit_rotation(0);
     submit_rotation(1);
-    wait_pulses(1, "first symbol");
+    wait_pulses(first + 1, "first symbol");
     check_fill_cycles(value);
-    wait_pulses(12, "symbol 12");
+    wait_pulses(first + 12, "symbol 12");
     check_fill_cycles(value);
     settle(0);
   endtask
@@ -2311,9 +2510,21 @@ module txfa_tb;
     run_late_stop();
   endtask
 
-  // Every RU of every size at its place in the subblock, then indices past the last
+  // Every RU of every size at every index, its wrong tones counted by RU, then indices
+  // past the last
   task automatic run_pilots();
-    submit(layout_plan(2));
+    txfa_ppdu p;
+    p = layout_plan(2);
+    for (int e = 0; e < p.entry_count; e++)
+      for (int s = 0; s < STREAMS; s++)
+        if (p.mask[e][s] && p.code[e][s] != ((p.ru[e] == 0 && p.index[e] == 18) ? 2 : 0))
+          error($sformatf("bench: check code %0d for the tone plan table's RU of %0d tones index %0d", p.code[e][s],
+                          ru_size(p.ru[e]), p.index[e]));
+    tally_start(p);
+    submit(p);
+    wait_symbols(model.total_symbols, "the tone plan table");
+    wait_cycles(2 * MAP_LATENCY);
+    tally_report("tone plan table");
     settle(1);
     submit(layout_plan_drops(2));
     settle(0);
@@ -2883,8 +3094,8 @@ module txfa_tb;
     case (test_name)
       "workload":       run_workload();
       "modulations": begin
-        run_modulations();
         run_pilots();
+        run_modulations();
       end
       "stalls":         run_stalls();
       "malformed": begin
