@@ -42,9 +42,11 @@ At time 0 every run checks the model against values worked out by hand: the
 first 16 pilot polarity values, two rounding ties (QPSK at gain 256, 256-QAM
 at gain 512), saturation at 4096-QAM, the 64-QAM Gray levels, samples of the
 52- and 996-tone mappers (52-tone RUs 1 and 16), a 26-tone BPSK RU with its
-two pilots as RU 1 and as RU 19, and check code 2 for indices 37 of 26 tones
-and 1 of 996 tones. It also checks the pilot positions of every RU of every
-size against the tone plan (section 1.5).
+two pilots as RU 1, and check code 2 for the 26-tone index 18 and for indices
+37 of 26 tones and 1 of 996 tones, with the tones of index 18 left
+unallocated. It also checks the tone plan itself (section 1.5), the pilot
+positions of every RU of every size against it, and that the model gives
+check code 2 for exactly the indices that name no RU of the plan.
 
 1.2 Stimulus
 ------------
@@ -163,12 +165,16 @@ any state.
 1.5 Tone plan
 -------------
 
-The testbench carries the 80 MHz tone plan of IEEE Std 802.11be-2024, clause
-36, as the standard gives it: the first subcarrier of each RU below the
-subblock's centre, the mirror rule for the RUs above it, the DC nulls -2 to 2
-inside the 996-tone RU and -3 to 3 inside 26-tone RU 19, and the pilot
-subcarrier sets of the 26- and 52-tone, the 106- to 484-tone and the
-996-tone RUs. Subcarrier ``k`` of an RU lies on grid tone ``start`` plus the
+The testbench carries the 80 MHz EHT tone plan of IEEE Std 802.11be-2024,
+clause 36, as subcarrier numbers: the first subcarrier of each RU below the
+subblock's centre, the mirror rule for the RUs above it, the nulls inside an
+RU (-258 to -254 inside the lower 484-tone RU, and the DC nulls -2 to 2
+inside the 996-tone RU), no 26-tone RU 19, and the pilot subcarrier sets of
+the 26- and 52-tone, the 106- to 484-tone and the 996-tone RUs. At time 0
+it checks that each RU spans its tone count and holds its pilot count, and
+that each pilot subcarrier of a set lies in exactly one RU of each size that
+uses the set, but those of 26-tone RUs 5, 14, 24 and 33, which no 52-tone RU
+holds. Subcarrier ``k`` of an RU lies on grid tone ``start`` plus the
 number of the RU's subcarriers below ``k``, nulls skipped. From these numbers
 alone, and not from the datasheet's offset tables, the testbench gives each
 tone of the read symbol its class: 2 at a pilot subcarrier of an accepted
@@ -192,19 +198,21 @@ Run             Drives                             Checks                       
                 random small RUs; four 484-tone                                       each user and RU with a
                 RUs of four streams; 32 four-                                         stream mask
                 stream users on 52-tone RUs
-``modulations`` every RU size on every stream,     every tone of 24 symbols;          pilots, tone mapper, gain
-                every modulation on every RU size, ``FILL_CYCLES`` after the first    ties and saturation; lanes
-                one to four streams per user,      symbol and after symbol 12         whose tones all go to one
-                masks with gaps, gains 0 to 4,095;                                    bank; a stream taken as
-                all eight lanes on stream 0; the                                      complete while a bound lane
-                rotated layout at shifts 0 and 1,                                     is busy; commands from each
-                each lane held in one symbol; then                                    stream to each lane under
-                an RU of every size on each side   class of every tone of those RUs   backpressure; pilots of every
-                of its subblock's centre, 26-tone  against the 80 MHz tone plan of    RU size on both sides of the
-                RUs 5, 14, 19, 24 and 33 among     IEEE Std 802.11be-2024, clause 36, subblock's centre
-                them, and entries with an index    typed into the testbench as
-                above the last of their size       subcarrier numbers; drops by
-                                                   check 2 for those indices
+``modulations`` one table of 68 single-stream      class of every tone of the 68 RUs  pilots and data of every RU
+                users, one on every RU of every    against the 80 MHz EHT tone plan   of every size at every index
+                size at every index (the 26-tone   of IEEE Std 802.11be-2024, clause  of the subblock; the 26-tone
+                index 18 among them), packed on    36, typed into the testbench as    index 18, which names no RU;
+                the four streams, BPSK to          subcarrier numbers, and every      tone mapper, gain ties and
+                4096-QAM, two symbols; entries     word against the model, wrong      saturation; lanes whose
+                with an index that names no RU;    tones tallied by RU; drops by      tones all go to one bank; a
+                then every RU size on every        check 2 for those indices; every   stream taken as complete
+                stream, every modulation on every  tone of 24 symbols;                while a bound lane is busy;
+                RU size, one to four streams per   ``FILL_CYCLES`` after the first    commands from each stream to
+                user, masks with gaps, gains 0 to  symbol and after symbol 12 of      each lane under backpressure
+                4,095; all eight lanes on stream   these
+                0; the rotated layout at shifts 0
+                and 1, each lane held in one
+                symbol
 ``stalls``      random gaps on every lane and on   every tone, read in random order   backpressure on every port;
                 the descriptor port, one encoder   with repeats; ``FILL_CYCLES`` in   an encoder that stops; an
                 stopped for 5,000 cycles, a slow   mid-traffic                        encoder word that arrives in
@@ -534,3 +542,14 @@ The testbench does not check the following.
   can show it; this was not proved. With it
   the sign-off gives lines 100% (808 of 808), branches 99.4% (354 of 356)
   and mutants 29 of 30 and 20 of 20.
+* The tone plan's subcarrier numbers in the testbench and the model's pilot
+  positions are both typed from the lists of IEEE Std 802.11be-2024, clause
+  36. The checks of section 1.5 catch a typing slip in either, but not a
+  misreading of the standard that both share.
+* The pilot values (the polarity sequence and ``psi``) are those of the
+  interface datasheet, section 6.3, and were not compared with the
+  standard's pilot sequences for EHT RUs.
+* In run ``modulations`` the entry with the 26-tone index 18 shares its lane
+  with other entries of the table. A table with such an entry alone on an
+  otherwise idle lane, whose discarded chunk is then the lane's only work,
+  is not run.

@@ -155,8 +155,10 @@ run 56 compared the lock (2 of 2).
 
 - Mutant 20 of the full draw (``u_reg_bridge.u_ring_release_sync`` stuck at
   1 under its reset) survived both grades' mutants check (29 of 30, above
-  the 85% bar); no bench run releases the core reset while ``ring_rst_n``
-  is low. It is a listed miss, and the bench needs such a run.
+  the 85% bar). By reasoning on the RTL it moves the synchronized release
+  only in the two cycles after a core reset, inside the bridge's 32-cycle
+  reset guard, so no port shows it; this was not proved. It is a listed
+  miss (verification plan, section 4).
 - Run 57's ``exceptions`` failed because a comment was added to
   ``constraints/txfa_common.sdc`` while it ran; run 60 passed it.
 - The release bars (``--release``) were not applied to 3.0.1.
