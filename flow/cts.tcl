@@ -223,6 +223,20 @@ estimate_parasitics -placement
 
 source [file join $flow_dir scan_order.tcl]
 hold_spare_flops 1
+
+# Taking the chains apart also took away the scan inputs' port buffers, and
+# each input would then drive the whole way to its first flop. A timing
+# model of such a long port wire came out up to 5.7 ps optimistic in hold.
+# Each scan input gets its port buffer again, at its pin.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $port_buffer -location [list $x $y] \
+        -buffer_name scan_in_port_buffer_$index -net_name scan_in_port_$index
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
