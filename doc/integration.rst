@@ -59,9 +59,9 @@ built. From the layout of run 18 the abstract and the three models were
 written again with four threads and with one thread, and every copy was
 byte-identical to the file in ``views/``.
 
-The views in ``views/`` are release 3.0's. Its abstract is byte-identical
-to release 2.0's, which is byte-identical to release 1.1's, since 3.0 keeps
-the outline, the pins, the pin order and the obstructions; its timing
+The views in ``views/`` are release 3.0.2's. Its abstract is byte-identical
+to release 2.0's, which is byte-identical to release 1.1's, since 3.0.2
+keeps the outline, the pins, the pin order and the obstructions; its timing
 models are new, written from the layout that closes at 893 ps. Release
 2.1's views are in ``views/release_2_1/`` at commit ``2b841a5``, release
 2.0's in ``views/`` there, and release 1.1's at ``2a59ebf``. Release 2.1's
@@ -104,45 +104,45 @@ with ``txfa.v`` and ``txfa.spef``, both with the block's derates, the port
 driver and load of the specification and no delay outside the block. The
 models are written with the inputs of a gate that carry one signal timed one
 by one, as the static timer and sign-off time them (tools/README.rst,
-section 6). On the layout of release 3.0 (run 53) the check passed at every
-corner under both grades' functional constraints, with the differences
-below, as model slack less flat slack over every port. The differences came
-out the same at 893 ps and at 962 ps to the tenth of a picosecond, since an
-arc does not depend on the period; the two reset inputs have no hold path
-in either timing. Release 2.0's models (run 44) gave -4.1 to +3.5 ps.
+section 6). On the layout of release 3.0.2 (runs 67 and 68) the check passed
+at every corner under both grades' functional constraints, with the
+differences below, as model slack less flat slack over every port. The
+differences came out the same at 893 ps and at 962 ps to the tenth of a
+picosecond, since an arc does not depend on the period; the two reset
+inputs have no hold path in either timing. Each scan input has a port
+buffer at its pin. Without it, an input that drives a long wire straight to
+its chain's first flop had a hold arc 5.2 to 5.7 ps optimistic at every
+corner, beyond the check's bound of 5 ps (run 65).
 
 ============================ ================== ================== ==================
 Port path                    SS                 TT                 FF
 ============================ ================== ================== ==================
-input setup (686)            -2.9 to +0.2 ps    -3.2 to +0.4 ps    -3.9 to +0.3 ps
-input hold (684)             -0.3 to +2.5 ps    -0.4 to +2.8 ps    -0.4 to +3.4 ps
-clock to output, late (244)  -1.0 to +0.3 ps    -0.8 to +0.2 ps    -0.6 to +0.2 ps
-clock to output, early (244) -0.4 to +0.2 ps    -0.3 to +0.3 ps    -0.3 to +0.3 ps
+input setup (686)            -0.3 to +0.2 ps    -0.3 to +0.2 ps    -0.3 to +0.2 ps
+input hold (684)             -0.3 to +0.2 ps    -0.3 to +0.2 ps    -0.3 to +0.2 ps
+clock to output, late (244)  -0.9 to +0.2 ps    -0.8 to -0.0 ps    -0.5 to -0.0 ps
+clock to output, early (244) -0.4 to +0.2 ps    -0.2 to +0.2 ps    -0.2 to +0.3 ps
 ============================ ================== ================== ==================
 
-The largest optimism is 3.4 ps, in hold at FF, within the check's 5 ps
-bound. Written with those inputs timed as switching together, the layout
-tool's default, the SS model of run 39 was up to 21.2 ps pessimistic in
-hold at five descriptor inputs (``desc_data`` bits 11, 19, 30, 31 and 41),
-beyond the check's bound of 20 ps, and release 1.0's models up to 16.3 ps
-(run 18).
+The largest optimism is 0.3 ps, within the check's 5 ps bound. Written with
+the inputs of a gate that carry one signal timed as switching together, the
+layout tool's default, the SS model of run 39 was up to 21.2 ps pessimistic
+in hold at five descriptor inputs (``desc_data`` bits 11, 19, 30, 31 and
+41), beyond the check's bound of 20 ps.
 
 The models give the earliest and latest clock arrival at the block's clock
 sinks as clock tree paths from each clock pin. The table gives their
 rising-edge values at an ideal transition on the pin, from the models of
-release 3.0 in ``views/`` (the layout of run 53), with release 2.0's (run
-43, built again in run 44) beside them. The tree of 3.0 reaches ``clk``'s
-registers earlier and over a wider spread than 2.0's, and ``ring_clk``'s
-later; a parent that balanced its tree to 2.0's arrivals balances it again
-to these. Release 1.0's models (run 18) gave 270 / 351 ps for ``clk`` at
-SS.
+release 3.0.2 in ``views/`` (the layout of runs 67 and 68), with release
+3.0's (run 53) beside them. The tree of 3.0.2 reaches the registers of both
+clocks earlier than 3.0's, so a parent that balanced its tree to 3.0's
+arrivals balances it again to these.
 
 =========== ========================= ============================= =========================
-Corner      ``clk``, earliest/latest  ``ring_clk``, earliest/latest 2.0: ``clk``; ``ring_clk``
+Corner      ``clk``, earliest/latest  ``ring_clk``, earliest/latest 3.0: ``clk``; ``ring_clk``
 =========== ========================= ============================= =========================
-SS          264 / 378 ps              98 / 107 ps                   319 / 405; 79 / 86 ps
-TT          189 / 270 ps              71 / 77 ps                    219 / 282; 56 / 61 ps
-FF          147 / 213 ps              55 / 60 ps                    164 / 214; 43 / 47 ps
+SS          256 / 349 ps              80 / 87 ps                    264 / 378; 98 / 107 ps
+TT          178 / 249 ps              56 / 62 ps                    189 / 270; 71 / 77 ps
+FF          135 / 194 ps              43 / 47 ps                    147 / 213; 55 / 60 ps
 =========== ========================= ============================= =========================
 
 2 Physical interface

@@ -287,7 +287,12 @@ take them one by one. The models have since been written with such inputs
 timed one by one (tools/README.rst, section 6). On release 2.0's layout
 they lay within -4.1 to +3.5 ps of flat timing at every corner, and on
 release 3.0's (run 53) within -3.9 to +3.4 ps under both grades'
-constraints, the same differences at both grades.
+constraints, the same differences at both grades. On the first layout of
+release 3.0.2 (run 65) it failed at every corner: ``scan_in[23]``, whose
+port buffer had been taken away with the chains, drove a long wire straight
+to its chain's first flop, and its hold arc was 5.2 to 5.7 ps optimistic.
+With the port buffers put back (runs 67 and 68) the models lie within -0.9
+to +0.3 ps.
 A port path that is timed in one view and not in the other fails the check.
 ``make check-timing-model`` took 8.4 minutes on four threads, most of it in
 the three flat sessions.

@@ -33,7 +33,7 @@ Run Commit    What ran                                                      Resu
 59  working   ``signoff run --only design,bench`` on the repaired RTL      first: design fails at 14
     tree      with the new testbench                                        runs (at most 12); then
                                                                             bench 16 of 16
-60  90be27a   clean clone, empty build folder: ``make handoff               see section 5
+60  90be27a   clean clone, empty build folder: ``make handoff               see section 3
               NUM_CORES=8``, ``signoff run -j 7 --record`` at both grades
               side by side, ``make own-checks`` on the built layout
 61  3b40510   the testbench and model of ``90be27a`` on release 3.0's RTL   bench 0 of 12, every run on
@@ -67,6 +67,11 @@ the lowest RU of the size; the lane's pilot issue and its data skip
 thresholds take the shift (``rtl/txfa_pkg.sv``, ``txfa_lane_pkg.sv``,
 ``txfa_desc_dispatch.sv``, ``txfa_lane_sequencer.sv``). The positions are
 in the interface datasheet, section 6.3.
+
+The RU locations and pilot subcarriers typed into the RTL, the model and the
+testbench for this repair were those of the 80 MHz HE tone plan of IEEE Std
+802.11ax, not the EHT plan, so 35 of the 68 RUs kept wrong pilots; release
+3.0.2 corrects them (runs/release_3_0_2.rst).
 
 Run ``modulations`` now ends with an RU of every size on each side of its
 subblock's centre and checks the class of every tone against the standard's
