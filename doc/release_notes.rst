@@ -1,12 +1,107 @@
 .. ===========================================================================
-.. release_notes.rst : releases 3.0.1 to 1.0 of txfa
+.. release_notes.rst : releases 3.0.2 to 1.0 of txfa
 .. ===========================================================================
 
 ===============================
 Yarra-TXFA release notes
 ===============================
 
-1 Release 3.0.1
+1 Release 3.0.2
+===============
+
+Release 3.0.2 places the pilots of every RU on the pilot subcarriers of the
+80 MHz EHT tone plan of IEEE Std 802.11be-2024, clause 36, and takes release
+3.0.1's place in the chip at either grade, with the same ports, pin places,
+pin order, outline and abstract (byte-identical to release 2.0's) and a
+read latency of exactly four cycles. The RTL is frozen at commit
+``3488519``. Run 68, the steps of ``make signoff`` on a clean clone of
+``e4cf21e`` with an empty build folder, gave SIGNOFF PASS txfa_fast and
+SIGNOFF PASS txfa (28 checks passed each; lock not applicable outside the
+project folder) with every goal, and the own checks 7 passed. Runs 69 and 70,
+``signoff run --release`` at each grade on ``8c37946``, which holds run
+68's record, gave SIGNOFF PASS txfa_fast and SIGNOFF PASS txfa under the release bars
+(30 checks passed each, lock and record included) with nothing pending (runs/release_3_0_2.rst).
+
+1.1 Changes
+-----------
+
+========================== ====================================================
+Change                     What software and the chip see
+========================== ====================================================
+pilot positions            the pilots of every RU of every size at every
+                           ``index`` stand on the subcarriers of the 80 MHz
+                           EHT tone plan; release 3.0.1 had those of the HE
+                           plan of IEEE Std 802.11ax for 35 of the 68 RUs
+                           (26-tone ``index`` 9 to 17 and 19 to 27, 52-tone
+                           4 to 11, 106-tone 2 to 5, 242-tone 1 and 2, both
+                           484-tone RUs and the 996-tone RU), whose pilots
+                           and data lay on each other's subcarriers
+                           (interface datasheet, section 6.3)
+26-tone ``index`` 18       names no RU of the plan, and entry check 2 drops
+                           it (interface datasheet, sections 3.1 and 3.2)
+datasheet outcomes         ``DROP`` holds the last drop in time; lane fields
+                           of streams outside an entry's mask are ignored;
+                           the edge at which each ``STATUS`` bit is set, and
+                           a set wins over a clear at one edge for every bit
+                           (interface datasheet, sections 3.1, 4, 8.3 and
+                           8.4). The design is unchanged in these
+scan input port buffers    each ``scan_in`` has a port buffer at its pin
+                           again, which the clock stage's chain order had
+                           taken away; the timing models lie within -0.9 to
+                           +0.3 ps of flat timing (integration notes,
+                           section 1.2)
+timing models              new, from the 3.0.2 layout, with new clock
+                           arrivals; the abstract is unchanged
+========================== ====================================================
+
+1.2 Figures
+-----------
+
+The table gives release 3.0.2 from run 68 beside release 3.0.1 from run 60.
+
+==================================== ================== ================== ==================
+Figure                               3.0.2 at 893 ps    3.0.2 at 962 ps    3.0.1 at 893 ps
+==================================== ================== ================== ==================
+setup slack at SS, func and shift    +35.0 ps, +647.4   +85.3 ps, +716.4   +33.3 ps, +656.3
+hold slack at FF                     +9.2 ps            +9.2 ps            +10.2 ps
+skew at port registers               16.4 ps            16.4 ps            18.9 ps
+static IR drop at the landings       1.38%              1.28%              1.49%
+power on the workload, TT            84.42 mW           78.42 mW           84.50 mW
+synthesized cells                    53,976             53,976             54,395
+area after scan swap and spares      8,271.4 um2        8,271.4 um2        8,309.6 um2
+hold cells                           892                892                821
+mutants caught, all and control      29 of 30, 20 of 20 29 of 30, 20 of 20 29 of 30, 20 of 20
+longest legal fill (``ppdu``)        2,564 (2,566       2,564 (2,566       2,564 (2,566
+                                     between pulses)    between pulses)    between pulses)
+==================================== ================== ================== ==================
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 3.0.1 (section 2.3) hold, with these changes.
+
+- The pilot values (the polarity sequence and ``psi`` of the interface
+  datasheet, section 6.3) were not compared with the standard's pilot
+  sequences for EHT RUs.
+- The testbench's tone plan and the model's pilot positions are typed from
+  one reading of the standard's lists; their cross-checks catch a typing
+  slip in either, not a shared misreading.
+- Hold at FF is +9.2 ps at both grades against the goal of +5 ps.
+- The placed netlist's proof gives no answer when the first ``AND2x2`` of
+  this release's netlist is swapped for an ``OR2x2``; its fault test lists
+  that swap as a miss and catches a swap of the last ``AND2x2``
+  (tools/README.rst, section 4).
+
+1.4 Rebuilding
+--------------
+
+From a clean checkout of the head, ``make`` builds release 3.0.2 to the GDS
+and the hand-off views (final DEF MD5
+``2b66b738b555523155f69a434aef8219``, runs 67 and 68), and ``make signoff``
+signs it off at both grades and runs the own checks. Release 3.0.1 rebuilds
+as section 2.4 gives.
+
+2 Release 3.0.1
 ===============
 
 Release 3.0.1 repairs three faults of release 3.0's RTL and takes 3.0's
@@ -16,20 +111,22 @@ latency of exactly four cycles. The RTL is frozen at commit ``1ea79f2``.
 Run 60, the steps of ``make signoff`` on a clean clone of ``90be27a`` with
 an empty build folder, gave SIGNOFF PASS txfa_fast and SIGNOFF PASS txfa (28 checks passed each; lock not applicable outside the project folder) with every goal, and the own checks 7 passed (runs/release_3_0_1.rst).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 ========================== ====================================================
 Change                     What software and the chip see
 ========================== ====================================================
-pilot positions            the pilots of each RU stand at the standard's
-                           subcarriers for its place in the 80 MHz subblock,
-                           which the entry's new field ``index`` (bits 50:45)
-                           gives; an index above the last RU of the size
-                           drops the entry by check 2 (interface datasheet,
-                           sections 3.1, 3.2 and 6.3). Tables written for
-                           release 3.0 read ``index`` 0, the lowest RU of
-                           each size
+pilot positions            the pilots of each RU move with its place in the
+                           80 MHz subblock, which the entry's new field
+                           ``index`` (bits 50:45) gives; an index above the
+                           last RU of the size drops the entry by check 2.
+                           The positions follow the 80 MHz HE tone plan of
+                           IEEE Std 802.11ax, not the EHT plan of IEEE Std
+                           802.11be-2024, clause 36, for 35 of the 68 RUs,
+                           which release 3.0.2 corrects (section 1.1).
+                           Tables written for release 3.0 read ``index`` 0,
+                           the lowest RU of each size
 fill time                  ``FILL_CYCLES`` and ``STATUS.fill_late`` count from
                            the edge that starts a fill to the edge that ends
                            it, so lane work after a stream's last write
@@ -47,7 +144,7 @@ timing models              new, from the 3.0.1 layout; the abstract is
                            unchanged
 ========================== ====================================================
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The table gives release 3.0.1 from run 60 beside release 3.0 from run 53.
@@ -68,10 +165,10 @@ longest legal fill (``ppdu``)        2,564 (2,566       2,564 (2,566       2,562
                                      between pulses)    between pulses)    between pulses)
 ==================================== ================== ================== ==================
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-The limitations of release 3.0 (section 2.3) hold, with these changes.
+The limitations of release 3.0 (section 3.3) hold, with these changes.
 
 - Hold at FF is +10.2 ps at both grades against the goal of +5 ps.
 - The four-state reset check's starts from unknown state do not fail on
@@ -81,15 +178,16 @@ The limitations of release 3.0 (section 2.3) hold, with these changes.
 - The findings on the release 3.1 plan (design review, section 6) are not
   taken up in 3.0.1.
 
-1.4 Rebuilding
+2.4 Rebuilding
 --------------
 
-From a clean checkout of the head, ``make`` builds release 3.0.1 to the GDS
-and the hand-off views, and ``make signoff`` signs it off at both grades and
-runs the own checks. Release 3.0 rebuilds from a worktree of ``5748765``
-with the same ``make``.
+Release 3.0.1 rebuilds from a worktree of ``90be27a`` with ``make
+NUM_CORES=8`` (final DEF MD5 ``661f952664bd00df7e7fd6d62415f80f``, runs 57,
+58 and 60), and ``make signoff`` there signs it off at both grades and runs
+the own checks. Release 3.0 rebuilds from a worktree of ``5748765`` with the
+same ``make``.
 
-2 Release 3.0
+3 Release 3.0
 =============
 
 Release 3.0 is release 2.1's function closed at 893 ps, the chip's
@@ -111,7 +209,7 @@ signoff/txfa_fast.toml --release`` and ``signoff run signoff/txfa.toml
 --release`` on ``5748765``, gave SIGNOFF PASS under the release bars with
 nothing pending (runs/release_3_0.rst).
 
-2.1 Contents
+3.1 Contents
 ------------
 
 ========================== ====================================================
@@ -139,7 +237,7 @@ review                     doc/design_review.rst, section 5
 record                     runs/release_3_0.rst
 ========================== ====================================================
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The table gives release 3.0 at both grades, from run 53, beside release
@@ -170,10 +268,10 @@ mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 20 of 20 30 of
 fill (``ppdu``), read latency        2,565, 4 cycles    2,565, 4 cycles    2,565, 4 cycles
 ==================================== ================== ================== ==================
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
-The limitations of release 2.1 (section 3.3) hold, with these changes.
+The limitations of release 2.1 (section 4.3) hold, with these changes.
 
 - ``CONTROL.late_stop`` is RTL, so every spare cell is free: 100 spare
   flops and 475 spare gates and ties in 25 clusters (specification,
@@ -188,7 +286,7 @@ The limitations of release 2.1 (section 3.3) hold, with these changes.
 - The abstract lists ``VDD`` and ``VSS`` after the signal pins, as
   release 2.0's does; release 2.1's listed them first.
 
-2.4 Rebuilding
+3.4 Rebuilding
 --------------
 
 From a clean checkout of the head, ``make`` builds release 3.0 to the GDS
@@ -196,9 +294,9 @@ and the hand-off views, ``make signoff`` signs it off at both grades and
 runs the own checks once for the one layout, and ``signoff run
 signoff/txfa_fast.toml --release`` and ``signoff run signoff/txfa.toml
 --release`` apply the release bars. Releases 2.1 and 2.0 are rebuilt as
-section 3.4 gives.
+section 4.4 gives.
 
-3 Release 2.1
+4 Release 2.1
 =============
 
 Release 2.1 adds ``CONTROL.late_stop`` (bit 1): while it and
@@ -215,7 +313,7 @@ every goal and own check of both passing, and run 48, ``signoff run
 signoff/txfa_eco.toml --release``, gave SIGNOFF PASS under the release
 bars.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 2.1 keeps every item of release 2.0 and adds the items below.
@@ -240,7 +338,7 @@ The base bench also gained a case in run ``stalls`` (encoder words paced
 at the tone rate), which catches mutant 99 of the control draw, so release
 2.0 was signed off again with it in run 47.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The table gives release 2.1 and release 2.0, both from run 47, with the
@@ -270,10 +368,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 20 of 20
 ==================================== ================== ==================
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
-The limitations of release 2.0 (section 4.3) hold, with these changes.
+The limitations of release 2.0 (section 5.3) hold, with these changes.
 
 - Mutant 99 of the control draw is caught by run ``stalls``.
 - The abstract's pins are written with ``VDD`` and ``VSS`` first, since the
@@ -282,7 +380,7 @@ The limitations of release 2.0 (section 4.3) hold, with these changes.
 - Spares left for later ECOs: 103 flops and 486 gates and ties
   (specification, section 7.1).
 
-3.4 Rebuilding
+4.4 Rebuilding
 --------------
 
 From a worktree of commit ``2b841a5`` (``git worktree add ../txfa-2.x
@@ -292,7 +390,7 @@ From a worktree of commit ``2b841a5`` (``git worktree add ../txfa-2.x
 signs off both and runs the own checks of each, and ``signoff run
 signoff/txfa_eco.toml --release`` applies the release bars to 2.1.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 is the next base of ``txfa``: release 1.1's function, with
@@ -304,9 +402,9 @@ of that commit, gave SIGNOFF PASS with every goal and every own check
 passing, and run 45, ``signoff run signoff/txfa.toml --release``, gave
 SIGNOFF PASS under the release bars (runs/release_2_0.rst). An earlier
 candidate, the design of ``194ef02`` (runs 39 to 41), signed off too but
-failed two own checks; the changes since are in section 4.3.
+failed two own checks; the changes since are in section 5.3.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 2.0 keeps release 1.1's function and interfaces and changes the
@@ -337,7 +435,7 @@ own checks                 ``make check-hold-cells`` (hold cells)
 The fill_late ECO of release 1.1 (its patches, stages, configuration and
 views) is not at the head; it stays at commit ``2a59ebf``.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 Release 2.0 from run 44 against release 1.1 from run 27. Figures on paths
@@ -366,10 +464,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 19 of 20 30 of 30, 20 of 20
 ==================================== ================== ==================
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
-The limitations of release 1.1 (section 5.3) hold, with these changes.
+The limitations of release 1.1 (section 6.3) hold, with these changes.
 
 - The lane sequencer's active command and its tone counters and bit
   pointers stay on the lane gate with no gate of their own, so that no
@@ -394,16 +492,16 @@ The limitations of release 1.1 (section 5.3) hold, with these changes.
 - The spare flops may be resized by repair (80.1 um2 of spare cells after
   repair against 80.0 as placed).
 
-4.4 Rebuilding
+5.4 Rebuilding
 --------------
 
 From the same worktree of ``2b841a5``, ``make`` builds release 2.0 with
 release 2.1 on it (run 51 rebuilt both to their DEFs in 301 s), ``make signoff`` signs off both and runs the own checks
 of each, and ``signoff run signoff/txfa.toml --release`` applies the
-release bars to 2.0. Releases 1.1 and 1.0 are rebuilt as sections 5.4 and
-6.4 give.
+release bars to 2.0. Releases 1.1 and 1.0 are rebuilt as sections 6.4 and
+7.4 give.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 adds ``STATUS.fill_late`` (bit 7), which is set when a fill
@@ -418,7 +516,7 @@ for ``txfa_eco`` (release 1.1) with every own check passing on both
 netlists, and run 28, ``signoff run signoff/txfa_eco.toml --release``,
 gave SIGNOFF PASS under the release bars (runs/release_1_1.rst).
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.1 keeps every item of release 1.0 unchanged and adds the items
@@ -442,7 +540,7 @@ datasheet, specification   interface datasheet section 8.4, specification
 with its abstract and models, into ``build/eco/handoff/``. The abstract is
 equal to release 1.0's, since the pins and obstructions did not change.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main figures of both releases in run 27 are given below. Figures on
@@ -470,10 +568,10 @@ coverage, lines and branches         100%, 99.4%        100%, 99.4%
 mutants caught, all and control      30 of 30, 20 of 20 30 of 30, 19 of 20
 ==================================== ================== ==================
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 6.3) hold, with these changes.
+The limitations of release 1.0 (section 7.3) hold, with these changes.
 
 - The IR drop of release 1.1 is judged at the chip's landings, at both die
   edges and at most 38.3 um apart along every M7 strap, which leaves the
@@ -484,7 +582,7 @@ The limitations of release 1.0 (section 6.3) hold, with these changes.
 - The ECO's repair stage found nothing to repair, so its path that adds
   delay buffers was not exercised.
 
-5.4 Rebuilding
+6.4 Rebuilding
 --------------
 
 In a worktree of commit ``2a59ebf`` (``git worktree add ../txfa-1.1
@@ -495,7 +593,7 @@ run signoff/txfa_eco.toml --release`` applies the release bars to 1.1.
 Release 1.1's sign-off configuration, patches and ECO stages are at that
 commit and not at the head.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of ``txfa`` to chip integration: the
@@ -507,7 +605,7 @@ checkout of ``0798368``, gave SIGNOFF PASS with every own check passing
 same checkout at ``bb90b65``, gave SIGNOFF PASS under the release bars
 (runs/release_1_0.rst).
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release holds the sources, the flow that rebuilds every view from them,
@@ -533,7 +631,7 @@ GDS, netlist, SPEF and the SDC of both modes are not kept in the
 repository. ``make handoff`` writes them, with the abstract and the models,
 into ``build/handoff/``.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The main figures of run 19 are given below. Run 20 gave the same, every
@@ -561,7 +659,7 @@ coverage, lines and branches         100%, 99.4%
 mutants caught, all and control      100%, 95%
 ==================================== ==================================
 
-6.3 Known limitations
+7.3 Known limitations
 ---------------------
 
 - The SRAM Liberty is typical only and the kit has no SRAM layout. SRAM
@@ -583,13 +681,13 @@ mutants caught, all and control      100%, 95%
 - The scan shift simulation is two-state and without delays, so shift hold
   rests on sign-off timing.
 
-6.4 Rebuilding
+7.4 Rebuilding
 --------------
 
 The project needs the ASAP7 kit and flow under ``$FLOW_HOME``, the tools
 listed in tools/README.rst and the machine's sign-off command. Release
 1.0's database is rebuilt by ``make NUM_CORES=8`` in a worktree of
-release 1.1's commit (section 4.4), whose scripts build it unchanged. At
+release 1.1's commit (section 6.4), whose scripts build it unchanged. At
 commit ``bb90b65`` itself, from a clean checkout, with ``build/`` empty or
 absent:
 

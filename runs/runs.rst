@@ -106,6 +106,31 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
                               1.12 GHz
 55   5748765 ``--release``    sign-off,      +75.2    0        +8.0     --       0        --             ``release_3_0.rst``
                               1.04 GHz
+56   780e0e7 ``synth``        synthesis,     --       --       --       --       --       --             ``release_3_0_1.rst``
+                              size check
+57   3b40510 ``handoff``      GDS, sign-off  --       --       --       0        0        --             ``release_3_0_1.rst``
+                              part
+58   3b40510 ``handoff``      GDS, sign-off  --       --       --       0        0        --             ``release_3_0_1.rst``
+                              part
+59   3b40510 ``--only``       bench          --       --       --       --       --       --             ``release_3_0_1.rst``
+60   90be27a ``signoff``      GDS, sign-off  +33.3    0        +10.2    0        0        --             ``release_3_0_1.rst``
+                              at both grades
+61   3b40510 ``--only``       bench on 3.0   --       --       --       --       --       --             ``release_3_0_1.rst``
+62   8dcefcf ``handoff``      GDS, sign-off  --       --       --       0        0        --             ``release_3_0_2.rst``
+                              part
+63   3488519 ``--only``       bench          --       --       --       --       --       --             ``release_3_0_2.rst``
+64   80ed92f ``--only``       bench on 3.0.1 --       --       --       --       --       --             ``release_3_0_2.rst``
+65   1cbe077 ``signoff``      GDS, sign-off  +39.1    0        +11.3    0        0        8,701, 53.0%   ``release_3_0_2.rst``
+                              at both grades
+66   c7e8e1d ``--release``    stopped        --       --       --       --       --       --             ``release_3_0_2.rst``
+67   e4cf21e ``handoff``      GDS, model     --       --       --       0        0        --             ``release_3_0_2.rst``
+                              check
+68   e4cf21e ``signoff``      GDS, sign-off  +35.0    0        +9.2     0        0        8,708, 53.0%   ``release_3_0_2.rst``
+                              at both grades
+69   8c37946 ``--release``    sign-off,      +35.0    0        +9.2     --       0        --             ``release_3_0_2.rst``
+                              1.12 GHz
+70   8c37946 ``--release``    sign-off,      +85.3    0        +9.2     --       0        --             ``release_3_0_2.rst``
+                              1.04 GHz
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -255,4 +280,29 @@ Runs 57 to 61 are those of release 3.0.1 (runs/release_3_0_1.rst).
   ring-release synchronizer stuck at 1 in its reset branch) survived.
 - CI on a clean clone of ``90be27a`` with an empty HOME: 4 passed, 0
   failed, 1,356 s.
+
+Release 3.0.2 runs
+==================
+
+Runs 62 to 70 are those of release 3.0.2 (runs/release_3_0_2.rst).
+
+- Run 65, clean clone of ``1cbe077``: SIGNOFF PASS at both grades (setup
+  +39.1 and +81.2 ps, hold +11.3 ps), but the own timing model check failed
+  at every corner: ``scan_in[23]``'s hold arc was 5.2 to 5.7 ps optimistic,
+  since the clock stage had taken the scan inputs' port buffers away.
+- Run 68, clean clone of ``e4cf21e`` with the port buffers put back, empty
+  build folder: ``make handoff NUM_CORES=8`` (DEF MD5 ``2b66b738``, views
+  equal to those committed), ``signoff run -j 7 --record`` at both grades
+  side by side and ``make own-checks``: SIGNOFF PASS ``txfa_fast`` (setup
+  +35.0 ps, hold +9.2 ps, 84.42 mW, IR 1.38%) and SIGNOFF PASS ``txfa``
+  (setup +85.3 ps, 78.42 mW, IR 1.28%), own checks 7 passed.
+- Runs 69 and 70, ``signoff run --release`` on ``8c37946``, which holds
+  run 68's record, in the project folder on run 67's build (the same DEF
+  as run 68's): SIGNOFF PASS
+  ``txfa_fast`` and ``txfa`` under the release bars, 30 checks passed each
+  (lock 2 of 2, record 18 of 18), nothing pending.
+- CI on a clean clone of ``8c37946`` with an empty HOME: 3 passed, 1
+  failed, 702 s (the equivalence fault test, section 5 of the record).
+  CI on a clean clone of ``57365b0``, with the fault test's second swap:
+  4 passed, 0 failed, 901 s.
 
