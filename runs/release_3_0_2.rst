@@ -54,6 +54,7 @@ Run Commit    What ran                                                      Resu
 70  8c37946   ``signoff run -j 6 --release signoff/txfa.toml``, beside run  SIGNOFF PASS under the release
               69                                                            bars, 30 passed (lock 2 of 2,
                                                                             record 18 of 18)
+71  53c3d2a   ``make test-own-checks NUM_CORES=8`` on run 67's build        6 passed, 0 failed
 === ========= ============================================================= =============================
 
 The flow ran on eight threads. It built the same routed database in runs 62
@@ -205,8 +206,9 @@ for the whole run 68, 856 s of it in the own checks)::
     PASS  hold_cells: 892 hold buffers and delay cells in 6_final.def (280 named hold*, 879 delay cells; ...), limit 1000
     own-checks: 7 passed, 0 failed
 
-The own checks' fault tests (``make test-own-checks``) were not run on this
-layout.
+Run 71, ``make test-own-checks NUM_CORES=8`` on run 67's build (run 68's
+DEF), gave ``test-own-checks: 6 passed, 0 failed`` (scan shift 4, reset 4,
+layout 10, bench figures 12, timing model 2, hold cells 13).
 
 5 What failed or went unchecked
 ===============================
@@ -223,8 +225,6 @@ layout.
   swapped gate that the proof cannot decide is still no pass of the
   faulty netlist, but the proof is not shown to find every such fault.
   CI on a clean clone of ``57365b0`` then gave 4 passed, 0 failed, 901 s.
-- The own checks' fault tests (``make test-own-checks``) were not run on
-  this release's layout.
 - Run 62's sign-off was stopped before drc, routing, clocks, sdc,
   constrained and exceptions, which runs 65 and 68 passed. Run 66 was
   stopped since its layout was replaced.

@@ -131,6 +131,8 @@ P2   f262436 ``place``        detailed place +33.0    0        --       --      
                               1.12 GHz
 70   8c37946 ``--release``    sign-off,      +85.3    0        +9.2     --       0        --             ``release_3_0_2.rst``
                               1.04 GHz
+71   53c3d2a ``test-own-      own checks'    --       --       --       --       --       --             ``release_3_0_2.rst``
+             checks``         fault tests
 ==== ======= ================ ============== ======== ======== ======== ======== ======== ============== ==========================
 
 Run 4 stopped at fill placement, which found no filler for the RVT rows,
@@ -284,7 +286,7 @@ Runs 57 to 61 are those of release 3.0.1 (runs/release_3_0_1.rst).
 Release 3.0.2 runs
 ==================
 
-Runs 62 to 70 are those of release 3.0.2 (runs/release_3_0_2.rst).
+Runs 62 to 71 are those of release 3.0.2 (runs/release_3_0_2.rst).
 
 - Run 65, clean clone of ``1cbe077``: SIGNOFF PASS at both grades (setup
   +39.1 and +81.2 ps, hold +11.3 ps), but the own timing model check failed

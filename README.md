@@ -37,7 +37,7 @@ every release are in [doc/release_notes.rst](doc/release_notes.rst).
 
 | Release | Commit | Runs | Rebuild |
 |---|---|---|---|
-| 3.0.2 | `8c37946` (RTL freeze `3488519`) | 62 to 70 ([runs/release_3_0_2.rst](runs/release_3_0_2.rst)) | `make NUM_CORES=8` from a clean checkout: `build/pnr/results/6_final.def`, MD5 `2b66b738b555523155f69a434aef8219` (runs 67 and 68) |
+| 3.0.2 | `8c37946` (RTL freeze `3488519`) | 62 to 71 ([runs/release_3_0_2.rst](runs/release_3_0_2.rst)) | `make NUM_CORES=8` from a clean checkout: `build/pnr/results/6_final.def`, MD5 `2b66b738b555523155f69a434aef8219` (runs 67 and 68) |
 | 3.0.1 | `90be27a` (RTL freeze `1ea79f2`) | 56 to 61 ([runs/release_3_0_1.rst](runs/release_3_0_1.rst)) | `git worktree add ../txfa-3.0.1 90be27a && cd ../txfa-3.0.1 && make NUM_CORES=8`: `build/pnr/results/6_final.def`, MD5 `661f952664bd00df7e7fd6d62415f80f` (runs 57, 58 and 60) |
 | 3.0 | `5748765` (RTL freeze `189f10a`) | 53, 54, 55 ([runs/release_3_0.rst](runs/release_3_0.rst)) | `git worktree add ../txfa-3.0 5748765 && cd ../txfa-3.0 && make NUM_CORES=8`: `build/pnr/results/6_final.def`, MD5 `c2dac03db6a978ec39fdc5e5f5ba8243` (run 53; not rebuilt since) |
 | 2.1 | `7f57b45` | 47, 48 ([runs/release_2_1.rst](runs/release_2_1.rst)) | `git worktree add ../txfa-2.x 2b841a5 && cd ../txfa-2.x && make NUM_CORES=8` builds 2.0 and then 2.1 on it: `build/eco/results/6_final.def`, MD5 `91f04e7c696225e424d4fbc22c58a7d4` (run 47, rebuilt in run 51 in 301 s) |
@@ -90,7 +90,7 @@ SRAM power and the IR drop are estimates.
 | Testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass, also on both netlists; 100% and 99.4%; 29 of 30 and 20 of 20 | the same | the same | bench, gatesim, coverage, mutants |
 | Equivalence | netlists equal to the RTL | equiv 6 of 6, rtl 7 of 7 | the same | the same | equiv, rtl |
 | Hand-off views | abstract and models as built | `views/` equal to the build; models within -0.9 to +0.3 ps of flat timing at SS, TT and FF under both grades' constraints | the same | within bounds | rebuilt, own check |
-| Own checks' fault tests | each check fails on a bad input | not run on 3.0.2's layout; on run 53's layout `make test-own-checks` gave 6 passed, 0 failed (scan 4, reset 2, layout 10, bench figures 12, timing model 2, hold cells 13); the timing model check failed on run 65's layout, whose scan inputs had no port buffers | the same layout | -- | [doc/own_checks.rst](doc/own_checks.rst), section 8 |
+| Own checks' fault tests | each check fails on a bad input | `make test-own-checks` on run 67's build (run 68's DEF, run 71): 6 passed, 0 failed (scan 4, reset 4, layout 10, bench figures 12, timing model 2, hold cells 13); the timing model check also failed on run 65's layout, whose scan inputs had no port buffers | the same layout | -- | [doc/own_checks.rst](doc/own_checks.rst), section 8 |
 
 ## Open points and known weaknesses
 
